@@ -1,0 +1,338 @@
+==========================================
+sic interface specification
+==========================================
+
+1 Overview
+==========
+
+The ``sic`` block cancels the users of one WCDMA uplink carrier from the chip-rate samples of two receive
+antennas. Samples and configuration arrive on one stream on the front-end clock. The block cuts the samples into
+windows of 512 chips, despreads every enabled user finger against the residual, combines the fingers, decides the
+symbols, regenerates each finger's chips from the decisions and subtracts them from the residual. Soft symbols go to
+the channel decoder and the cleaned residual to the searcher, each on its own stream on the core clock.
+
+Everything seen at the ports is defined here: the streams and their word formats, the arithmetic that gives every
+output value, the order of events wherever requests meet on one address or resource, the resets, the test access
+port and the memory test. The reference model implements sections 4 to 7 exactly, bit for bit.
+
+2 Ports
+=======
+
+The ports are listed below by interface. All buses are packed, bit 0 is the least significant bit, and all numbers
+are two's complement where they are signed.
+
+=============  ====  =====  ===========================  ==================================================
+Port           Dir   Width  Clock                        Function
+=============  ====  =====  ===========================  ==================================================
+clk_core       in    1      \-                           core clock, 133.3 MHz
+rst_core_n     in    1      asynchronous                 core reset, active low
+clk_fe         in    1      \-                           front-end clock, 61.44 MHz
+rst_fe_n       in    1      asynchronous                 front-end reset, active low
+in_valid       in    1      clk_fe                       input word offered
+in_ready       out   1      clk_fe                       input word accepted when both are high
+in_data        in    32     clk_fe                       sample or configuration word
+in_tag         in    1      clk_fe                       1 for a configuration word
+in_first       in    1      clk_fe                       first word of a configuration packet
+in_last        in    1      clk_fe                       last word of a packet, or last chip of a window
+sym_valid      out   1      clk_core                     symbol-stream word offered
+sym_ready      in    1      clk_core                     symbol-stream word taken
+sym_data       out   32     clk_core                     symbol or status word
+sym_tag        out   1      clk_core                     1 in a status packet
+sym_first      out   1      clk_core                     first word of a packet
+sym_last       out   1      clk_core                     last word of a packet
+res_valid      out   1      clk_core                     residual word offered
+res_ready      in    1      clk_core                     residual word taken
+res_data       out   32     clk_core                     residual chip
+res_first      out   1      clk_core                     chip 0 of a window
+res_last       out   1      clk_core                     chip 511 of a window
+tck            in    1      \-                           test clock, 25 MHz
+tms            in    1      tck                          test mode select
+tdi            in    1      tck                          test data in
+tdo            out   1      tck, falling edge            test data out
+trst_n         in    1      asynchronous                 test reset, active low
+scan_en        in    1      static in func               scan shift enable, test enable of the clock gates
+test_mode      in    1      static in func               bypasses the reset synchronizers
+scan_in        in    10     shift                        scan chain inputs
+scan_out       out   10     shift                        scan chain outputs
+=============  ====  =====  ===========================  ==================================================
+
+Every stream uses the valid/ready rule: a word moves on a rising edge of its clock at which valid and ready are both
+high. Once valid is high, the sender holds the word and its flags until it moves, except when the sender's domain is
+reset (section 8). A receiver may hold ready low for any time.
+
+3 Stream formats
+================
+
+3.1 Input stream
+----------------
+
+A word with in_tag = 0 is a sample. It carries one chip of both antennas in the layout below. in_last marks
+chip 511 of a window, and in_first is ignored.
+
+=========  ============================
+Bits       Field
+=========  ============================
+7:0        antenna 0, in-phase (I)
+15:8       antenna 0, quadrature (Q)
+23:16      antenna 1, I
+31:24      antenna 1, Q
+=========  ============================
+
+The residual stream and the residual memories use the same layout. After each reset, and after each framing error,
+the block discards samples up to and including the next sample with in_last = 1. The next sample is then chip 0 of
+window 0. Windows are numbered from there, modulo 256 in every field that carries the number. A sample with in_last =
+1 at a chip other than 511, or chip 511 without in_last, is a framing error. The window in which it occurs is
+abandoned (never processed or sent), a status packet reports it, and the block discards samples up to the next
+in_last as above, keeping the window count.
+
+A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
+in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
+table below gives. Reserved bits are ignored.
+
+======  ========  =====================================================================
+Word    Bits      Field
+======  ========  =====================================================================
+0       3:0       packet type, 4'h1 (any other type discards the packet)
+0       12:8      user, 0 to 19
+0       16        enable: 0 disables the user
+0       17        load_code: 1 loads the code state of words 3 and 4
+1       15:0      power, unsigned; users are processed in falling order of power
+1       19:16     beta_d, DPDCH gain, unsigned 0 to 15
+1       23:20     beta_c, DPCCH gain, unsigned 0 to 15
+1       26:24     sf_sel: DPDCH spreading factor 8 << sf_sel, 0 to 5 (6 and 7 discard)
+1       29:28     fingers - 1 (1 to 4 fingers)
+2       11:0      slot offset in chips, 0 to 2559
+3       24:0      scrambling state x at the first chip of the window it applies from
+4       24:0      scrambling state y at that chip
+5+2f    6:0       delay of finger f in chips, 0 to 127 (f = 0 to 3)
+6+2f    31:0      channel tap of finger f: antenna 0 I [7:0], Q [15:8], antenna 1 I [23:16], Q [31:24]
+======  ========  =====================================================================
+
+Words of fingers at or beyond the finger count are sent and ignored. A packet is discarded whole, with a status
+packet, when its type, user or sf_sel is out of range, when it is cut short (a sample, or a word with in_first,
+before word 12) or runs long (in_last missing on word 12), or when its user's previous packet is still pending
+(section 5.1). Configuration words that follow no in_first, including the rest of a discarded or cut packet, are
+dropped up to the next word with in_tag = 1 and in_first = 1.
+
+3.2 Symbol stream
+-----------------
+
+For every processed window the block sends one soft-symbol packet for each user enabled in that window, in rising
+order of user. The packets of window n come after those of window n - 1. A packet has sym_tag = 0 and the words
+below, with sym_first on word 0 and sym_last on the last word.
+
+=================  ========  ================================================================
+Word               Bits      Field
+=================  ========  ================================================================
+0                  4:0       user
+0                  15:8      window number
+0                  22:16     nd, number of DPDCH soft symbols, 0 to 64
+0                  25:24     nc, number of DPCCH soft symbols, 0 to 2
+1 .. ceil(nd/4)    8i+7:8i   DPDCH soft symbol 4(k-1)+i in word k, in time order, zero padding
+last               7:0       first DPCCH soft symbol of the window, or 0
+last               15:8      second DPCCH soft symbol, or 0
+=================  ========  ================================================================
+
+Status packets have sym_tag = 1 and one word, with sym_first and sym_last both set. They may come between any two
+packets, never inside one, and appear in the order of the events that cause them.
+
+=======  ========================================================================================
+Code     Event (bits 3:0; bits 8:4 hold the user where one applies, bits 23:16 the window number)
+=======  ========================================================================================
+1        core reset ended (also at power-up): the core starts afresh
+2        front-end reset seen: the core starts afresh
+3        configuration packet discarded: the user's previous packet is still pending
+4        configuration packet discarded: malformed (type, user, sf_sel or length)
+5        framing error: the window given is abandoned
+6        memory test ended (BIST select returned to 0): the core starts afresh
+=======  ========================================================================================
+
+The window number of a status packet is that of the window to which the next sample of the input stream would
+belong when the event is seen (0 after a reset, until the first window ends), and for code 5 that of the abandoned
+window. Code 2 is sent only for a front-end reset that begins while the core is out of reset, so a power-up with
+both resets gives code 1 alone.
+
+3.3 Residual stream
+-------------------
+
+Every processed window is sent as 512 words in chip order, once it is final: after the next window has been
+processed. res_first is set on chip 0 and res_last on chip 511. The searcher receives window n before window n + 1.
+
+4 Processing
+============
+
+4.1 Codes
+---------
+
+Each user has a long scrambling code built from two 25-bit sequences, as in 3GPP TS 25.213, section 4.3.2.2:
+x(i + 25) = x(i + 3) + x(i) and y(i + 25) = y(i + 3) + y(i + 2) + y(i + 1) + y(i), modulo 2. A code state holds
+x(i) to x(i + 24) in bits 0 to 24 of the x register, and y alike. Advancing by one chip shifts each register down by
+one bit and puts the feedback bit into bit 24. For user chip n (counted from the chip at which the state was loaded)
+the code bits are
+
+- c1(n) = x(n) xor y(n),
+- c2(n) = x(n+4) xor x(n+7) xor x(n+18) xor y(n+4) xor y(n+6) xor y(n+17).
+
+A bit b stands for the value 1 - 2b. The complex scrambling value is S(n) = sI(n) + j sQ(n) with sI(n) = c1(n) and
+sQ(n) = c1(n) (-1)^n c2(2 floor(n/2)), where the parity of n is that of the global chip index of the user chip
+(window starts are even). The DPCCH channelisation code is all ones. The DPDCH code has the value +1 at chips whose
+index within the DPDCH symbol, modulo 4, is 0 or 1, and -1 at 2 and 3 (the OVSF code C(SF, SF/4)).
+
+4.2 Symbol timing
+-----------------
+
+A user's DPCCH symbols (256 chips) begin at the chips n with (n - o) mod 256 = 0, where o = slot offset mod 256, and
+its DPDCH symbols (SF chips) at (n - o) mod SF = 0. Finger f of the user receives user chip n at residual chip
+n + delay(f). A symbol is decided in window w when it ends within the window, that is when its last chip n has
+512w <= n <= 512w + 511. Its chips from earlier windows contribute through the partial sums that the block keeps
+(section 4.4).
+
+In the first window after a record with load_code = 1 is applied (or with load_code = 0 for a user that was not
+enabled in the window before), no symbol that begins before the first DPCCH boundary in the window is decided: the
+block counts chips from that boundary, b1 = 512w + o. A record with load_code = 0 for a user that
+stays enabled keeps the running code state, slot offset and spreading factor, and takes the other fields from the
+packet.
+
+4.3 Despreading
+---------------
+
+For each finger f and antenna a, and each user chip n of the window, the residual value r = rI + j rQ at residual
+chip n + delay(f) is multiplied by the conjugate scrambling value:
+
+- yI(n) = rI sI(n) + rQ sQ(n)
+- yQ(n) = rQ sI(n) - rI sQ(n)
+
+Over each symbol, zD = sum of y(n) times the DPDCH code value and zC = sum of y(n). Each finger's tap h = hI + j hQ
+of antenna a weights them (maximal-ratio combining):
+
+- mD = hI zD,I + hQ zD,Q
+- mC = hI zC,Q - hQ zC,I
+
+A symbol's combined metric is the sum of mD (mC) over all fingers and both antennas and over the windows that its
+chips fall in, each window's part with that window's taps. All sums are exact integers (32 bits suffice).
+
+4.4 Decisions
+-------------
+
+For a combined metric M of a symbol with spreading factor SF (256 for DPCCH), the soft symbol is
+sat8(M >>> (log2(SF) + 8)), where >>> is an arithmetic shift right (rounding towards minus infinity) and sat8 limits
+to -128 .. 127. The hard decision is +1 when M >= 0 and -1 otherwise, which is the sign of the soft symbol.
+
+4.5 Regeneration and cancellation
+---------------------------------
+
+The cancel step of window w covers the user chips of the DPCCH symbols decided in window w: normally
+[s0, s0 + 512) with s0 = 512w - ((512w - o) mod 256), and in a first window [b1, e) where e is the end of the last
+DPCCH symbol decided. For each such user chip n, finger f and antenna a, with decisions d (DPDCH symbol of n) and
+c (DPCCH symbol of n), DPDCH code value cd(n), and gains bd and bc and tap h from the user's record in window w:
+
+- A = bd d cd(n), B = bc c
+- uI = sI A - sQ B, uQ = sI B + sQ A
+- eI = (hI uI - hQ uQ + 16) >>> 5, eQ = (hI uQ + hQ uI + 16) >>> 5
+
+and the residual at chip n + delay(f) becomes r - e, each part limited to -128 .. 127.
+
+4.6 Order of processing
+-----------------------
+
+A window is processed once its chips and the first 128 chips of the next window have arrived. The users enabled in
+the window are ranked by falling power (ties: lower user first), and their fingers in finger order form a list of
+jobs. The list is cut into groups of whole users, each group as many users as fit in L jobs (L is the lane count,
+the LANES parameter, 8 in this block). A job's position in its group is its lane l. For each group in turn, all its
+jobs despread (reading the residual as left by the groups and windows before), then all its jobs cancel. Within one
+cancel step, two subtractions on one residual chip apply in the order of the cycle at which their lanes reach it:
+lane l reaches residual chip p_l + k at cycle (p_l - l) mod 8 + k, where p_l is the residual chip of its first user
+chip. Saturation makes this order visible.
+
+5 Shared resources
+==================
+
+5.1 Configuration and user state
+--------------------------------
+
+A configuration packet applies from the first window whose chip 0 follows its in_last in the input stream. From its
+in_last until the input stream has carried chip 127 of the window after that one, the packet is pending, and a new
+packet for the same user is discarded whole (status code 3). A packet for the same user that arrives after that
+point waits in the input buffer, if it must, until the block has started the window of the pending packet, and is
+then taken. A packet therefore always applies whole, in exactly one window, whatever the processing delay.
+
+The block's own reads of user state and its writes of running code states come before configuration writes, which
+wait in the input buffer. This moves no value seen at a port.
+
+5.2 Residual memory
+-------------------
+
+Two lanes that reach the same residual chip in one cancel step both subtract, in the order of section 4.6; no
+update is lost. Sample writes and residual-stream reads share a bank's write port with the lanes' write-back, which
+comes first; they wait in their buffers. They never touch chips that the lanes use. A window's chips are written by
+the input stream into a free window slot only, and a slot is freed only after the window in it has been sent on the
+residual stream. While no slot is free, in_ready stays low once the input buffer is full.
+
+5.3 Symbol store
+----------------
+
+The combining logic's accesses come before those of the symbol stream, which waits. A window's soft symbols are
+held until sent. The block starts a window only when the store for it is free, that is when the soft symbols of
+the window two before have been sent.
+
+5.4 Memory test and functional access
+-------------------------------------
+
+While the BIST select (section 7) is 1, the functional logic of the core is held cleared: in_ready is low, no
+stream word is offered, and the memories belong to the test. When the select returns to 0, the core starts afresh as
+after a core reset and reports status code 6. Memory contents are lost.
+
+6 Throughput
+============
+
+A window of U users with F fingers each takes 1,024 U F / L core cycles of processing plus at most 10% for lane
+start offsets, pipeline fill and group changes. With 20 users of 4 fingers at L = 8 this is at most 11,264 cycles
+against the 17,733 cycles that a window lasts at 3.84 Mchip/s. When samples arrive faster than the block processes
+them, in_ready limits the input rate, and the window period on the output streams equals the processing time.
+
+7 Test access port and memory test
+==================================
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register that captures 4'b0001. trst_n or five
+clocks with tms = 1 return it to Test-Logic-Reset, where IDCODE is selected. tdo changes on the falling edge of tck
+and is 0 outside the shift states. The instructions are given below.
+
+=======  ============  =====  ===========================================================================
+Code     Name          Bits   Data register
+=======  ============  =====  ===========================================================================
+0001     IDCODE        32     32'h151C0001
+0010     MBIST_CTRL    2      bit 0 BIST select, bit 1 start; Update-DR loads the select and, with start = 1,
+                              launches a run; Capture-DR loads {0, select}
+0011     MBIST_STATUS  16     [13:0] fail per memory, [14] done, [15] running (capture only)
+1111     BYPASS        1      bypass; every other code selects BYPASS too
+=======  ============  =====  ===========================================================================
+
+A run tests all 14 memories at once at the core clock with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0) on all-zero and all-one words. The fail bits are in the order residual banks 0 to 7, symbol memories 0
+to 3, user-state memories 0 and 1, and hold until the next start. A start with the select at 0 is ignored.
+
+8 Resets
+========
+
+Each domain has an active-low reset, asserted asynchronously and released through a synchronizer. In test_mode the
+synchronizers are bypassed. No port accepts a transfer while the logic behind it is in reset.
+
+The effect of each reset alone is given below.
+
+==========  ==================================================================================================
+Reset       Effect
+==========  ==================================================================================================
+rst_core_n  The core clears. The input buffer is flushed on both sides and in_ready is low until the flush ends.
+            Stream words in progress are cut: valid falls, and the next word sent begins a new packet or window
+            with its first flag. After the reset the first symbol-stream packet is status code 1, every user is
+            disabled, and the input is resynchronized (section 3.1).
+rst_fe_n    The front-end side clears and the input buffer is flushed on both sides. The core abandons every
+            window not yet sent, cuts the stream words in progress, disables every user, sends status code 2 and
+            resynchronizes the input, as after a core reset.
+trst_n      The test access port returns to Test-Logic-Reset and the BIST select to 0 (which ends a memory test,
+            section 5.4). Nothing else changes.
+==========  ==================================================================================================
+
+After the resynchronization the first sample with in_last = 1 is taken as the marker, and configuration words are
+taken from the first word with in_first = 1. In the first cycle after a reset ends, in_ready may still be low; the
+first word that in_ready accepts is handled by these rules. sym_ready and res_ready are ignored during a reset.
