@@ -1,0 +1,232 @@
+==========================================
+sic block plan
+==========================================
+
+1 Design
+========
+
+``sic`` is one flat hardened block in IHP SG13G2. It takes chip-rate samples of two antennas from the radio front
+end, cancels the users of one WCDMA uplink carrier in windows of 512 chips, and returns soft symbols to the channel
+decoder and the cleaned residual to the searcher. The chip carries three instances of it. What is seen at the ports
+is specified in the interface specification; this plan gives the units, memories, schedule, clocking, test,
+floorplan and power grid, with the sizes and margins derived from the requirements.
+
+The block has one sign-off level, ``sic``, with its configuration in signoff/sic.toml and the specification's limits
+in signoff/sic.limits.toml.
+
+2 Units
+=======
+
+Each window is processed in groups. A group holds the fingers of whole users, at most L jobs, issued in falling
+order of user power. A lane runs each job in two passes over the residual: a despread pass of 512 cycles and a
+cancel pass of 512 cycles. Lanes move in lock step, so the fingers of one user complete a symbol within 7 cycles of
+each other, and the combiner decides each symbol during the despread pass as soon as all of the user's fingers have
+it. The RTL units are listed below, one module per file, with their instance names.
+
+==================  =====================  ===================  =============================================================
+Unit                Module                 Instance             Function
+==================  =====================  ===================  =============================================================
+Ingest              sic_ingest             u_ingest             input stream on clk_fe, asynchronous FIFO of 16 words, marker
+                                                                and packet decode, sample and configuration writes
+User state          sic_user_state         u_ustate             two 256x64 memories, select bit and pending commit per user,
+                                                                running code states
+Window scheduler    sic_scheduler          u_sched              window and chip counters, power ranking, groups, lane start
+                                                                offsets, pass sequencing, port B grants
+Lane                sic_lane               u_lane[0..L-1]       scrambling and OVSF codes, despread, tap weighting per
+                                                                symbol, chip regeneration, subtract and saturate
+Bank crossbar       sic_crossbar           u_xbar               lane-to-bank rotation, read and write paths, hazard check and
+                                                                forwarding
+Residual bank       sic_residual_bank      u_bank[0..7]         one two-port 256x32 memory with its read register and write
+                                                                history
+Combiner            sic_combiner           u_comb               combined metrics per user and symbol, decisions, partial sums
+                                                                at window edges, decisions for the cancel pass
+Symbol store        sic_symbol_store       u_symstore           four single-port 256x32 memories
+Symbol output       sic_symbol_out         u_symout             soft-symbol and status packets
+Residual output     sic_residual_out       u_resout             final windows on the residual stream
+Test access port    sic_tap                u_tap                IEEE 1149.1 TAP with IDCODE, BYPASS and the BIST registers
+Memory BIST         sic_mbist              u_mbist              March C- over all 14 memories at 133 MHz
+==================  =====================  ===================  =============================================================
+
+The wrappers sic_sram_2p_256x32, sic_sram_1p_256x32 and sic_sram_1p_256x64 hold the kit's macros, sic_clock_gate
+holds the kit's clock-gate cell sg13g2_slgcp_1 with its test enable on scan_en, and sic_sync, sic_reset_sync and
+sic_async_fifo hold every clock-domain crossing. Parameters stand in sic_pkg.
+
+The lane count L is the LANES parameter. Every unit is written for 6, 7 and 8 lanes. Because groups hold whole
+users, two users of 4 fingers fit a group only at 8 lanes. At 6 or 7 lanes 20 such users take 20 groups, or 20,480
+cycles, which misses the window of 17,733 cycles. The lane count is therefore 8. The cell counts of each value tried at the first synthesis are recorded in runs/.
+
+3 Memories
+==========
+
+All 14 memories are the kit's macros at the specified size, listed below. Each wrapper ties A_DLY and B_DLY to 1 and
+the macro's own BIST pins to 0, and multiplexes the BIST engine onto the functional pins, so that BIST tests the
+functional path at speed and the tied pins need no hold repair.
+
+=============  ================================  =====  ================  ============================================
+Memory         Macro                             Count  Size (um)         Use
+=============  ================================  =====  ================  ============================================
+Residual       RM_IHPSG13_2P_256x32_c2_bm_bist   8      702.83 x 136.97   chip c of window slot s in bank c mod 8,
+                                                                          address 64 s + c div 8
+Symbol store   RM_IHPSG13_1P_256x32_c2_bm_bist   4      416.64 x 118.78   one pair per window parity
+User state     RM_IHPSG13_1P_256x64_c2_bm_bist   2      784.48 x 118.78   12 words per user, 20 users
+=============  ================================  =====  ================  ============================================
+
+The macros hold 1.154 mm2. Every signal pin lies on the macro's south edge, and the macros block Metal1 to Metal4. At
+the slow corner a read takes up to 5.45 ns from CLK to DOUT, which leaves 7.5 - 5.45 - 0.225 (uncertainty) - 0.1
+(register setup) = 1.7 ns less clock skew for the wire to the read register. The read register therefore sits at
+the DOUT pins, with no logic before it, on the same clock branch as its macro. Address and data pins need up to
+1.09 ns of hold, which takes about two delay cells per input at the slow corner.
+
+The four residual window slots rotate. While window n is processed, the ingest writes the rest of window n + 1 and
+window n + 2, and window n - 1, final once window n has been processed, is sent to the searcher. A slot is freed only
+after its window has been sent. A window is processed once its last chip and the first 128 chips of the next window
+have arrived, because finger delays run from 0 to 127 chips.
+
+Each user has a select bit naming the user-state copy that holds its current record. A configuration packet writes
+the whole record into the other copy, and the select bit flips when the scheduler starts the window from which the
+packet applies. The running code states (at the window start and at the first undecided DPCCH boundary) are hardware
+fields written into the selected copy.
+
+A symbol-store pair holds one window's soft symbols and the partial sums of the symbols that straddle its end. At
+SF 8 a user has 64 DPDCH soft symbols of 8 bits (16 words), one word of DPCCH soft symbols and two words of partial
+sums: 19 words, or 380 words for 20 users, within the 512 words of a pair.
+
+4 Residual read-modify-write
+============================
+
+A pass starts at residual chip p (the window start plus the finger delay for despread, the first undecided DPCCH
+boundary plus the finger delay for cancel). Lane l starts d = (p - l) mod 8 cycles after the pass start, so that in
+every cycle t it reaches bank (l + t) mod 8 and no two lanes meet at a bank. The cancel pass of one chip runs through
+the stages below, with address to write-back in 5 cycles.
+
+====  =========  ==========================================================================
+Edge  Stage      Action
+====  =========  ==========================================================================
+0     issue      lane registers chip address and regenerated chip
+1     read       crossbar routes the address; port A samples it
+2     capture    DOUT registered beside the macro
+3     return     crossbar returns the word to the lane with the hazard check's match
+4     subtract   forward, subtract, saturate and write select in one cycle
+5     write      crossbar routes the write; port B samples address and data
+====  =========  ==========================================================================
+
+Two lanes whose residual ranges overlap reach the same chip 1 to 7 cycles apart. A read whose port A edge comes at or
+before the port B edge of an earlier write to the same address returns stale data. Each bank therefore keeps its
+last 4 port B writes beside the writes in flight, and the hazard check compares every read with all writes that land
+from its own port A edge up to its subtract edge, same edge included, and forwards the newest match.
+
+The despread pass uses port A only. Sample writes and residual-output reads use port B of a bank whose port B no lane
+write-back claims in that cycle, and otherwise wait in their 16-word buffers.
+
+5 Schedule and throughput
+=========================
+
+A window of U users with F fingers takes 1,024 U F / L cycles plus overhead. At L = 8, 20 users of 4 fingers form
+10 groups of 1,024 cycles, 10,240 cycles in all. The overhead per pass is the largest lane start offset (7 cycles),
+the read-modify-write depth (5 cycles) and the drain of the last symbol through the combiner (about 10 cycles), about
+22 cycles, or 440 cycles for the 20 passes of a window, plus the ranking of the users at the window start (at most
+about 40 cycles). The total of about 10,720 cycles is 4.7% over the ideal figure, within the 10% allowed (11,264),
+and well inside the 17,733 cycles that a window lasts at 3.84 Mchip/s and 133.3 MHz. The bench's sustained run
+measures it (runs/).
+
+The ingest receives about 15 chips during one cancel pass, when every bank's port B is taken by write-back at 8
+lanes, so its 16-word buffer is enough at the real chip rate. When the bench offers samples faster, in_ready holds
+them back.
+
+6 Clocks, resets and modes
+==========================
+
+The three clocks are asynchronous to each other, as given below. Every crossing uses sic_sync or the Gray-coded
+FIFO, and is bounded by set_max_delay of 7.5 ns at most.
+
+========  ========  ==================  ==========  ===================
+Clock     Port      Functional          Shift       Entry
+========  ========  ==================  ==========  ===================
+clk_core  clk_core  7.5 ns (133.3 MHz)  40 ns       southwest corner
+clk_fe    clk_fe    16.276 ns           40 ns       west edge
+tck       tck       40 ns               40 ns       south edge
+========  ========  ==================  ==========  ===================
+
+Uncertainty is 0.225 ns for setup and 0.05 ns for hold on every clock, with 5% OCV. In func, test_mode = 0, scan_en = 0
+and the BIST select is 0 by case analysis. In shift, test_mode = 1 and scan_en = 1 and all three clocks run at 25 MHz.
+In mbist, clk_core runs at 133 MHz with the BIST select at 1. Setup is timed at slow_1p08V_125C, hold at the slow
+corner and at fast_1p32V_m40C, and power and IR drop at typ_1p20V_25C.
+
+Each domain has its own active-low reset, asserted asynchronously and released through sic_reset_sync, which
+test_mode bypasses. The interface specification, section 8, gives what each reset alone does.
+
+The clk_core tree has at most 3.0 ns of insertion delay and 0.6 ns of skew over all register and memory clock pins
+at every corner. It is a trunk on Metal5 and TopMetal1 from the southwest corner to the middle of the lane band, with
+the tool's trees below its taps. The budget is 1.2 ns for the trunk, 1.4 ns for the leaves and 0.4 ns of margin.
+
+7 Test
+======
+
+Every flop is on a scan chain. Chains 0 to 7 hold clk_core flops and are balanced within 5%, chain 8 holds clk_fe
+and chain 9 holds tck. No chain mixes clocks, and none ends on a synchronizer's first stage. Flops are swapped for
+scan flops after the floorplan and stitched by location after the first global placement. Memory BIST is started and
+read through the TAP (interface specification, section 7).
+
+8 Floorplan
+===========
+
+The outline is a 4:3 rectangle at 52% utilization, with utilization taken as standard-cell and macro area over the
+core area on the routed design, without fill. It must also be wide enough for a macro row: two banks and a symbol
+memory are 2 x 702.83 + 416.64 = 1,822.3 um, and two gaps of at least 50 um make 1,922.3 um, plus the halos at both
+ends. The trial floorplan uses a die of 2,200 x 1,650 um. The outline is fixed at RTL freeze from the routed
+standard-cell area of the first full pass and the macro area of 1.154 mm2, as core area = (cell area + 1.154 mm2) /
+0.52, with the 4:3 ratio, and no narrower than the macro rows need.
+
+The macros form four rows of two banks and one symbol memory, two along the north core edge and two along the south,
+with their pins facing a central band that holds the lanes and the crossbar, as drawn below. The north rows are R0
+(pins south) and the south rows MX (pins north). The user-state pair stands at the west end of the central band, face
+to face, beside the ingest and the scheduler.
+
+::
+
+    north edge   [ bank 0 ] gap [ bank 1 ] gap [ symbol 0 ]     row N1, R0
+                 channel: wrappers of banks 0, 1 and symbol 0
+                 [ bank 2 ] gap [ bank 3 ] gap [ symbol 1 ]     row N2, R0
+    west: ingest, user state pair, scheduler | lanes and crossbar | combiner | east: outputs
+                 [ bank 4 ] gap [ bank 5 ] gap [ symbol 2 ]     row S2, MX
+                 channel: wrappers of banks 6, 7 and symbol 3
+    south edge   [ bank 6 ] gap [ bank 7 ] gap [ symbol 3 ]     row S1, MX
+                 JTAG, scan, test; clk_core at the southwest corner
+
+Each outer bank needs about 115 wires to the crossbar, so about 400 signals pass each inner row. They cross it on
+TopMetal1 (3.28 um pitch, about 550 tracks over a row, less the grid's straps) and through the gaps of at least 50 um
+between the macros of every row, which carry vertical Metal2 and Metal4. The gaps of the outer and inner rows are
+aligned. The ingest stream enters on the west edge, both output streams leave on the east edge, and test and JTAG
+pins stand on the south edge. Layers are Metal1 to TopMetal1; TopMetal2 is left to the chip.
+
+9 Power grid
+============
+
+The supply is one always-on domain, VDD and VSS at 1.2 V. The kit's cells carry their own well ties, so no tap cells
+are placed. The chip's grid feeds each rail at five fixed taps on TopMetal1: three on the north edge at 1/6, 1/2 and
+5/6 of the die width and two on the south edge at 1/4 and 3/4. At each tap the VDD pin is centred 25 um west and the
+VSS pin 25 um east of the point, each 20 um wide. These points are the only sources of the IR-drop analysis.
+
+The grid is vertical TopMetal1 straps over horizontal Metal5 straps, Metal5 straps across each macro to its VDD!,
+VDDARRAY! and VSS! pins on Metal4, and Metal1 rails. Wide horizontal buses along the north and south edges spread
+the tap current.
+
+The limit is 2% per rail at 1.25 times the workload power, measured from the taps. Static drop scales with current,
+so the limit at the workload power is 2% / 1.25 = 1.6%, or 19.2 mV. The chip's own drop up to the taps adds to it and
+is the chip's share. Until the workload is measured the grid is sized for 100 mW, which is 83 mA at 1.2 V and 104 mA
+at 1.25 times that. With five taps a tap carries about 21 mA. Against 70% of the technology LEF's DC limits this
+needs at least 2.0 um of TopMetal1 (15 mA/um), 15 um of Metal5 (2 mA/um) and 22 TopVia1 cuts (1.4 mA a cut) on the
+path out of each tap, and more where the current has not yet spread.
+
+10 Verification
+===============
+
+The interface specification and a Python reference model (model/) come first. The model writes the test cases with
+their expected soft symbols, status packets and residual into tests/cases/. The self-checking testbench (tb/) is
+written from the specification alone. Its runs, and the design-review finding that each covers, are listed in the
+design review document. The sustained run of 20 users with 4 fingers at SF 8 prints ``FIGURE window_cycles N`` (the
+most cycles of any window after the first) and ``FIGURE lanes L``; the limits bound window_cycles times lanes over
+81,920 at 1.10 and window_cycles at 17,733. It also prints the bounds of one fully loaded window, over which the
+activity for power and IR drop is taken.
+
+Flat timing across a hierarchy does not apply to this block, which is flat and has no hardened sub-block.
