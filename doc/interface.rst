@@ -83,7 +83,7 @@ the block discards samples up to and including the next sample with in_last = 1.
 window 0. Windows are numbered from there, modulo 256 in every field that carries the number. A sample with in_last =
 1 at a chip other than 511, or chip 511 without in_last, is a framing error. The window in which it occurs is
 abandoned (never processed or sent), a status packet reports it, and the block discards samples up to the next
-in_last as above, keeping the window count.
+in_last after the faulty sample. The abandoned window keeps its number, so the next window is numbered one higher.
 
 A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
 in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
@@ -191,7 +191,8 @@ In the first window after a record with load_code = 1 is applied (or with load_c
 enabled in the window before), no symbol that begins before the first DPCCH boundary in the window is decided: the
 block counts chips from that boundary, b1 = 512w + o. A record with load_code = 0 for a user that
 stays enabled keeps the running code state, slot offset and spreading factor, and takes the other fields from the
-packet.
+packet. A record with load_code = 0 for a user that was not enabled in the window before acts as one with
+load_code = 1.
 
 4.3 Despreading
 ---------------
@@ -251,7 +252,7 @@ chip. Saturation makes this order visible.
 --------------------------------
 
 A configuration packet applies from the first window whose chip 0 follows its in_last in the input stream. From its
-in_last until the input stream has carried chip 127 of the window after that one, the packet is pending, and a new
+in_last until the input stream has carried chip 127 of the window after the one it applies from, the packet is pending, and a new
 packet for the same user is discarded whole (status code 3). A packet for the same user that arrives after that
 point waits in the input buffer, if it must, until the block has started the window of the pending packet, and is
 then taken. A packet therefore always applies whole, in exactly one window, whatever the processing delay.

@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------
+# channel.py   Uplink channel and input stream builder
+# ------------------------------------------------------------------
+
+from collections import defaultdict
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+from sic_model import (CODE_MASK, FINGERS, LOOKAHEAD, PACKET_WORDS, WINDOW, DPCCH_SF,
+                       InputWord, LongCode, UserRecord, dpdch_code, encode_packet, pack_chip,
+                       regenerate, sample)
+
+
+@dataclass(frozen=True)
+class Transmission:
+    record: UserRecord
+    code:   LongCode
+
+
+# ------------------------------------------------------------------
+# Channel
+# ------------------------------------------------------------------
+
+class Channel:
+    """Sum of the users' finger signals per antenna, small noise, 8-bit samples."""
+
+    def __init__(self, seed, noise=1.0):
+        self.rng = np.random.default_rng([seed, 2])
+        self.noise = noise
+        self.sent = {}
+
+    def symbol(self, user, origin, kind, index):
+        key = (user, origin, kind, index)
+        if key not in self.sent:
+            self.sent[key] = int(self.rng.choice((-1, 1)))
+        return self.sent[key]
+
+    def build(self, plan, length):
+        """Samples of global chips 0 to length - 1, rows a0 I, a0 Q, a1 I, a1 Q."""
+        total = np.zeros((4, length), dtype=np.int64)
+        for window, users in enumerate(plan):
+            start = WINDOW * window
+            stop = min(start + WINDOW, length)
+            if start >= stop:
+                break
+            for user in sorted(users):
+                self.transmit(total, user, users[user], np.arange(start, stop))
+
+        if self.noise:
+            total += np.rint(self.rng.normal(0.0, self.noise, total.shape)).astype(np.int64)
+        return np.clip(total, -128, 127)
+
+    def transmit(self, total, user, transmission, chips):
+        record, code = transmission.record, transmission.code
+        phase = record.phase
+        data = np.array([self.symbol(user, code.origin, "dpdch", int(k))
+                         for k in (chips - phase) // record.spreading_factor])
+        control = np.array([self.symbol(user, code.origin, "dpcch", int(j))
+                            for j in (chips - phase) // DPCCH_SF])
+
+        # Same rounding as the regeneration, so that correct decisions cancel exactly
+        a = record.beta_d * data * dpdch_code(chips, phase)
+        b = record.beta_c * control
+        s_i, s_q = code.values(int(chips[0]), int(chips[-1]) + 1)
+        for finger in range(record.fingers):
+            target = chips + record.delays[finger]
+            inside = target < total.shape[1]
+            chips_e = regenerate(s_i, s_q, a, b, record.taps[finger])
+            total[:, target[inside]] += chips_e[:, inside]
+
+
+# ------------------------------------------------------------------
+# Input stream of one run
+# ------------------------------------------------------------------
+
+def packet_words(data, first=0, last=PACKET_WORDS - 1):
+    """Configuration words with in_first and in_last on the given word indices."""
+    return [InputWord(1, int(index == first), int(index == last), word) for index, word in enumerate(data)]
+
+
+class Scenario:
+    """Configuration plan, channel and word order of one input stream."""
+
+    def __init__(self, windows, seed, noise=1.0, tail=LOOKAHEAD):
+        self.windows = windows
+        self.tail = tail
+        self.rng = np.random.default_rng([seed, 1])
+        self.channel = Channel(seed, noise)
+        self.plan = [dict() for _ in range(windows + 1)]
+        self.inserts = defaultdict(list)
+        self.lead = [sample(self.noise_chip()) for _ in range(2)] + [sample(self.noise_chip(), last=1)]
+        self.sample_first = set()
+        self.skipped = 0             # windows the block numbers before window 0 of the plan
+        self.cache = {}
+
+    def noise_chip(self):
+        return tuple(int(value) for value in self.rng.integers(-4, 5, 4))
+
+    # Random fields
+    def random_taps(self, count, low, high):
+        taps = []
+        for _ in range(count):
+            magnitude = self.rng.uniform(low, high, 2)
+            angle = self.rng.uniform(0, 2 * np.pi, 2)
+            taps.append(tuple(int(value) for value in (
+                np.rint(magnitude[0] * np.cos(angle[0])), np.rint(magnitude[0] * np.sin(angle[0])),
+                np.rint(magnitude[1] * np.cos(angle[1])), np.rint(magnitude[1] * np.sin(angle[1])))))
+        return taps
+
+    def random_code(self):
+        return int(self.rng.integers(1, CODE_MASK + 1)), int(self.rng.integers(0, CODE_MASK + 1))
+
+    def record(self, user, fingers=4, delays=None, taps=None, load_code=True, enable=True, power=1000,
+               beta_d=8, beta_c=4, sf_sel=0, slot_offset=0, code=None):
+        """Record with the unused finger words and, where not loaded, the code words filled at random."""
+        delays = list(delays if delays is not None else sorted(self.rng.integers(0, 128, fingers)))
+        taps = list(taps if taps is not None else self.random_taps(fingers, 8, 24))
+        while len(delays) < FINGERS:
+            delays.append(int(self.rng.integers(0, 128)))
+            taps.append(tuple(int(value) for value in self.rng.integers(-128, 128, 4)))
+        x, y = code if code is not None else self.random_code()
+        return UserRecord(user=user, enable=enable, load_code=load_code, power=power, beta_d=beta_d,
+                          beta_c=beta_c, sf_sel=sf_sel, fingers=fingers, slot_offset=slot_offset, x=x, y=y,
+                          delays=tuple(int(delay) for delay in delays), taps=tuple(taps))
+
+    # Placement
+    def insert(self, at, words):
+        """Place words before sample (window, chip), or at "lead" (before window 0) or "end"."""
+        self.inserts[at].extend(words)
+
+    def configure(self, record, window, at=None, data=None):
+        """Send a packet that the block takes, and enter its effect in the plan from window on."""
+        if at is None:
+            at = "lead" if window == 0 else (window - 1, WINDOW // 2)
+        self.insert(at, packet_words(data or encode_packet(record)))
+
+        previous = self.plan[window - 1].get(record.user) if window > 0 else None
+        if not record.enable:
+            transmission = None
+        elif record.load_code:
+            transmission = Transmission(record, LongCode(record.x, record.y, WINDOW * window))
+        elif previous is not None:
+            kept = previous.record
+            effective = replace(record, sf_sel=kept.sf_sel, slot_offset=kept.slot_offset, x=kept.x, y=kept.y)
+            transmission = Transmission(effective, previous.code)
+        else:
+            raise ValueError("the plan enables users only with load_code = 1")
+
+        for users in self.plan[window:]:
+            users.pop(record.user, None)
+            if transmission is not None:
+                users[record.user] = transmission
+
+    # Stream
+    def samples(self, length=None):
+        length = length or WINDOW * self.windows + self.tail
+        if length not in self.cache:
+            self.cache[length] = self.channel.build(self.plan, length)
+        return self.cache[length]
+
+    def words(self):
+        chips = self.samples()
+        words = list(self.lead) + self.inserts["lead"]
+        for chip in range(WINDOW * self.windows + self.tail):
+            window, index = divmod(chip, WINDOW)
+            words.extend(self.inserts.get((window, index), []))
+            words.append(sample(chips[:, chip], last=int(index == WINDOW - 1),
+                                first=int((window, index) in self.sample_first)))
+        words.extend(self.inserts["end"])
+        return words
+
+    def check(self, result):
+        """Compare the configuration the model applied in every window with the plan."""
+        for entry in result.trace:
+            planned = self.plan[entry["window"] - self.skipped]
+            if set(planned) != set(entry["users"]):
+                raise AssertionError(f"window {entry['window']}: users {sorted(entry['users'])}, "
+                                     f"planned {sorted(planned)}")
+            for user, (record, origin, _) in entry["users"].items():
+                want = planned[user]
+                fingers = record.fingers
+                if (compared_fields(record) != compared_fields(want.record)
+                        or origin != want.code.origin + WINDOW * self.skipped
+                        or record.delays[:fingers] != want.record.delays[:fingers]
+                        or record.taps[:fingers] != want.record.taps[:fingers]):
+                    raise AssertionError(f"window {entry['window']}: user {user} record differs from the plan")
+
+
+def compared_fields(record):
+    return (record.power, record.beta_d, record.beta_c, record.sf_sel, record.fingers, record.slot_offset,
+            record.x, record.y)

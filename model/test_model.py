@@ -1,0 +1,129 @@
+# ------------------------------------------------------------------
+# test_model.py   Self-checks of the reference model
+# ------------------------------------------------------------------
+
+import numpy as np
+
+from channel import Scenario, packet_words
+from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_PENDING, WINDOW, LongCode, SicModel,
+                       decided_symbols, encode_packet, parse_symbol_packets, status_word, unpack_chip)
+
+
+# ------------------------------------------------------------------
+# Scrambling code
+# ------------------------------------------------------------------
+
+def recursion(x, y, count):
+    """x and y sequences straight from the recursions."""
+    xs = [x >> bit & 1 for bit in range(CODE_BITS)]
+    ys = [y >> bit & 1 for bit in range(CODE_BITS)]
+    for i in range(count):
+        xs.append((xs[i + 3] + xs[i]) % 2)
+        ys.append((ys[i + 3] + ys[i + 2] + ys[i + 1] + ys[i]) % 2)
+    return xs, ys
+
+
+def test_code_by_hand():
+    # x(0) = 1 and y all ones: worked through the recursions on paper
+    code = LongCode(0x0000001, 0x1FFFFFF, 0)
+    assert code.state(25) == (0x0400001, 0x1400000)
+    s_i, s_q = code.values(0, 2)
+    assert list(s_i) == [1, -1]
+    assert list(s_q) == [-1, -1]
+
+
+def test_code_against_recursion():
+    for x, y, origin in ((0x0000001, 0x1FFFFFF, 0), (0x13A5C0F, 0x0F0F0F0, 1024), (0x1FFFFFF, 0x0000001, 512)):
+        code = LongCode(x, y, origin)
+        xs, ys = recursion(x, y, 2000)
+        s_i, s_q = code.values(origin + 100, origin + 1100)
+        for index, n in enumerate(range(100, 1100)):
+            c1 = xs[n] ^ ys[n]
+            m = 2 * (n // 2)
+            c2 = xs[m + 4] ^ xs[m + 7] ^ xs[m + 18] ^ ys[m + 4] ^ ys[m + 6] ^ ys[m + 17]
+            assert s_i[index] == (1 if c1 == 0 else -1)
+            assert s_q[index] == s_i[index] * (-1) ** n * (1 if c2 == 0 else -1)
+
+        # Register view after a shift of 777 chips
+        register_x = sum(xs[777 + bit] << bit for bit in range(CODE_BITS))
+        register_y = sum(ys[777 + bit] << bit for bit in range(CODE_BITS))
+        assert code.state(origin + 777) == (register_x, register_y)
+
+
+# ------------------------------------------------------------------
+# Clean channel
+# ------------------------------------------------------------------
+
+def clean_scenario(phase, windows=3):
+    scenario = Scenario(windows=windows, seed=7, noise=0.0)
+    first = scenario.record(0, fingers=3, delays=[0, 9, 127],
+                            taps=[(20, 5, -7, 18), (10, -3, 4, 9), (6, 6, -6, 6)],
+                            beta_d=9, beta_c=5, sf_sel=1, slot_offset=phase + 256 * 3)
+    scenario.configure(first, 0)
+    return scenario
+
+
+def test_clean_signs():
+    scenario = Scenario(windows=4, seed=11, noise=0.0)
+    scenario.configure(scenario.record(3, fingers=2, delays=[4, 60], beta_d=10, beta_c=6, sf_sel=0,
+                                       slot_offset=7, power=500), 0)
+    scenario.configure(scenario.record(8, fingers=4, delays=[0, 31, 90, 127], beta_d=7, beta_c=3, sf_sel=3,
+                                       slot_offset=1151, power=900), 1)
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+
+    checked = 0
+    for user, window, data, control in parse_symbol_packets(result.symbols):
+        transmission = scenario.plan[window][user]
+        record, origin = transmission.record, transmission.code.origin
+        epoch_start = origin + record.phase
+        for kind, soft, spreading_factor in (("dpdch", data, record.spreading_factor),
+                                             ("dpcch", control, DPCCH_SF)):
+            symbols = decided_symbols(window, record.phase, spreading_factor, epoch_start)
+            assert len(symbols) == len(soft)
+            for symbol, value in zip(symbols, soft):
+                sent = scenario.channel.symbol(user, origin, kind, symbol)
+                assert (value >= 0) == (sent > 0), (user, window, kind, symbol, value)
+                checked += 1
+    assert checked > 250
+
+
+def test_clean_residual_zero():
+    result = SicModel().run(clean_scenario(phase=0).words())
+    assert len(result.residual) == 2 * WINDOW
+    assert all(unpack_chip(word.data) == (0, 0, 0, 0) for word in result.residual)
+
+
+def test_leading_partial_symbols_stay():
+    # Chips before the first DPCCH boundary are never cancelled
+    result = SicModel().run(clean_scenario(phase=7).words())
+    chips = [unpack_chip(word.data) for word in result.residual]
+    left = [index for index, chip in enumerate(chips) if chip != (0, 0, 0, 0)]
+    assert left and max(left) < 7 + 127
+
+
+# ------------------------------------------------------------------
+# Configuration rules
+# ------------------------------------------------------------------
+
+def test_pending_rule():
+    scenario = Scenario(windows=4, seed=3, noise=1.0)
+    scenario.configure(scenario.record(5, fingers=2, power=100), 0)
+
+    # Window 0 is pending until chip 127 of window 1 has been carried
+    early = scenario.record(5, fingers=2, power=200, load_code=False)
+    late = scenario.record(5, fingers=2, power=300, load_code=False)
+    scenario.insert((1, 127), packet_words(encode_packet(early)))
+    scenario.insert((1, 128), packet_words(encode_packet(late)))
+
+    result = SicModel().run(scenario.words())
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_PENDING, 1, 5)]
+    assert [(first, record.power) for first, record in result.records] == [(0, 100), (2, 300)]
+    assert [entry["users"][5][0].power for entry in result.trace] == [100, 100, 300, 300]
+
+
+if __name__ == "__main__":
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            test()
+            print(f"{name:36} passed")
