@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# settings.mk   Layout settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Design and views
+# ------------------------------------------------------------------
+export DESIGN       = sic
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF       = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export LIB_FILES    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export RC_TCL       = $(PLATFORM_DIR)/setRC.tcl
+
+export MACRO_BANK   = RM_IHPSG13_2P_256x32_c2_bm_bist
+export MACRO_SYMBOL = RM_IHPSG13_1P_256x32_c2_bm_bist
+export MACRO_USTATE = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# A macro's views come from the platform where it has them, else from
+# the SRAM library, as sign-off looks them up.
+macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+MACROS     = $(MACRO_BANK) $(MACRO_SYMBOL) $(MACRO_USTATE)
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
+
+# The platform's list. Clock gates come from the RTL alone.
+export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+# The die is a 4:3 rectangle, so its width sets the whole outline. The
+# margins hold the supply buses (north, south) and rings (west, east).
+export DIE_WIDTH          = 2200
+export DIE_HEIGHT        := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) * 3 / 4 }')
+export UTILIZATION_TARGET = 52
+export CORE_MARGIN_X      = 40
+export CORE_MARGIN_Y      = 100
+export PLACE_SITE         = CoreSite
+
+# ------------------------------------------------------------------
+# Macro placement
+# ------------------------------------------------------------------
+# Gaps in a row of 100 um carry the routes between the outer rows and
+# the central band. At 60 um they overflowed the global route.
+export MACRO_ROW_ORDER = bank bank symbol
+export MACRO_GAP_X     = 100
+export MACRO_ROW_GAP   = 80
+export USTATE_GAP      = 70
+
+# Keep-outs around each memory. The pin side is wider, so that the pins
+# escape ahead of the wrapper registers and hold buffers behind them.
+export MACRO_HALO      = 10
+export MACRO_PIN_HALO  = 16
+
+# Share of cells in the channels between the outer and inner rows,
+# which hold the outer rows' wrapper logic.
+export CHANNEL_DENSITY = 0.3
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+export IO_PLACER_H      = Metal3
+export IO_PLACER_V      = Metal2
+export PIN_MIN_DISTANCE = 2
+export PIN_PITCH_SOUTH  = 10
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+# Sized for 100 mW (83 mA at 1.2 V): 19.2 mV of static drop from the
+# taps, and currents under 70% of the technology's density limits.
+export PDN_VOLTAGE         = 1.2
+export PDN_SIZING_POWER    = 0.100
+export PDN_DROP_PCT        = 1.6
+export PDN_DENSITY_PCT     = 70
+
+export PDN_RAIL_WIDTH      = 0.44
+export PDN_M5_WIDTH        = 2.4
+export PDN_M5_PITCH        = 151.2
+export PDN_STRAP_PITCH     = 61.0
+export PDN_TM1_WIDTH       = 3.0
+export PDN_TAP_STRAP_WIDTH = 12.0
+export PDN_WIDE_SPACING    = 5.0
+export PDN_BUS_WIDTH       = 40.0
+export PDN_BUS_SPACING     = 5.0
+export PDN_BUS_OFFSET      = 6.0
+export PDN_MACRO_WIDTH     = 4.0
+export PDN_MACRO_PITCH     = 30.0
+
+# Taps of the chip grid, as fractions of the die width.
+export TAPS_NORTH          = 1/6 1/2 5/6
+export TAPS_SOUTH          = 1/4 3/4
+export TAP_PIN_OFFSET      = 25
+export TAP_PIN_WIDTH       = 20
+export TAP_PIN_DEPTH       = 10
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+export SCAN_CELL_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CLOCKS   = clk_core:8 clk_fe:1 tck:1
+export SCAN_ENABLE   = scan_en
+export SCAN_IN       = scan_in
+export SCAN_OUT      = scan_out
+export SCAN_BALANCE  = 0.05
+export SCAN_COLUMN   = 40
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------
+# Placement repair
+# ------------------------------------------------------------------
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT    = 100
+export MAX_UTILIZATION    = 70
+
+# ------------------------------------------------------------------
+# Trial global route
+# ------------------------------------------------------------------
+export MIN_ROUTING_LAYER        = Metal2
+export MAX_ROUTING_LAYER        = TopMetal1
+export ROUTING_LAYER_ADJUSTMENT = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
