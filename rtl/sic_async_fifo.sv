@@ -232,11 +232,11 @@ module sic_async_fifo #(
     // Checks
     // ------------------------------------------------------------------
     write_ready_in_run : assert property (
-        @(posedge wr_clk) wr_ready |-> write_run
+        @(posedge wr_clk) !wr_ready || write_run
     );
 
     read_word_held : assert property (
-        @(posedge rd_clk) (rd_valid && !rd_ready) |-> !load
+        @(posedge rd_clk) !(rd_valid && !rd_ready && load)
     );
 
 endmodule

@@ -34,8 +34,7 @@ module sic_mbist (
     input  logic [2*64-1:0] user_state_rdata
 );
 
-    // March elements: up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-    // down(r1,w0); up(r0)
+    // Six March C- elements, numbered 0 to 5
     localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
     logic        gclk;
@@ -87,11 +86,11 @@ module sic_mbist (
         .q     (start_toggle)
     );
 
-    // Start edge. The edge is taken one cycle late and only with the select
-    // still set: a TAP reset moves the toggle and clears the select at the
-    // same instant, and the one-cycle skew of the two synchronizers must
-    // not turn that into a start. The first cycles after a reset are
-    // skipped until the edge detector holds a real sample.
+    // The start edge is taken one cycle late and only while the select is
+    // set. A TAP reset moves the toggle and clears the select at the same
+    // instant, and the skew between the two synchronizers must not turn
+    // that into a start. The first three cycles after a reset are skipped
+    // until the edge detector holds real samples.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_toggle_seen <= 1'b0;
@@ -109,8 +108,8 @@ module sic_mbist (
     // ------------------------------------------------------------------
     // Engine clock
     // ------------------------------------------------------------------
-    // Stopped in functional operation; kept running after the select
-    // falls until the engine has cleared its running flag.
+    // The engine clock stops in functional operation. It keeps running
+    // after the select falls until the running flag is cleared.
     sic_clock_gate u_clock_gate (
         .clk         (clk),
         .enable      (bist_sel || running),
@@ -235,15 +234,16 @@ module sic_mbist (
             expect_pipe <= '0;
             mismatch    <= '0;
             fail        <= '0;
+        end else if (start) begin
+            read_pipe   <= '0;
+            expect_pipe <= '0;
+            mismatch    <= '0;
+            fail        <= '0;
         end else begin
             read_pipe   <= {read_pipe[0], op_read};
             expect_pipe <= {expect_pipe[0], op_expect};
             mismatch    <= read_pipe[1] ? mismatch_next : '0;
-            if (start) begin
-                fail <= '0;
-            end else begin
-                fail <= fail | mismatch;
-            end
+            fail        <= fail | mismatch;
         end
     end
 
