@@ -295,7 +295,9 @@ them, in_ready limits the input rate, and the window period on the output stream
 ==================================
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register that captures 4'b0001. trst_n or five
-clocks with tms = 1 return it to Test-Logic-Reset, where IDCODE is selected. tdo changes on the falling edge of tck
+clocks with tms = 1 return it to Test-Logic-Reset, where IDCODE is selected. trst_n is released through a
+synchronizer on tck, so the port stays in Test-Logic-Reset for the first two rising edges of tck after trst_n
+rises, whatever tms is. tdo changes on the falling edge of tck
 and is 0 outside the shift states. The instructions are given below.
 
 =======  ============  =====  ===========================================================================

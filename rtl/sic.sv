@@ -55,6 +55,7 @@ module sic
     // resets and test
     logic                     core_rst_n;
     logic                     fe_rst_n;
+    logic                     tck_rst_n;
     logic                     fe_running;
     logic                     core_clear;
     logic                     ingest_rst_n;
@@ -226,6 +227,13 @@ module sic
         .rst_n_out (fe_rst_n)
     );
 
+    sic_reset_sync u_tck_reset (
+        .clk       (tck),
+        .rst_n     (trst_n),
+        .test_mode (test_mode),
+        .rst_n_out (tck_rst_n)
+    );
+
     assign core_clear = bist_sel | ~fe_running;
 
     // The core side of the input buffer is held in reset through a memory
@@ -234,7 +242,7 @@ module sic
 
     sic_tap u_tap (
         .tck               (tck),
-        .trst_n            (trst_n),
+        .trst_n            (tck_rst_n),
         .tms               (tms),
         .tdi               (tdi),
         .tdo               (tdo),

@@ -24,7 +24,14 @@ module sic_reset_sync (
     end
 
     // In scan the reset pin drives the flops directly, so the shift
-    // chain never clears itself through a synchronizer flop.
-    assign rst_n_out = test_mode ? rst_n : released;
+    // chain never clears itself through a synchronizer flop. A mux cell
+    // keeps the bypass one gate: built from logic, the raw reset reached
+    // the flops past the synchronizer with test_mode low.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (released),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -706,11 +706,16 @@ module sic_tb;
       fail("tap: bench state model is not in Test-Logic-Reset after five tms=1 clocks");
   endtask
 
+  // The TAP's reset is released through a synchronizer, so it stays in
+  // Test-Logic-Reset for two tck edges: hold tms high across them.
   task automatic pulse_trst();
+    logic seen;
+
     @(negedge tck);
     tms = 1'b1;
     #(7.3) trst_n = 1'b0;
     #(63.0) trst_n = 1'b1;
+    repeat (2) tap_step(1'b1, 1'b0, seen);
   endtask
 
   // MBIST_CTRL: {start, select}, captures {0, select}
