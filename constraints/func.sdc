@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------
+# func.sdc   Functional mode constraints
+# ------------------------------------------------------------------
+
+set core_period      7.5
+set fe_period        16.276
+set tck_period       40.0
+
+set ingest_budget    7.3
+set symbol_budget    3.0
+set residual_budget  3.75
+set jtag_budget      12.0
+set scan_budget      10.0
+
+source constraints/clocks.sdc
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+# Test mode is off, so the reset synchronizers are in the path.
+set_case_analysis 0 [get_ports test_mode]
+# The tester holds scan enable low outside shift.
+set_case_analysis 0 [get_ports scan_en]
+# The BIST select register is clear in functional operation, so the
+# memories see only the functional address and data paths.
+set_case_analysis 0 [get_pins {u_mbist.u_sel_sync.q*/Q}]
+
+# ------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+source constraints/clk_core_ports.sdc
+source constraints/clk_fe_ports.sdc
+source constraints/tck_ports.sdc
+source constraints/scan_ports.sdc
+
+# Scan data loads only while scan enable is high, which this mode holds low.
+set_false_path -from [get_ports {scan_in[*]}]
+# scan_out shows the last flop of each chain, which nothing reads outside shift.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+source constraints/crossings.sdc

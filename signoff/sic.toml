@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------
+# sic.toml   Sign-off configuration of the sic block
+# ------------------------------------------------------------------
+
+include = "signoff/sic.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/syn/sic.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# Five taps a rail on TopMetal1, at the centres of the tap pins, which are
+# 20 um wide with VDD 25 um west and VSS 25 um east of each tap point.
+# 'make power-sources' copies them from the floorplan figures of the
+# layout, so they follow the die outline.
+[power]
+sources.VDD = [
+    ["TopMetal1",  475.00, 2245.00],
+    ["TopMetal1", 1475.00, 2245.00],
+    ["TopMetal1", 2475.00, 2245.00],
+    ["TopMetal1",  725.00,    5.00],
+    ["TopMetal1", 2225.00,    5.00],
+]
+sources.VSS = [
+    ["TopMetal1",  525.00, 2245.00],
+    ["TopMetal1", 1525.00, 2245.00],
+    ["TopMetal1", 2525.00, 2245.00],
+    ["TopMetal1",  775.00,    5.00],
+    ["TopMetal1", 2275.00,    5.00],
+]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops are swapped in and stitched by the layout flow; the RTL leaves scan_in unread and ties scan_out low."
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fe_n", "trst_n"]
+modes  = ["func", "mbist"]
+reason = "Each reset is asserted asynchronously and released through a two-flop synchronizer of its own clock."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_fe_n", "trst_n"]
+modes  = ["shift"]
+reason = "Test mode bypasses the reset synchronizers, so the tester drives every flop's reset pin directly while the clocks are stopped."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest.u_fifo.write_gray", "u_ingest.u_fifo.read_gray"]
+reason = "Gray-coded pointers of the ingest FIFO, one bit changing per clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest.u_fifo.write_flushed", "u_ingest.u_fifo.read_flushed"]
+reason = "Flush flags of the ingest FIFO, levels that change once per reset of either side."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest.u_fifo.memory"]
+to     = ["u_ingest.u_fifo.rd_data"]
+reason = "A FIFO word is read only once the synchronized write pointer shows it written, and it holds until the read pointer has passed it."
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.released", "u_fe_reset.released"]
+to     = ["u_ingest.u_fifo.u_read_reset_sync.stage", "u_ingest.u_fifo.u_read_reset_sync.q", "u_ingest.u_fifo.u_write_reset_sync.stage", "u_ingest.u_fifo.u_write_reset_sync.q"]
+reason = "Each side of the ingest FIFO sees the other side's reset through a synchronizer that this reset clears and its own clock releases."
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset.released", "u_fe_reset.released"]
+to     = ["u_ingest.u_fifo.write_flushed", "u_ingest.u_fifo.read_flushed"]
+reason = "A flush flag is cleared by the other side's reset; it is set again only after its own side has stopped and seen that reset through a synchronizer, so the release meets no set."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingest.fe_alive"]
+reason = "The core sees the front-end reset as a level through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_sel", "u_tap.bist_start_toggle"]
+reason = "BIST select is a level and the start a toggle, each held for many core clocks."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.done", "u_mbist.running", "u_mbist.fail"]
+reason = "BIST status levels, stable while the TAP captures them."
