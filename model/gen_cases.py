@@ -197,14 +197,20 @@ def offsets():
 
 def mixed():
     scenario = Scenario(windows=4, seed=501)
-    fingers = [3, 2, 4, 1, 4, 3, 2, 1, 4, 2]
-    for user, count in enumerate(fingers):
-        scenario.configure(random_user(scenario, user, fingers=count, sf_sel=user % 6, power=2500), 0)
+    fingers = [1, 1, 1, 1, 4, 3, 2, 2, 4, 4, 1, 1, 1, 1, 1, 1, 1, 1, 2, 3]
+    sf_sels = [0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5, 1, 2, 3, 4, 5, 0, 1, 2]
+    for user, (count, sf_sel) in enumerate(zip(fingers, sf_sels)):
+        scenario.configure(random_user(scenario, user, fingers=count, sf_sel=sf_sel, power=2500), 0)
 
     words, result = run(scenario)
     expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
-    sizes = [sum(fingers[user] for user in group) for group in result.trace[0]["groups"]]
+    groups = result.trace[0]["groups"]
+    sizes = [sum(fingers[user] for user in group) for group in groups]
     assert len(set(sizes)) > 2, sizes
+
+    # A group of eight one-finger users, and one whose fifth user has more fingers
+    assert any(len(group) == LANES for group in groups), groups
+    assert any(len(group) > 4 and fingers[group[4]] > 1 for group in groups), groups
     return {"": (words, result)}
 
 
