@@ -12,6 +12,12 @@ PNR         := laypnr
 PNR_FLAGS   := -exit -no_splash -no_init -threads $(THREADS)
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 
+# Commands that OpenROAD lacks stand in hooks that the flow calls.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# The router's tree builder spends skew on timing unless bounded.
+CTS_TOOL_ARGS := -max_skew 0.3
+
 # ------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------
@@ -21,3 +27,9 @@ VIEWER_ENV   := QT_QPA_PLATFORM=offscreen
 
 # Checks that read a layout through odb in Python.
 ODB_PYTHON   := openroad -python -exit -no_splash -no_init
+
+# ------------------------------------------------------------------
+# Layout merge
+# ------------------------------------------------------------------
+# KLayout's database module in the layout Python.
+LAYOUT_PYTHON := $(PYTHON_EXE)

@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# sim.mk   Simulator runs on the RTL and the netlists
+# ------------------------------------------------------------------
+
+PDK_ROOT      ?= /opt/pdk
+SIM_KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+SIM           := poppy
+SIM_THREADS   := 4
+SIM_SEED      := 1
+SIM_TIMEOUT   := 900
+SIM_DIR       := build/sim
+SIM_FLAGS     := sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+                 --timescale 1ns/1ps
+
+# Kit cells with their paths and checks off, and the memories' functional
+# models. The RTL instantiates kit cells too, so every run reads them.
+SIM_MEMORIES  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SIM_MODELS    := -nospecify +define+FUNCTIONAL \
+                 $(foreach memory,$(SIM_MEMORIES),$(SIM_KIT)/sg13g2_sram/verilog/$(memory).v) \
+                 $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                 $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+SIM_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST ?= build/syn/sic.v
+FINAL_NETLIST ?= build/views/sic.v
+SCAN_REPORT   ?= build/pnr/reports/scan_chains.rpt
+
+.PHONY: sim-checks scan-shift reset-x netlist-bist
+
+sim-checks: scan-shift reset-x netlist-bist
+
+# sim_run(name, top, sources and plusargs): one run with its log and time.
+# It passes on exit 0 with BENCH PASS as the last line of the log, so a
+# run that stops early or times out fails.
+define sim_run
+{ echo "sim $(1)"; \
+  start=$$(date +%s); status=0; \
+  timeout --kill-after=30 $(SIM_TIMEOUT) $(SIM) $(SIM_FLAGS) --top $(2) $(3) > $(SIM_DIR)/$(1).log 2>&1 || status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); echo "$(1) $$seconds" > $(SIM_DIR)/$(1).time; \
+  if [ $$status -eq 0 ] && [ "$$(grep -v '^[[:space:]]*$$' $(SIM_DIR)/$(1).log | tail -n 1)" = "BENCH PASS" ]; then \
+    echo "sim $(1) passed in $$seconds s"; \
+  else \
+    { grep -E 'BENCH FAIL|[Ee]rror|FATAL' $(SIM_DIR)/$(1).log || true; } | head -n 20; \
+    echo "sim $(1) FAILED (exit $$status) in $$seconds s, see $(SIM_DIR)/$(1).log"; false; \
+  fi; }
+endef
+
+# A missing netlist fails the check. It is not made from here, because
+# that would start synthesis or the whole layout flow.
+define need_netlist
+@for file in $(1); do \
+   if [ ! -s $$file ]; then echo "sim: $$file is missing, run the flow that writes it"; exit 1; fi; \
+ done
+endef
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+# The lengths are read again on every run. A chain report newer than the
+# netlist comes from a later stitch, whose netlist is not written yet.
+scan-shift: tb/scan_shift_tb.sv scripts/scan_chains.py
+	$(call need_netlist,$(FINAL_NETLIST))
+	@if [ $(SCAN_REPORT) -nt $(FINAL_NETLIST) ]; then \
+	   echo "sim: $(SCAN_REPORT) is newer than $(FINAL_NETLIST)"; exit 1; fi
+	@mkdir -p $(SIM_DIR)
+	python3 scripts/scan_chains.py $(SCAN_REPORT) $(SIM_DIR)/scan_chains.hex
+	@$(call sim_run,scan_shift,scan_shift_tb,$(SIM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv \
+	   +chains=$(SIM_DIR)/scan_chains.hex)
+
+# ------------------------------------------------------------------
+# Known outputs after reset
+# ------------------------------------------------------------------
+# Every run is made, so one report shows all three.
+reset-x: tb/reset_x_tb.sv $(SIM_RTL)
+	$(call need_netlist,$(SYNTH_NETLIST) $(FINAL_NETLIST))
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	 $(call sim_run,reset_x_rtl,reset_x_tb,$(SIM_MODELS) $(SIM_RTL) tb/reset_x_tb.sv) || failed=1; \
+	 $(call sim_run,reset_x_synth,reset_x_tb,$(SIM_MODELS) $(SYNTH_NETLIST) tb/reset_x_tb.sv) || failed=1; \
+	 $(call sim_run,reset_x_final,reset_x_tb,$(SIM_MODELS) $(FINAL_NETLIST) tb/reset_x_tb.sv) || failed=1; \
+	 exit $$failed
+
+# ------------------------------------------------------------------
+# Memory test and test access port on the final netlist
+# ------------------------------------------------------------------
+BIST_TESTS := tap mbist
+
+netlist-bist: tb/sic_tb.sv
+	$(call need_netlist,$(FINAL_NETLIST))
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	 $(foreach test,$(BIST_TESTS),$(call sim_run,netlist_$(test),sic_tb,$(SIM_MODELS) $(FINAL_NETLIST) tb/sic_tb.sv \
+	   +test=$(test) +period_ns=$(SIM_PERIOD)) || failed=1;) \
+	 exit $$failed
