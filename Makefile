@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 
 include tools/tools.mk
 -include tools/synth.mk
+-include tools/sim.mk
 include flow/settings.mk
 
 export FLOW_DIR    := flow
@@ -16,10 +17,13 @@ export NETLIST     ?= build/syn/sic.v
 export SDC         ?= constraints/func.sdc
 export RESULTS_DIR ?= build/pnr
 export REPORTS_DIR := $(RESULTS_DIR)/reports
+export VIEWS_DIR   ?= build/views
 LOG_DIR            := $(RESULTS_DIR)/logs
 
 .PHONY: place floorplan macros pins scan-swap grid global-place scan-stitch repair \
-        detail-place def picture congestion ir-drop check-floorplan check-place ci-place clean-pnr FORCE
+        detail-place def picture congestion ir-drop check-floorplan check-place ci-place clean-pnr FORCE \
+        route cts post-cts groute droute fill gds views final-picture extract \
+        check-clock-tree check-em check-outline check-route
 
 .DEFAULT_GOAL := place
 place: def picture congestion ir-drop check-floorplan check-place
@@ -108,7 +112,7 @@ $(RESULTS_DIR)/placed.png.sig: $(RESULTS_DIR)/placed.def $(VIEWS) FORCE
 	$(call signature,$(FLOW_DIR)/picture.tcl tools/tools.mk $(RESULTS_DIR)/placed.def $(VIEWS))
 
 $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/placed.png.sig
-	$(call run_stage,picture,$(call VIEWER_RUN,picture))
+	$(call run_stage,picture,PICTURE_SOURCE=$(RESULTS_DIR)/placed.def PICTURE_TARGET=$@ $(call VIEWER_RUN,picture))
 
 # The trial global route keeps its segments and overflow for the map.
 $(eval $(call stage,congestion,congestion,$(RESULTS_DIR)/placed.odb $(SDC),$(RESULTS_DIR)/route_segments.txt))
@@ -130,6 +134,90 @@ congestion: $(RESULTS_DIR)/congestion.png
 ir-drop:    $(REPORTS_DIR)/ir_drop.rpt
 
 # ------------------------------------------------------------------
+# Clock tree, routing and fill
+# ------------------------------------------------------------------
+# These stages time at the slow, fast and typical corners, with every
+# file that the constraints source.
+CORNER_VIEWS = $(FAST_LIB_FILES) $(TYP_LIB_FILES) $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
+LATE_SCRIPTS = $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/timing_summary.tcl $(PNR_HOOKS)
+
+$(eval $(call stage,10_cts,cts,$(RESULTS_DIR)/9_detail_place.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
+$(eval $(call stage,11_post_cts,post_cts,$(RESULTS_DIR)/10_cts.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
+$(eval $(call stage,12_groute,global_route,$(RESULTS_DIR)/11_post_cts.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
+$(eval $(call stage,13_droute,detail_route,$(RESULTS_DIR)/12_groute.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
+$(eval $(call stage,14_fill,fill,$(RESULTS_DIR)/13_droute.odb $(CORNER_VIEWS) $(LATE_SCRIPTS),$(RESULTS_DIR)/final.odb))
+
+# The merge reads the DEF, which the generic rule writes from final.odb.
+$(RESULTS_DIR)/final.gds.sig: $(RESULTS_DIR)/final.def FORCE
+	$(call signature,$(FLOW_DIR)/gds.py tools/tools.mk $(RESULTS_DIR)/final.def $(VIEWS) $(LAYOUT_TECH) \
+	  $(CELL_GDS) $(ADDITIONAL_GDS))
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.gds.sig
+	$(call run_stage,15_gds,$(LAYOUT_PYTHON) $(FLOW_DIR)/gds.py $(RESULTS_DIR)/final.def $@)
+
+# Extracted wires of the final layout, one file a corner.
+$(eval $(call stage,extract,extract,$(RESULTS_DIR)/final.odb $(CORNER_VIEWS),$(RESULTS_DIR)/final_typ.spef))
+$(RESULTS_DIR)/final_slow.spef $(RESULTS_DIR)/final_fast.spef: $(RESULTS_DIR)/final_typ.spef
+
+$(RESULTS_DIR)/final.png.sig: $(RESULTS_DIR)/final.def $(VIEWS) FORCE
+	$(call signature,$(FLOW_DIR)/picture.tcl tools/tools.mk $(RESULTS_DIR)/final.def $(VIEWS))
+
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.png.sig
+	$(call run_stage,final_picture,PICTURE_SOURCE=$(RESULTS_DIR)/final.def PICTURE_TARGET=$@ \
+	  $(call VIEWER_RUN,picture))
+
+cts:           $(RESULTS_DIR)/10_cts.odb
+post-cts:      $(RESULTS_DIR)/11_post_cts.odb
+groute:        $(RESULTS_DIR)/12_groute.odb
+droute:        $(RESULTS_DIR)/13_droute.odb
+fill:          $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def
+gds:           $(RESULTS_DIR)/final.gds
+extract:       $(RESULTS_DIR)/final_typ.spef
+final-picture: $(RESULTS_DIR)/final.png
+route:         gds views final-picture
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+CORNERS   := slow fast typ
+MODES     ?= func:$(SDC) $(OTHER_MODES)
+MODE_SDCS  = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(firstword $(subst :, ,$(mode))).sdc)
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+             $(VIEWS_DIR)/$(DESIGN)_grid.def $(MODE_SDCS) \
+             $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(RESULTS_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(RESULTS_DIR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, netlist and supply grid come from one session.
+$(VIEWS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/final.odb $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,handoff,$(call PNR_RUN,handoff))
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_grid.def: $(VIEWS_DIR)/$(DESIGN).lef
+
+# Each timing model is written in a session of its own, with only its
+# corner's libraries read.
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef $(FLOW_DIR)/timing_model.tcl $(CORNER_VIEWS)
+	@mkdir -p $(@D)
+	$(call run_stage,timing_model_$*,MODEL_CORNER=$* $(call PNR_RUN,timing_model))
+
+# Each mode's constraints as the tree has resolved them.
+define mode_sdc
+$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_slow.spef $(FLOW_DIR)/mode_sdc.tcl $(2) \
+    $(wildcard $(dir $(2))*.sdc)
+	@mkdir -p $$(@D)
+	$$(call run_stage,mode_sdc_$(1),MODE_NAME=$(1) MODE_SDC=$(2) $$(call PNR_RUN,mode_sdc))
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_sdc,$(firstword $(subst :, ,$(mode))),$(lastword $(subst :, ,$(mode))))))
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 # Floorplan and scan targets of the placed layout.
@@ -147,6 +235,22 @@ check-place: $(RESULTS_DIR)/placed.odb
 ci-place: $(RESULTS_DIR)/7_scan_stitch.odb
 	CHECK_DB=$< CHECK_LEGAL=0 $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/check_place.tcl
 	$(MAKE) check-floorplan
+
+# clk_core insertion delay and skew on the extracted wires.
+check-clock-tree: $(RESULTS_DIR)/final.odb $(foreach corner,$(CORNERS),$(RESULTS_DIR)/final_$(corner).spef)
+	CHECK_DB=$< CHECK_SPEF=$(RESULTS_DIR)/final_CORNER.spef CHECK_REPORT=$(REPORTS_DIR)/clock_tree.rpt \
+	  $(PNR) $(PNR_FLAGS) scripts/check_clock_tree.tcl
+
+# Supply currents of sign-off's IR analysis against the density limits.
+EM_DIR ?= build/signoff/$(DESIGN)/ir
+check-em: $(RESULTS_DIR)/final.def
+	$(ODB_PYTHON) scripts/check_em.py $< $(EM_DIR)
+
+# Outline and utilization of the routed design.
+check-outline: $(RESULTS_DIR)/final.def
+	$(ODB_PYTHON) scripts/check_outline.py $<
+
+check-route: check-clock-tree check-outline
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

@@ -186,10 +186,13 @@ foreach inst $placed {
 
 # The channels between the outer and inner rows carry the wrapper
 # logic at a low density, so that the placer leaves room for routes.
+# The rows past the outer row's pin keep-out hold its read registers,
+# which stay firm and may not lie under the density limit.
 set density [expr {round($::env(CHANNEL_DENSITY) * 100)}]
+set registers [expr {$::env(MACRO_PIN_HALO) + $::env(READ_REGISTER_BAND)}]
 create_blockage -region [list $row_left [expr {$n2_y + $bank_height}] \
-  [expr {$row_left + $row_width}] $n1_y] -max_density $density
-create_blockage -region [list $row_left [expr {$s1_y + $bank_height}] \
+  [expr {$row_left + $row_width}] [expr {$n1_y - $registers}]] -max_density $density
+create_blockage -region [list $row_left [expr {$s1_y + $bank_height + $registers}] \
   [expr {$row_left + $row_width}] $s2_y] -max_density $density
 
 write_db $::env(RESULTS_DIR)/2_macros.odb

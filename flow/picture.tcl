@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl   Picture of the placed layout
+# picture.tcl   Picture of a placed or routed layout
 # ------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -7,8 +7,8 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/placed.def
+read_def $::env(PICTURE_SOURCE)
 
-# The supply grid would hide the cells, so it is left out.
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(RESULTS_DIR)/placed.png
+# The supply grid would hide the cells and wires, so it is left out.
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_TARGET)

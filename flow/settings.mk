@@ -18,12 +18,16 @@ export MACRO_SYMBOL = RM_IHPSG13_1P_256x32_c2_bm_bist
 export MACRO_USTATE = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # A macro's views come from the platform where it has them, else from
-# the SRAM library, as sign-off looks them up.
+# the SRAM library, as sign-off looks them up. Liberty comes from the
+# SRAM library first: the platform's copy of the 256x64 view gives the
+# read data's capacitance limit in farads, which sign-off mends.
 macro_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1) $(SRAM_DIR)/$(1)))
+macro_lib  = $(firstword $(wildcard $(SRAM_DIR)/lib/$(1)_$(2).lib $(PLATFORM_DIR)/lib/$(1)_$(2).lib))
 MACROS     = $(MACRO_BANK) $(MACRO_SYMBOL) $(MACRO_USTATE)
 
 export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(call macro_view,lef/$(m).lef))
-export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(call macro_view,lib/$(m)_slow_1p08V_125C.lib))
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(call macro_lib,$(m),slow_1p08V_125C))
+export ADDITIONAL_GDS  = $(foreach m,$(MACROS),$(call macro_view,gds/$(m).gds))
 
 # The platform's list. Clock gates come from the RTL alone.
 export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -33,7 +37,9 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 # ------------------------------------------------------------------
 # The die is a 4:3 rectangle, so its width sets the whole outline. The
 # margins hold the supply buses (north, south) and rings (west, east).
-export DIE_WIDTH          = 2200
+# The first routed pass held 1.817 mm2 of cells and 1.154 mm2 of
+# macros, which fill 52% of the core of a die 2,938 um wide.
+export DIE_WIDTH          = 2940
 export DIE_HEIGHT        := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) * 3 / 4 }')
 export UTILIZATION_TARGET = 52
 export CORE_MARGIN_X      = 40
@@ -56,8 +62,10 @@ export MACRO_HALO      = 10
 export MACRO_PIN_HALO  = 16
 
 # Share of cells in the channels between the outer and inner rows,
-# which hold the outer rows' wrapper logic.
-export CHANNEL_DENSITY = 0.3
+# which hold the outer rows' wrapper logic. A band of 16 um past the
+# outer rows' pin keep-out, four rows, holds their read registers.
+export CHANNEL_DENSITY    = 0.3
+export READ_REGISTER_BAND = 16
 
 # ------------------------------------------------------------------
 # Pins
@@ -116,9 +124,14 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Read registers stand at most this far along the row from their pin.
+export READ_REGISTERS_AT_PINS = 1
+export READ_REGISTER_REACH    = 40
+
 # ------------------------------------------------------------------
 # Placement repair
 # ------------------------------------------------------------------
+export PORT_BUFFER_CELL   = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT    = 100
 export MAX_UTILIZATION    = 70
@@ -129,3 +142,68 @@ export MAX_UTILIZATION    = 70
 export MIN_ROUTING_LAYER        = Metal2
 export MAX_ROUTING_LAYER        = TopMetal1
 export ROUTING_LAYER_ADJUSTMENT = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+
+# ------------------------------------------------------------------
+# Timing corners after placement
+# ------------------------------------------------------------------
+export SLOW_LIB_FILES = $(LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(MACROS),$(call macro_lib,$(m),fast_1p32V_m55C))
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(MACROS),$(call macro_lib,$(m),typ_1p20V_25C))
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# The trunk runs from clk_core to the core's centre with a buffer at
+# least every 1000 um of its length. Each buffer adds about 0.13 ns at
+# the slow corner, and 1000 um of Metal5 about 0.02 ns.
+export CTS_TRUNK_PORT   = clk_core
+export CTS_TRUNK_CELL   = sg13g2_buf_16
+export CTS_TRUNK_STEP   = 1000
+export CTS_TRUNK_LAYERS = Metal5-TopMetal1
+
+# The cells' fanout limit of 8 binds the clock nets too.
+export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS) \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# ------------------------------------------------------------------
+# Repair behind the clock tree
+# ------------------------------------------------------------------
+export HOLD_SLACK_MARGIN = 0.1
+
+# Percent of each slew and capacitance limit kept in hand: sign-off's
+# slow extraction counts 12% more capacitance than the nominal rules.
+export LIMIT_MARGIN = 15
+
+# Modes besides the main one, whose paths repair takes in from here on.
+export OTHER_MODES = shift:constraints/shift.sdc mbist:constraints/mbist.sdc
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+export ANTENNA_CELL   = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export GRT_REPAIR     = 1
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+export ROUTED_REPAIR       = 1
+export ROUTED_SETUP_MARGIN = 0.1
+export ROUTED_HOLD_MARGIN  = 0.05
+
+# ------------------------------------------------------------------
+# Fill and layout
+# ------------------------------------------------------------------
+export FILL_CELLS  = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export LAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+# ------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------
+# The kit's nominal rules, spread by 12% for the slow and fast corners.
+export EXTRACTION_RULES     = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export EXTRACTION_MAX_SCALE = 1.12
+export EXTRACTION_MIN_SCALE = 0.88

@@ -5,10 +5,15 @@
 include = "signoff/sic.limits.toml"
 design  = "design.json"
 
+# The layout folder can point at a saved copy: signoff run ... -D layout=DIR
+[vars]
+synthesis = "build/syn"
+layout    = "build/pnr"
+
 [files]
-synth = "build/syn/sic.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+synth = "$synthesis/sic.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------
 # Modes

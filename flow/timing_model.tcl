@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# timing_model.tcl   Liberty model of the block at one corner
+# ------------------------------------------------------------------
+
+# Only this corner's libraries are read: with several, every model takes
+# the slow corner's clock-to-output, which hides hold at the chip.
+set corner $::env(MODEL_CORNER)
+read_db $::env(RESULTS_DIR)/final.odb
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+source $::env(RC_TCL)
+read_spef $::env(RESULTS_DIR)/final_$corner.spef
+
+# The model would count the ports' driving cells into every arc, so the
+# constraints are read without them.
+rename set_driving_cell ignored_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
+  $::env(VIEWS_DIR)/$::env(DESIGN)_$corner.lib
