@@ -20,7 +20,7 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 export VIEWS_DIR   ?= build/views
 LOG_DIR            := $(RESULTS_DIR)/logs
 
-.PHONY: place floorplan macros pins scan-swap grid global-place scan-stitch repair \
+.PHONY: ci place floorplan macros pins scan-swap grid global-place scan-stitch repair \
         detail-place def picture congestion ir-drop check-floorplan check-place ci-place clean-pnr FORCE \
         route cts post-cts groute droute fill gds views final-picture extract \
         check-clock-tree check-em check-outline check-route
@@ -235,6 +235,20 @@ check-place: $(RESULTS_DIR)/placed.odb
 ci-place: $(RESULTS_DIR)/7_scan_stitch.odb
 	CHECK_DB=$< CHECK_LEGAL=0 $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/check_place.tcl
 	$(MAKE) check-floorplan
+
+# Netlist of the scan-stitched placement, for the equivalence proof.
+$(RESULTS_DIR)/placed.v: $(RESULTS_DIR)/7_scan_stitch.odb
+	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/write_netlist.tcl
+
+# Continuous integration: the bench, mutants and coverage; the flow
+# through global placement with its checks; the placed netlist proved
+# equal to the RTL; the early sign-off on the placed DEF; the model.
+ci:
+	$(MAKE) signoff-ci
+	$(MAKE) ci-place
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/placed.v
+	$(MAKE) early EARLY_DEF=$(RESULTS_DIR)/placed.def
+	python3 model/test_model.py
 
 # clk_core insertion delay and skew on the extracted wires.
 check-clock-tree: $(RESULTS_DIR)/final.odb $(foreach corner,$(CORNERS),$(RESULTS_DIR)/final_$(corner).spef)
