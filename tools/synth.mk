@@ -101,6 +101,11 @@ early: $(EARLY_DEF)
 signoff-quick:
 	signoff run signoff/sic.toml --only lock,design,bench
 
+# The run that CI makes on every landing, in a folder of its own.
+.PHONY: signoff-ci
+signoff-ci:
+	signoff run signoff/sic.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff -j 4
+
 # ------------------------------------------------------------------
 # Supply taps
 # ------------------------------------------------------------------
