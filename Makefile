@@ -20,7 +20,7 @@ export REPORTS_DIR := $(RESULTS_DIR)/reports
 export VIEWS_DIR   ?= build/views
 LOG_DIR            := $(RESULTS_DIR)/logs
 
-.PHONY: ci place floorplan macros pins scan-swap grid global-place scan-stitch repair \
+.PHONY: ci signoff place floorplan macros pins scan-swap grid global-place scan-stitch repair \
         detail-place def picture congestion ir-drop check-floorplan check-place ci-place clean-pnr FORCE \
         route cts post-cts groute droute fill gds views final-picture extract \
         check-clock-tree check-em check-outline check-route
@@ -249,6 +249,14 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/placed.v
 	$(MAKE) early EARLY_DEF=$(RESULTS_DIR)/placed.def
 	python3 model/test_model.py
+
+# The whole sign-off of the routed block and the project's own checks.
+# Every check runs; the target fails if any of them failed.
+signoff: route
+	status=0; \
+	signoff run signoff/sic.toml || status=1; \
+	$(MAKE) -k check-route check-em sim-checks || status=1; \
+	exit $$status
 
 # clk_core insertion delay and skew on the extracted wires.
 check-clock-tree: $(RESULTS_DIR)/final.odb $(foreach corner,$(CORNERS),$(RESULTS_DIR)/final_$(corner).spef)

@@ -36,6 +36,9 @@ foreach query $unmatched {
 # ------------------------------------------------------------------
 # Unconstrained endpoints
 # ------------------------------------------------------------------
+# Scan data has a false path outside shift, which would leave the first
+# flop of each chain unconstrained here; its budget is the shift mode's.
+unset_path_exceptions -from [get_ports $::env(SCAN_IN)*]
 if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
   lappend failures "unconstrained endpoints or unclocked registers, listed above"
 }

@@ -200,7 +200,19 @@ foreach chain $chains {
     $out disconnect
     clear_drivers $old
   }
-  $out connect $previous
+
+  # The last flop of a chain may hold no reset, so scan_out is gated by
+  # scan_en: outside shift it is 0, as in the RTL, and never unknown.
+  set last [lindex $order end]
+  set gate [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] \
+    "scan_out_gate_$index"]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  set gated [odb::dbNet_create [ord::get_db_block] "$::env(SCAN_OUT)_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $out connect $gated
 
   set line [format "chain %d  clock %-8s  flops %5d  first %s  last %s" $index $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
@@ -222,4 +234,5 @@ foreach {clock count} [string map {: " "} $::env(SCAN_CLOCKS)] {
   }
 }
 
+global_connect
 write_db $::env(RESULTS_DIR)/7_scan_stitch.odb

@@ -114,6 +114,7 @@ export SCAN_CLOCKS   = clk_core:8 clk_fe:1 tck:1
 export SCAN_ENABLE   = scan_en
 export SCAN_IN       = scan_in
 export SCAN_OUT      = scan_out
+export SCAN_OUT_GATE = sg13g2_and2_1
 export SCAN_BALANCE  = 0.05
 export SCAN_COLUMN   = 40
 

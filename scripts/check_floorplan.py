@@ -290,6 +290,8 @@ def next_stops(net):
             elif passing.search(inst.getMaster().getName()) and len(inputs(inst)) == 1:
                 outputs = [term for term in inst.getITerms() if term.isOutputSignal() and term.getNet()]
                 nets += [term.getNet() for term in outputs]
+            elif inst.getName().startswith("scan_out_gate_") and iterm.getMTerm().getName() == "A":
+                nets.append(inst.findITerm("X").getNet())
     return found
 
 
