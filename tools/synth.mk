@@ -118,9 +118,11 @@ import json, re, sys
 taps = json.load(open(sys.argv[1]))["taps"]
 def points(net):
     return "".join(f'    ["{tap["layer"]}", {tap["x"]:7.2f}, {tap["y"]:7.2f}],\n' for tap in taps if tap["net"] == net)
-block = f"[power]\nsources.VDD = [\n{points('VDD')}]\nsources.VSS = [\n{points('VSS')}]\n"
 path = "signoff/sic.toml"
-text = re.sub(r"^\[power\]\n(?:.+\n)*", block, open(path).read(), count=1, flags=re.M)
+text = open(path).read()
+for net in ("VDD", "VSS"):
+    block = f"sources.{net} = [\n{points(net)}]\n"
+    text = re.sub(rf"^sources\.{net} = \[\n(?:.*\n)*?\]\n", block, text, count=1, flags=re.M)
 open(path, "w").write(text)
 endef
 export POWER_SOURCES
