@@ -50,19 +50,24 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # 'make power-sources' copies them from the floorplan figures of the
 # layout, so they follow the die outline.
 [power]
+# Activity from one fully loaded window in steady state, which the bench
+# brackets, so idle time between windows does not dilute the peak.
+workload = "test=workload"
+from_ns  = "busy_start_ns"
+to_ns    = "busy_end_ns"
 sources.VDD = [
-    ["TopMetal1",  475.00, 2245.00],
-    ["TopMetal1", 1475.00, 2245.00],
-    ["TopMetal1", 2475.00, 2245.00],
-    ["TopMetal1",  725.00,    5.00],
-    ["TopMetal1", 2225.00,    5.00],
+    ["TopMetal1",  465.00, 2200.00],
+    ["TopMetal1", 1445.00, 2200.00],
+    ["TopMetal1", 2425.00, 2200.00],
+    ["TopMetal1",  710.00,    5.00],
+    ["TopMetal1", 2180.00,    5.00],
 ]
 sources.VSS = [
-    ["TopMetal1",  525.00, 2245.00],
-    ["TopMetal1", 1525.00, 2245.00],
-    ["TopMetal1", 2525.00, 2245.00],
-    ["TopMetal1",  775.00,    5.00],
-    ["TopMetal1", 2275.00,    5.00],
+    ["TopMetal1",  515.00, 2200.00],
+    ["TopMetal1", 1495.00, 2200.00],
+    ["TopMetal1", 2475.00, 2200.00],
+    ["TopMetal1",  760.00,    5.00],
+    ["TopMetal1", 2230.00,    5.00],
 ]
 
 # ------------------------------------------------------------------
