@@ -173,9 +173,16 @@ read through the TAP (interface specification, section 7).
 The outline is a 4:3 rectangle at 52% utilization, with utilization taken as standard-cell and macro area over the
 core area on the routed design, without fill. It must also be wide enough for a macro row: two banks and a symbol
 memory are 2 x 702.83 + 416.64 = 1,822.3 um, and two gaps of at least 50 um make 1,922.3 um, plus the halos at both
-ends. The trial floorplan uses a die of 2,200 x 1,650 um. The outline is fixed at RTL freeze from the routed
-standard-cell area of the first full pass and the macro area of 1.154 mm2, as core area = (cell area + 1.154 mm2) /
-0.52, with the 4:3 ratio, and no narrower than the macro rows need.
+ends. The outline is fixed at RTL freeze from the routed standard-cell area of the first full pass and the macro area
+of 1.154 mm2, as core area = (cell area + 1.154 mm2) / 0.52, with the 4:3 ratio, and no narrower than the macro rows
+need.
+
+The first full pass (run 004) routed 1.817 mm2 of standard cells, four times the area that the plan's estimate of
+31,000 cells implied (run 001 gives the count). The core area is therefore (1.817 + 1.154) / 0.52 = 5.714 mm2. The
+core lies 40.32 um inside the die at the west and east edges and about 103 um inside at the south and north edges,
+where the supply buses run, so a 4:3 die of W x 0.75 W holds a core of about (W - 80.6) x (0.75 W - 205.4). The
+core area of 5.714 mm2 gives W = 2,938 um, rounded up to 2,940 um. The outline is 2,940 x 2,205 um (die area
+6,482,700 um2), where the routed design comes to 52.0% utilization. It is wider than the macro rows need.
 
 The macros form four rows of two banks and one symbol memory, two along the north core edge and two along the south,
 with their pins facing a central band that holds the lanes and the crossbar, as drawn below. The north rows are R0

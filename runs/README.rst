@@ -1,0 +1,25 @@
+==========================================
+sic runs
+==========================================
+
+Each run that decided something is listed below with the commit it ran on and the furthest stage it reached.
+Slacks are at the slow corner in func mode (hold also at the fast corner), from the flow's own timing after the
+stage named; the sign-off figures of a whole run are given in its record. Overflow counts gcell edges over their
+real capacity; DRC counts the router's violations. Area is the die.
+
+====  ========  ================  ========  ======  ================  ========  =====  =================
+Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  DRC    Area
+====  ========  ================  ========  ======  ================  ========  =====  =================
+001   e71e05c   synthesis         +0.26     \-      \-                \-        \-     2.59 mm2 of cells
+002a  e71e05c   placement         +0.55     0       -0.22 (ideal)     0         \-     2,760 x 2,070 um
+002b  c251814   placement         +0.93     0       -0.21 (ideal)     0         \-     2,940 x 2,205 um
+004a  0a1bf5d   detailed route    +0.495    0       +0.225 / +0.106   0         0      2,940 x 2,205 um
+004b  64817f5   detailed route    +0.305    0       +0.204 / +0.099   0         0      2,940 x 2,205 um
+====  ========  ================  ========  ======  ================  ========  =====  =================
+
+Records:
+
+- 001-first-synthesis.rst: cell counts at 6, 7 and 8 lanes, and the lane count
+- 002-trial-placement.rst: the trial placement at 133 MHz, its picture and congestion map
+- 003-mutants.rst: mutants, their survivors and the tests added
+- 004-first-full-pass.rst: the first routed pass, its whole sign-off run and the outline at RTL freeze
