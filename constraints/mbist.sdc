@@ -36,8 +36,6 @@ source constraints/scan_ports.sdc
 
 # Scan data loads only while scan enable is high, which this mode holds low.
 set_false_path -from [get_ports {scan_in[*]}]
-# scan_out shows the last flop of each chain, which nothing reads outside shift.
-set_false_path -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Crossings

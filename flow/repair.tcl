@@ -20,9 +20,10 @@ report_tns
 keep_port_buffers
 buffer_ports -inputs -outputs -max_utilization $::env(MAX_UTILIZATION)
 
-# Inputs under case analysis get none from it, so every input that still
-# meets a cell other than a buffer gets one here. Clock ports are left to
-# the tree.
+# Inputs under case analysis, and outputs that case analysis holds
+# constant (the gated scan outputs), get none from it, so every such port
+# that still meets a cell other than a buffer gets one here. Clock ports
+# are left to the tree.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -31,7 +32,7 @@ foreach clock [all_clocks] {
 }
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL" ||
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getName] in $clock_ports || $net eq "NULL" ||
       [$net getSigType] in {POWER GROUND}} continue
   set bare [lmap iterm [$net getITerms] {
     expr {[regexp {_buf_} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
@@ -40,7 +41,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set base [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
       -buffer_name ${base}_buffer -net_name ${base}_buffered
-    puts "repair: buffer at input [$bterm getName]"
+    puts "repair: buffer at port [$bterm getName]"
   }
 }
 
