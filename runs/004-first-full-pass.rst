@@ -124,8 +124,9 @@ when this record was written, so the block has no DRC result yet; nor have the g
 last. The whole run of 004c has not been made. runs/signoff.csv is not written (the run was made without
 --record).
 
-The current-density check failed on VDD Metal1: 0.262 mA on a 0.26 um segment at (1991.9, 476.5), 144% of the 70%
-bar, at 1.25 times the power of one loaded window. Every other layer and via of VDD stays at 40% or less
+The current-density check failed on Metal1 of both rails, at 1.25 times the power of one loaded window: VDD
+0.262 mA on a 0.26 um segment at (1991.9, 476.5), 144% of the 70% bar, and VSS 0.203 mA on a 0.235 um segment at
+(2101.4, 479.8), 123%. Both lie just north of macro row S2. Every other layer and via stays at 40% or less
 (TopMetal1 30% next to the south tap at 710 um, Metal5 39%). The rails between the via stacks of the Metal5 straps
 carry the current of a whole stretch of cells there; closer straps or more via stacks over the dense rows would
 cut it. It stands in signoff/pending.
