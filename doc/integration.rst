@@ -26,7 +26,8 @@ Netlist                build/views/sic.v                           final netlist
 Parasitics             build/views/sic_CORNER.spef                 extracted wiring, one per corner
 Constraints            build/views/sic_MODE.sdc                    the block's SDC per mode
 Power grid             build/views/sic_grid.def                    the supply nets and their pins
-IR and current         build/views/ir/                             static drop and current per supply segment
+IR and current         build/signoff/sic/ir/                       static drop and current per supply segment,
+                                                                   written by the whole sign-off run
 =====================  ==========================================  ==============================================
 
 3 Pins and edges
