@@ -92,7 +92,9 @@ export PDN_STRAP_PITCH     = 61.0
 export PDN_TM1_WIDTH       = 3.0
 export PDN_TAP_STRAP_WIDTH = 12.0
 export PDN_WIDE_SPACING    = 5.0
-export PDN_BUS_WIDTH       = 40.0
+# Metal5 wider than 30 um needs slits (rule Slt.c.M5), so each edge bus
+# stays at 28 um.
+export PDN_BUS_WIDTH       = 28.0
 export PDN_BUS_SPACING     = 5.0
 export PDN_BUS_OFFSET      = 6.0
 export PDN_MACRO_WIDTH     = 4.0
