@@ -16,6 +16,7 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 004a  0a1bf5d   detailed route    +0.495    0       +0.225 / +0.106   0         0      2,940 x 2,205 um
 004b  64817f5   detailed route    +0.305    0       +0.204 / +0.099   0         0      2,940 x 2,205 um
 004c  feb0263   detailed route    +0.200    0       +0.238 / +0.111   0         0      2,940 x 2,205 um
+004d  acb372e   detailed route    +0.368    0       +0.203 / +0.081   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 Records:
