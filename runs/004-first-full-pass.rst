@@ -119,16 +119,16 @@ check-floorplan      pass      a flipped bank and a moved scan output
 4 Not run or not finished
 =========================
 
-The DRC deck of the whole run on 004b had not finished when this record was written. Its back-end deck and four of
-its six extra decks found nothing. The extra deck of slits found four faults, one on each Metal5 edge bus:
+The DRC deck of the whole run on 004b had not finished when this record was written. Its front-end deck, its
+back-end deck, the wells deck and four of its six extra decks found nothing; two extra decks were still running. The extra deck of slits found four faults, one on each Metal5 edge bus:
 
     Slt.c.M5  Max. Metal5 width without requiring a slit = 30.00
     polygon: (23.32,11.06;23.32,51.06;2916.68,51.06;2916.68,11.06)
 
 The buses were 40 um wide. Layout 004d (commit acb372e) narrows them to 28 um and routes with +0.368 ns of setup,
 +0.081 ns of hold at the fast corner and no router violation; the flow's own grid estimate at 100 mW gives a worst
-drop of 1.45%. DRC and the sign-off IR check have not been run on 004d. The front-end deck of 004b, the goals and
-the record check had not finished either. The whole run of 004c has not been made. runs/signoff.csv is not written (the run was made without
+drop of 1.45%. DRC and the sign-off IR check have not been run on 004d. The goals and the record check of 004b had
+not finished either. The whole run of 004c has not been made. runs/signoff.csv is not written (the run was made without
 --record).
 
 The current-density check failed on Metal1 of both rails, at 1.25 times the power of one loaded window: VDD
