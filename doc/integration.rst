@@ -55,7 +55,9 @@ block's and is the chip's share of the 2% allowed at 1.25 times the peak workloa
 clk_core (133.3 MHz), clk_fe (61.44 MHz) and tck (25 MHz) are asynchronous to each other. The block's clk_core tree
 has at most 3.0 ns of insertion delay; the chip balances its own clock to the block's pin accordingly. Each reset is
 asynchronous, active low, and released inside the block through a synchronizer. rst_core_n and rst_fe_n may be
-asserted alone in traffic (interface specification, section 8).
+asserted alone in traffic (interface specification, section 8). in_ready falls through a gate, not a register,
+when rst_core_n falls: the path from rst_core_n to in_ready is held to the 7.5 ns bound of the reset crossings, so
+the front end sees in_ready low at the first clk_fe edge that comes later than that after the reset.
 
 6 Test
 ======

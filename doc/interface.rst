@@ -325,10 +325,10 @@ The effect of each reset alone is given below.
 ==========  ==================================================================================================
 Reset       Effect
 ==========  ==================================================================================================
-rst_core_n  The core clears. The input buffer is flushed on both sides and in_ready is low until the flush ends.
-            Stream words in progress are cut: valid falls, and the next word sent begins a new packet or window
-            with its first flag. After the reset the first symbol-stream packet is status code 1, every user is
-            disabled, and the input is resynchronized (section 3.1).
+rst_core_n  The core clears. in_ready falls with the reset, the input buffer is flushed on both sides and
+            in_ready stays low until the flush ends. Stream words in progress are cut: valid falls, and the next
+            word sent begins a new packet or window with its first flag. After the reset the first symbol-stream
+            packet is status code 1, every user is disabled, and the input is resynchronized (section 3.1).
 rst_fe_n    The front-end side clears and the input buffer is flushed on both sides. The core abandons every
             window not yet sent, cuts the stream words in progress, disables every user, sends status code 2 and
             resynchronizes the input, as after a core reset.

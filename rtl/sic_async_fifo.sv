@@ -41,6 +41,7 @@ module sic_async_fifo #(
     logic [PTR-1:0] read_gray_synced;
     logic           push;
     logic           full_next;
+    logic           write_open;
 
     // Read side
     logic           write_alive_raw;
@@ -153,7 +154,7 @@ module sic_async_fifo #(
             write_run    <= 1'b0;
             write_binary <= '0;
             write_gray   <= '0;
-            wr_ready     <= 1'b0;
+            write_open   <= 1'b0;
         end else begin
             write_run <= write_run_next;
             if (write_run_next) begin
@@ -163,9 +164,18 @@ module sic_async_fifo #(
                 write_binary <= '0;
                 write_gray   <= '0;
             end
-            wr_ready <= write_run_next && !full_next;
+            write_open <= write_run_next && !full_next;
         end
     end
+
+    // A read side reset closes the write side at once: its notice falls
+    // with the reset, three edges before the registered state learns of
+    // it. The synchronized notice holds the gate shut from the second
+    // edge on, when a short reset may already have ended and the first
+    // notice risen again, until the registered state has closed; that
+    // state reopens only after the flush. Both notices leave
+    // synchronizers, so the gate never reads a settling stage.
+    assign wr_ready = write_open && read_alive_raw && read_alive;
 
     // Storage
     always_ff @(posedge wr_clk) begin
@@ -233,6 +243,10 @@ module sic_async_fifo #(
     // ------------------------------------------------------------------
     write_ready_in_run : assert property (
         @(posedge wr_clk) !wr_ready || write_run
+    );
+
+    write_closed_in_read_reset : assert property (
+        @(posedge wr_clk) rd_rst_n || !wr_ready
     );
 
     read_word_held : assert property (

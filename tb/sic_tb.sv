@@ -300,7 +300,7 @@ module sic_tb;
       else if (in_ready) begin
         if (!rst_fe_n)
           fail("in_ready is high during the front-end reset");
-        else if (core_reset_strobes >= 3)
+        else if (!rst_core_n && core_reset_strobes >= 1)
           fail("in_ready is high during the core reset");
         else if (bist_quiet)
           fail("in_ready is high while the BIST select is 1");
