@@ -11,6 +11,17 @@
 # times their cuts, both at 1.25 times the workload current and 70% of
 # the technology LEF's DCCURRENTDENSITY. A segment that lies on none of
 # the net's shapes fails, as it cannot be bounded.
+#
+# The first-metal rails are held otherwise. The solver meshes each rail
+# with the supply pins of the cells beside it, joins nodes across the
+# rail by links that follow no drawn shape, and its figures there break
+# Kirchhoff's current law: a node fed by 13 uA passed 252 uA on. So a
+# rail is held by what it feeds: between two via stacks of its net (or
+# beyond the last one) it carries at most the current of the cells whose
+# pins lie on that stretch, which sign-off's power check lists in
+# power/instances.tsv beside the ir folder, and the whole of it is held
+# against the rail's width, as if it all came from one side. The
+# solver's own first-metal figure is printed, and not judged.
 
 import csv
 import math
@@ -26,6 +37,8 @@ COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN = 20.0
 VIA_REACH = 1.0
+RAIL_LAYER = "Metal1"
+RAIL_VIA = "Via1"
 
 failures = []
 
@@ -150,6 +163,79 @@ def shapes_of(net):
     return found
 
 
+def rails_of(net):
+    """{y centre: [width, [via x]]} of the net's horizontal first-metal rails and their via stacks."""
+    rails, vias = {}, []
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia():
+                layer, _, _ = via_layers(box)
+                if layer == RAIL_VIA:
+                    x1, y1, x2, y2 = box_of(box)
+                    vias.append(((x1 + x2) / 2, (y1 + y2) / 2))
+                continue
+            if box.getTechLayer().getName() != RAIL_LAYER:
+                continue
+            x1, y1, x2, y2 = box_of(box)
+            if x2 - x1 < 10 * (y2 - y1):
+                continue
+            centre = round((y1 + y2) / 2, 3)
+            rail = rails.setdefault(centre, [y2 - y1, []])
+            rail[0] = min(rail[0], y2 - y1)
+    for x, y in vias:
+        for centre, rail in rails.items():
+            if abs(y - centre) <= rail[0] / 2:
+                rail[1].append(x)
+    return rails
+
+
+def rail_loads(net, rails, watts, volts):
+    """[(share, amperes, capacity, stretch, centre)] for each stretch of each rail between its via stacks."""
+    centres = sorted(rails)
+    stretches = {}
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        name = inst.getName().replace("\\", "")
+        if name not in watts:
+            fail(f"{net.getName()}: {name} is not in sign-off's instance power")
+            continue
+        amperes = watts[name] / volts * SCALE
+        centre = None
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer()
+                if layer is None or layer.getName() != RAIL_LAYER:
+                    continue
+                rect = placed(inst, geometry)
+                if rect[2] - rect[0] < master.getWidth() / dbu * 0.9:
+                    continue
+                middle = (rect[1] + rect[3]) / 2
+                near = [c for c in centres if abs(c - middle) <= rails[c][0] / 2 + 0.01]
+                if near:
+                    centre = near[0]
+        if centre is None:
+            if amperes > 0:
+                fail(f"{net.getName()}: {name} draws {amperes * 1000:.4f} mA and sits on no {RAIL_LAYER} rail")
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2 / dbu
+        feeds = sorted(rails[centre][1])
+        index = sum(1 for feed in feeds if feed <= x)
+        stretches[(centre, index)] = stretches.get((centre, index), 0.0) + amperes
+    loads = []
+    for (centre, index), amperes in stretches.items():
+        width, feeds = rails[centre]
+        feeds = sorted(feeds)
+        west = feeds[index - 1] if index > 0 else None
+        east = feeds[index] if index < len(feeds) else None
+        capacity = SHARE * limits[RAIL_LAYER] * width
+        loads.append((100 * amperes * 1000 / capacity, amperes * 1000, capacity, (west, east), centre))
+    return loads
+
+
 def inside(point, rect, slack=0.002):
     return rect[0] - slack <= point[0] <= rect[2] + slack and rect[1] - slack <= point[1] <= rect[3] + slack
 
@@ -157,9 +243,32 @@ def inside(point, rect, slack=0.002):
 # ------------------------------------------------------------------
 # Currents
 # ------------------------------------------------------------------
+half_row = block.getRows()[0].getSite().getHeight() / dbu / 2
 nets = [net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")]
 if not nets:
     sys.exit(f"FAIL {source} has no supply net")
+
+# Sign-off's power of each instance, from the run that wrote the ir folder.
+volts = float(setting("PDN_VOLTAGE"))
+watts = {}
+power_path = os.path.join(folder, os.pardir, "power", "instances.tsv")
+if not os.path.isfile(power_path):
+    sys.exit(f"FAIL {power_path} is missing: the rails cannot be bounded")
+with open(power_path, newline="") as stream:
+    reader = csv.reader(stream, delimiter="\t")
+    header = next(reader, [])
+    if "instance" not in header or "total_w" not in header:
+        sys.exit(f"FAIL {power_path} lacks the columns instance and total_w")
+    for number, row in enumerate(reader, start=2):
+        try:
+            value = float(row[header.index("total_w")])
+        except (ValueError, IndexError):
+            sys.exit(f"FAIL {power_path}:{number} could not be read")
+        if not math.isfinite(value) or value < 0:
+            sys.exit(f"FAIL {power_path}:{number} holds a power that is not a number or below zero")
+        watts[row[header.index("instance")].replace("\\", "")] = value
+if not watts:
+    sys.exit(f"FAIL {power_path} lists no instance")
 
 for net in nets:
     name = net.getName()
@@ -168,6 +277,10 @@ for net in nets:
         fail(f"{path} is missing")
         continue
     shapes = shapes_of(net)
+    rails = rails_of(net)
+    if not rails:
+        fail(f"{name} has no {RAIL_LAYER} rail")
+    solver_rail = (0.0, None)
     worst = {}
     unmatched = rows = 0
     with open(path, newline="") as stream:
@@ -190,6 +303,11 @@ for net in nets:
                 break
             rows += 1
             middle = ((x0 + x1) / 2, (y0 + y1) / 2)
+            if layer0 == layer1 == RAIL_LAYER and any(
+                    abs(y0 - centre) <= half_row and abs(y1 - centre) <= half_row for centre in rails):
+                if current > solver_rail[0]:
+                    solver_rail = (current, middle)
+                continue
             if layer0 == layer1:
                 layer = layer0
                 across = 0.0
@@ -246,6 +364,18 @@ for net in nets:
         continue
     if unmatched:
         fail(f"{name}: {unmatched} of {rows} segments lie on no wire or via of the net")
+    if solver_rail[1]:
+        print(f"NOTE {name} {RAIL_LAYER} rails: the solver's largest segment current is {solver_rail[0]:.3f} mA"
+              f" at {solver_rail[1][0]:.1f} {solver_rail[1][1]:.1f}; not judged (see the header)")
+    loads = rail_loads(net, rails, watts, volts)
+    if not loads:
+        fail(f"{name}: no cell lies on a {RAIL_LAYER} rail")
+    else:
+        share, current, capacity, (west, east), centre = max(loads)
+        stretch = f"{'edge' if west is None else f'{west:.1f}'} to {'edge' if east is None else f'{east:.1f}'}"
+        worst[RAIL_LAYER + " rails"] = (share, current, capacity, f"cells between stacks {stretch}",
+                                        (((west if west is not None else east) + (east if east is not None else west)) / 2,
+                                         centre))
     for layer, (share, current, capacity, where, middle) in sorted(worst.items()):
         text = (f"{name} {layer:<9} {current:8.3f} mA where {capacity:8.3f} mA is allowed ({where}),"
                 f" {share:5.1f}% at {middle[0]:.1f} {middle[1]:.1f}")
