@@ -26,8 +26,8 @@ SIM_MODELS    := -nospecify +define+FUNCTIONAL \
 SIM_PERIOD    := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST ?= build/syn/sic.v
-FINAL_NETLIST ?= build/views/sic.v
-SCAN_REPORT   ?= build/pnr/reports/scan_chains.rpt
+FINAL_NETLIST ?= $(VIEWS_DIR)/sic.v
+SCAN_REPORT   ?= $(RESULTS_DIR)/reports/scan_chains.rpt
 
 .PHONY: sim-checks scan-shift reset-x netlist-bist
 
