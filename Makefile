@@ -145,7 +145,8 @@ $(eval $(call stage,10_cts,cts,$(RESULTS_DIR)/9_detail_place.odb $(CORNER_VIEWS)
 $(eval $(call stage,11_post_cts,post_cts,$(RESULTS_DIR)/10_cts.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
 $(eval $(call stage,12_groute,global_route,$(RESULTS_DIR)/11_post_cts.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
 $(eval $(call stage,13_droute,detail_route,$(RESULTS_DIR)/12_groute.odb $(CORNER_VIEWS) $(LATE_SCRIPTS)))
-$(eval $(call stage,14_fill,fill,$(RESULTS_DIR)/13_droute.odb $(CORNER_VIEWS) $(LATE_SCRIPTS),$(RESULTS_DIR)/final.odb))
+$(eval $(call stage,13b_eco,eco,$(RESULTS_DIR)/13_droute.odb $(FLOW_DIR)/scale_spef.py $(CORNER_VIEWS) $(LATE_SCRIPTS)))
+$(eval $(call stage,14_fill,fill,$(RESULTS_DIR)/13b_eco.odb $(CORNER_VIEWS) $(LATE_SCRIPTS),$(RESULTS_DIR)/final.odb))
 
 # The merge reads the DEF, which the generic rule writes from final.odb.
 $(RESULTS_DIR)/final.gds.sig: $(RESULTS_DIR)/final.def FORCE
@@ -170,6 +171,7 @@ cts:           $(RESULTS_DIR)/10_cts.odb
 post-cts:      $(RESULTS_DIR)/11_post_cts.odb
 groute:        $(RESULTS_DIR)/12_groute.odb
 droute:        $(RESULTS_DIR)/13_droute.odb
+eco:           $(RESULTS_DIR)/13b_eco.odb
 fill:          $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.def
 gds:           $(RESULTS_DIR)/final.gds
 extract:       $(RESULTS_DIR)/final_typ.spef

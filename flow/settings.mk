@@ -197,6 +197,14 @@ export ROUTED_SETUP_MARGIN = 0.1
 export ROUTED_HOLD_MARGIN  = 0.05
 
 # ------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------
+# The slow corner is timed with sign-off's 12% more capacitance on the
+# flow's own extraction, and repaired to a small margin.
+export ECO_CAP_FACTOR      = 1.12
+export ECO_SETUP_MARGIN    = 0.05
+
+# ------------------------------------------------------------------
 # Fill and layout
 # ------------------------------------------------------------------
 export FILL_CELLS  = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
