@@ -225,6 +225,11 @@ at 1.25 times that. With five taps a tap carries about 21 mA. Against 70% of the
 needs at least 2.0 um of TopMetal1 (15 mA/um), 15 um of Metal5 (2 mA/um) and 22 TopVia1 cuts (1.4 mA a cut) on the
 path out of each tap, and more where the current has not yet spread.
 
+The Metal1 rails are fed only at the via stacks under the TopMetal1 straps, one stack of each net about every
+61 um along a rail. A stretch of rail between two stacks carries at most the current of the cells on it; the
+current-density check holds each stretch to that whole current at 1.25 times the workload, as if it came from one
+side (run 005).
+
 10 Verification
 ===============
 
