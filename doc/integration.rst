@@ -49,6 +49,10 @@ VDD pin is centred 25 um west and the VSS pin 25 um east of it, each 20 um wide.
 ten pins. The block meets its IR-drop limit measured from these pins; the chip's own drop up to them adds to the
 block's and is the chip's share of the 2% allowed at 1.25 times the peak workload power.
 
+Over one fully loaded window (20 users of 4 fingers) the block draws 147 mW at the typical corner, and the static
+drop from its pins is 1.03% on VDD and 0.97% on VSS (whole sign-off run of layout 005c, runs/005). Current densities
+stay under 46% of 70% of the technology's DC limits at 1.25 times that power.
+
 5 Clocks and resets
 ===================
 

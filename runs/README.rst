@@ -17,7 +17,12 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 004b  64817f5   detailed route    +0.305    0       +0.204 / +0.099   0         0      2,940 x 2,205 um
 004c  feb0263   detailed route    +0.200    0       +0.238 / +0.111   0         0      2,940 x 2,205 um
 004d  acb372e   detailed route    +0.368    0       +0.203 / +0.081   0         0      2,940 x 2,205 um
+005a  45519c1   detailed route    +0.368    0       +0.203 / +0.081   0         0      2,940 x 2,205 um
+005b  9d6a999   detailed route    +0.280    0       +0.269 / +0.108   0         0      2,940 x 2,205 um
+005c  97823d6   timing ECO        +0.148 *  0       +0.326 / +0.108   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
+
+\* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
 
 Records:
 
@@ -25,3 +30,5 @@ Records:
 - 002-trial-placement.rst: the trial placement at 133 MHz, its picture and congestion map
 - 003-mutants.rst: mutants, their survivors and the tests added
 - 004-first-full-pass.rst: the first routed pass, its whole sign-off run and the outline at RTL freeze
+- 005-second-full-pass.rst: the input port in a core reset, the rail currents, the timing ECO and the whole
+  sign-off run of 005c
