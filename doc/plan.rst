@@ -55,6 +55,10 @@ The lane count L is the LANES parameter. Every unit is written for 6, 7 and 8 la
 users, two users of 4 fingers fit a group only at 8 lanes. At 6 or 7 lanes 20 such users take 20 groups, or 20,480
 cycles, which misses the window of 17,733 cycles. The lane count is therefore 8. The cell counts of each value tried at the first synthesis are recorded in runs/.
 
+Size. The plan first estimated 31,000 cells. The first synthesis at 8 lanes gave about 85,000 (84,902, run 001),
+and no lane count from 6 to 8 comes near the estimate, so the size of the block is that of 8 lanes: about 85,000
+cells after synthesis, with a ceiling of 170,000, twice that count.
+
 3 Memories
 ==========
 

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000            # ceiling: twice the planned 31,000 cells
+cells = 170000           # ceiling: twice the 85,000 cells of the first synthesis at 8 lanes
 
 # ------------------------------------------------------------------
 # Power grid
@@ -109,3 +109,13 @@ max    = 1.10
 [[goal]]
 figure = "bench_window_cycles"
 max    = 17733
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# Fixed at RTL freeze: 2,940 x 2,205 um, 4:3, from the routed cell area
+# of the first full pass and the macro area at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 6476000
+max    = 6482700
