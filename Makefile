@@ -254,9 +254,12 @@ ci:
 
 # The whole sign-off of the routed block and the project's own checks.
 # Every check runs; the target fails if any of them failed.
+# SIGNOFF_FLAGS adds options such as --record; the core count is pinned.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 signoff: route
 	status=0; \
-	signoff run signoff/sic.toml || status=1; \
+	signoff run signoff/sic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-route check-em sim-checks || status=1; \
 	exit $$status
 
