@@ -279,6 +279,15 @@ check-outline: $(RESULTS_DIR)/final.def
 
 check-route: check-clock-tree check-outline
 
+# Hand-off views against the routed block: abstract, pins, grid view and
+# each corner's timing model against the block's own port timing.
+VIEWS_CHECK_DIR ?= $(REPORTS_DIR)/views
+.PHONY: check-views
+check-views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS_DIR) --design $(DESIGN) \
+	  --session "$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/port_timing.tcl" --work $(VIEWS_CHECK_DIR) \
+	  --power-config signoff/sic.toml $(VIEW_FILES)
+
 clean-pnr:
 	rm -rf $(RESULTS_DIR)
 
