@@ -218,10 +218,6 @@ are placed. The chip's grid feeds each rail at five fixed taps on TopMetal1: thr
 5/6 of the die width and two on the south edge at 1/4 and 3/4. At each tap the VDD pin is centred 25 um west and the
 VSS pin 25 um east of the point, each 20 um wide. These points are the only sources of the IR-drop analysis.
 
-The grid is vertical TopMetal1 straps over horizontal Metal5 straps, Metal5 straps across each macro to its VDD!,
-VDDARRAY! and VSS! pins on Metal4, and Metal1 rails. Wide horizontal buses along the north and south edges spread
-the tap current.
-
 The limit is 2% per rail at 1.25 times the workload power, measured from the taps. Static drop scales with current,
 so the limit at the workload power is 2% / 1.25 = 1.6%, or 19.2 mV. The chip's own drop up to the taps adds to it and
 is the chip's share. Until the workload is measured the grid is sized for 100 mW, which is 83 mA at 1.2 V and 104 mA
@@ -229,10 +225,103 @@ at 1.25 times that. With five taps a tap carries about 21 mA. Against 70% of the
 needs at least 2.0 um of TopMetal1 (15 mA/um), 15 um of Metal5 (2 mA/um) and 22 TopVia1 cuts (1.4 mA a cut) on the
 path out of each tap, and more where the current has not yet spread.
 
+9.1 Straps, rings and buses
+---------------------------
+
+The grid as built is listed below, with the flow settings that place each part. Positions are centres in die
+coordinates. The core spans x 40.32 to 2,899.68 um and y 102.06 to 2,101.68 um, and a row is 3.78 um high.
+TopMetal2 carries no part of the grid.
+
+==========  ==============  ==========  ==========  =======================================  ========================
+Layer       Part            Direction   Width (um)  Place                                    Settings
+==========  ==============  ==========  ==========  =======================================  ========================
+Metal1      rails           horizontal  0.44        every row edge, VSS at y 102.06 and VDD  PDN_RAIL_WIDTH
+                                                    at 105.84, alternating, to the rings
+Metal5      straps          horizontal  2.4         13 a net at a pitch of 151.2, VDD from   PDN_M5_WIDTH,
+                                                    y 141.75, VSS 75.6 above each VDD strap  PDN_M5_PITCH,
+                                                                                             PDN_M5_OFFSET_SHARE
+Metal5      edge buses      horizontal  28.0        6 below and above the core, VDD inside   PDN_BUS_WIDTH,
+                                                    (y 82.06, 2,121.68), VSS 5 beyond it     PDN_BUS_OFFSET,
+                                                    (y 49.06, 2,154.68)                      PDN_BUS_SPACING
+TopMetal1   edge rings      vertical    3.0         VDD at x 32.82 and 2,907.18, VSS at      PDN_TM1_WIDTH
+                                                    24.82 and 2,915.18, ending on the buses
+TopMetal1   straps          vertical    3.0         a pair at each 61.25 um division of the  PDN_STRAP_PITCH,
+                                                    die, VDD 25 west and VSS 25 east of it,  PDN_TM1_WIDTH,
+                                                    out to the buses (41 VDD, 42 VSS)        PDN_WIDE_SPACING
+TopMetal1   tap straps      vertical    12.0        one under each tap pin, over the whole   PDN_TAP_STRAP_WIDTH
+                                                    die height
+Metal5      memory straps   horizontal  4.0         over each memory at a pitch of 30,       PDN_MACRO_WIDTH,
+                                                    offset 7.5 from its edge                 PDN_MACRO_PITCH,
+                                                                                             PDN_MACRO_OFFSET
+==========  ==============  ==========  ==========  =======================================  ========================
+
+The first Metal5 strap stands a quarter pitch into the core, rounded down to 10 whole rows and then moved half a row
+up, so that every Metal5 strap runs midway between two rails. A strap over a rail would cut that rail off from the
+via stacks.
+
+The die is divided into a multiple of 12 parts, the common denominator of the tap fractions, nearest to the strap
+pitch of 61.0 um: 2,940 / 61.0 = 48.2 gives 48 divisions of 61.25 um. Every tap point is then a division, and its
+pair of straps widens to the tap straps. Pairs must stand at least 2 x 25 + 3.0 + 5.0 = 58 um apart, or the two nets
+would interleave. A 3.0 um strap whose centre falls within 20 / 2 + 3.0 / 2 + 5.0 = 16.5 um of a tap pin of the other
+net moves to 16.5 um from the pin, which keeps the kit's wide-metal spacing. This moves the VDD straps to x 531.5,
+776.5, 1,511.5, 2,246.5 and 2,491.5 um and the VSS straps to 448.5, 693.5, 1,428.5, 2,163.5 and 2,408.5 um. A strap
+within 16.5 um of the core's west or east edge is left out, which drops VDD at 36.25 um and VSS at 2,903.75 um.
+
+The rows east of the user-state pair begin at its keep-out, at x 834.8 um, far from the next straps. A narrow pair
+is meant to feed their western ends, starting 1 um past the keep-out and stepping by 1 um until it clears the other
+net's straps (PDN_PAIR_STEP). Its VSS strap stands at x 846.3 um. Its VDD strap, at 837.3 um, lies 1.8 um from the
+regular VDD strap at 832.5 um and is absent from the built grid, so that strap feeds those rows.
+
+9.2 Via stacks and feeds
+------------------------
+
+The standard cells' VDD and VSS pins lie on the Metal1 rails. The memories' VDD! and VDDARRAY! pins join VDD and their
+VSS! pins join VSS, all on Metal4. The connections of the grid are listed below.
+
+=====================================  ================================================  ====================
+Crossing                               Cuts                                              Stacks (VDD, VSS)
+=====================================  ================================================  ====================
+Metal1 rail under a TopMetal1 strap    Via1 to Via4 1 x 7, TopVia1 1 x 3, with a Metal5  8,781, 8,926
+                                       patch
+Metal1 rail under a tap strap          Via1 to Via4 1 x 29, TopVia1 1 x 13               870, 859
+Metal5 strap under a TopMetal1 strap   TopVia1 2 x 3 (2 x 13 under a tap strap)          511, 510
+Metal5 bus under a TopMetal1 strap     TopVia1 32 x 3 (32 x 13 under a tap strap)        96, 98
+Memory strap over a memory supply pin  Via4 arrays up to 8 x 9                           2,400, 2,720
+Memory strap under a TopMetal1 strap   TopVia1 4 x 3 (4 x 13 under a tap strap)          576, 676
+=====================================  ================================================  ====================
+
 The Metal1 rails are fed only at the via stacks under the TopMetal1 straps, one stack of each net about every
 61 um along a rail. A stretch of rail between two stacks carries at most the current of the cells on it; the
 current-density check holds each stretch to that whole current at 1.25 times the workload, as if it came from one
 side (run 005).
+
+Each tap's current leaves its pin on a 12 um tap strap, more than the 2.0 um of TopMetal1 that the sizing needs, and
+enters the 28 um edge bus through 32 x 13 = 416 TopVia1 cuts, against the 22 needed.
+
+9.3 Tap pins
+------------
+
+The ten tap pins are block pins on TopMetal1 at the die edge, each 20 um wide and 10 um deep, over the end of its tap
+strap. A pin's centre lies 25 um west (VDD) or east (VSS) of its tap point and 5 um inside the die, as listed below.
+These centres are the power sources of the sign-off configuration, and the hand-off grid view holds both nets with
+these ten pins and all their wires.
+
+====  ======  ==========  ===============  ===================  ===================
+Net   Edge    Tap point   Centre (um)      x span (um)          y span (um)
+====  ======  ==========  ===============  ===================  ===================
+VDD   north   1/6         465, 2,200       455 to 475           2,195 to 2,205
+VSS   north   1/6         515, 2,200       505 to 525           2,195 to 2,205
+VDD   north   1/2         1,445, 2,200     1,435 to 1,455       2,195 to 2,205
+VSS   north   1/2         1,495, 2,200     1,485 to 1,505       2,195 to 2,205
+VDD   north   5/6         2,425, 2,200     2,415 to 2,435       2,195 to 2,205
+VSS   north   5/6         2,475, 2,200     2,465 to 2,485       2,195 to 2,205
+VDD   south   1/4         710, 5           700 to 720           0 to 10
+VSS   south   1/4         760, 5           750 to 770           0 to 10
+VDD   south   3/4         2,180, 5         2,170 to 2,190       0 to 10
+VSS   south   3/4         2,230, 5         2,220 to 2,240       0 to 10
+====  ======  ==========  ===============  ===================  ===================
+
+The settings TAPS_NORTH, TAPS_SOUTH, TAP_PIN_OFFSET, TAP_PIN_WIDTH and TAP_PIN_DEPTH place them.
 
 10 Verification
 ===============

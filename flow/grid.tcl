@@ -34,6 +34,18 @@ proc fraction {text} {
   expr {double($top) / ($bottom eq "" ? 1 : $bottom)}
 }
 
+# Common denominator of the tap fractions
+set tap_parts 1
+foreach point [concat $::env(TAPS_NORTH) $::env(TAPS_SOUTH)] {
+  set bottom [lindex [split $point /] 1]
+  if {$bottom eq ""} continue
+  set multiple $tap_parts
+  while {$multiple % $bottom} {
+    incr multiple $tap_parts
+  }
+  set tap_parts $multiple
+}
+
 set taps {}
 foreach {edge points} [list north $::env(TAPS_NORTH) south $::env(TAPS_SOUTH)] {
   foreach point $points {
@@ -61,23 +73,23 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpin
 # over a rail would cut that rail off from every via stack. Offsets give
 # the centre of the first strap from the core's edge.
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set first_row  [expr {int($::env(PDN_M5_PITCH) / $row_height / 4)}]
+set first_row  [expr {int($::env(PDN_M5_PITCH) / $row_height * $::env(PDN_M5_OFFSET_SHARE))}]
 add_pdn_stripe -grid core -layer Metal5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
   -offset [expr {($first_row + 0.5) * $row_height}] \
   -spacing [expr {$::env(PDN_M5_PITCH) / 2 - $::env(PDN_M5_WIDTH)}] -extend_to_core_ring
 
 # A strap pair stands at every division of the die, VDD west and VSS
-# east of it. The die is divided in a multiple of twelve parts near the
-# strap pitch, so that every tap falls on a wider strap that runs out to
-# the die edge. The rails between two straps of a net set most of the
-# local drop. TopMetal1 keeps the kit's wide-metal spacing to the tap
-# pins and their straps, so a strap of the other net too close to one
-# moves away.
+# east of it. The die is divided in a multiple of the taps' common
+# denominator near the strap pitch, so that every tap falls on a wider
+# strap that runs out to the die edge. The rails between two straps of
+# a net set most of the local drop. TopMetal1 keeps the kit's wide-metal
+# spacing to the tap pins and their straps, so a strap of the other net
+# too close to one moves away.
 # Pairs closer than twice the tap offset and one strap would interleave.
 set least     [expr {2 * $::env(TAP_PIN_OFFSET) + $::env(PDN_TM1_WIDTH) + $::env(PDN_WIDE_SPACING)}]
-set divisions [expr {12 * max(1, round($die_width / $::env(PDN_STRAP_PITCH) / 12))}]
-while {$divisions > 12 && $die_width / $divisions < $least} {
-  incr divisions -12
+set divisions [expr {$tap_parts * max(1, round($die_width / $::env(PDN_STRAP_PITCH) / $tap_parts))}]
+while {$divisions > $tap_parts && $die_width / $divisions < $least} {
+  incr divisions -$tap_parts
 }
 set wide_gap  [expr {$::env(TAP_PIN_WIDTH) / 2.0 + $::env(PDN_TM1_WIDTH) / 2.0 + $::env(PDN_WIDE_SPACING)}]
 set straps {}
@@ -106,11 +118,11 @@ foreach inst [$block getInsts] {
   }
 }
 set step [expr {$::env(PDN_TM1_WIDTH) + $::env(PDN_WIDE_SPACING)}]
-set x [expr {$pair_east + $::env(MACRO_HALO) + $::env(PDN_TM1_WIDTH) / 2.0 + 1}]
+set x [expr {$pair_east + $::env(MACRO_HALO) + $::env(PDN_TM1_WIDTH) / 2.0 + $::env(PDN_PAIR_STEP)}]
 foreach net {VDD VSS} {
   while {[llength [lmap strap $straps {
     expr {[lindex $strap 0] ne $net && abs([lindex $strap 1] - $x) < $step ? 1 : [continue]}}]]} {
-    set x [expr {$x + 1}]
+    set x [expr {$x + $::env(PDN_PAIR_STEP)}]
   }
   lappend straps [list $net [expr {round($x / 0.01) * 0.01}] 0]
   set x [expr {$x + $step}]
@@ -138,7 +150,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 define_pdn_grid -name memories -macro -grid_over_boundary \
   -cells [list $::env(MACRO_BANK) $::env(MACRO_SYMBOL) $::env(MACRO_USTATE)]
 add_pdn_stripe -grid memories -layer Metal5 -width $::env(PDN_MACRO_WIDTH) \
-  -pitch $::env(PDN_MACRO_PITCH) -offset [expr {$::env(PDN_MACRO_PITCH) / 4}]
+  -pitch $::env(PDN_MACRO_PITCH) -offset $::env(PDN_MACRO_OFFSET)
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 

@@ -88,6 +88,8 @@ export PDN_DENSITY_PCT     = 70
 export PDN_RAIL_WIDTH      = 0.44
 export PDN_M5_WIDTH        = 2.4
 export PDN_M5_PITCH        = 151.2
+# First Metal5 strap about a quarter pitch into the core, mid-row
+export PDN_M5_OFFSET_SHARE = 0.25
 export PDN_STRAP_PITCH     = 61.0
 export PDN_TM1_WIDTH       = 3.0
 export PDN_TAP_STRAP_WIDTH = 12.0
@@ -99,6 +101,10 @@ export PDN_BUS_SPACING     = 5.0
 export PDN_BUS_OFFSET      = 6.0
 export PDN_MACRO_WIDTH     = 4.0
 export PDN_MACRO_PITCH     = 30.0
+export PDN_MACRO_OFFSET    = 7.5
+# The narrow pair east of the user-state pair starts this far past its
+# keep-out and moves by this step until clear of the other net
+export PDN_PAIR_STEP       = 1
 
 # Taps of the chip grid, as fractions of the die width.
 export TAPS_NORTH          = 1/6 1/2 5/6
