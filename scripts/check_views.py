@@ -334,7 +334,7 @@ def check_grid(views, design, width, height):
             continue
         found = sorted(pins.get(net, {"shapes": []})["shapes"])
         if found != sorted(boxes):
-            fault(f"grid view pins of {net} {found} are not the ten planned taps")
+            fault(f"grid view pins of {net} {found} are not its {len(boxes)} planned tap pins {sorted(boxes)}")
         print(f"grid view {net}: {len(found)} pins, {nets[net]['wires']} wires on {', '.join(sorted(nets[net]['layers']))}")
         for layer in CHIP_LAYERS:
             if layer in nets[net]["layers"]:
@@ -420,9 +420,12 @@ def read_liberty(path):
         index += 1
         return group
 
-    name = stream[index]
-    index += 1
-    library = body(Group(name, arguments()))
+    try:
+        name = stream[index]
+        index += 1
+        library = body(Group(name, arguments()))
+    except IndexError:
+        raise SystemExit(f"{path}: the file ends inside a group")
     if index != len(stream):
         raise SystemExit(f"{path}: text after the library group")
     return library
@@ -652,14 +655,14 @@ def main():
         check_abstract(options.views, options.results, options.design, options.power_config)
         die, _ = read_def_pins(os.path.join(options.results, "final.def"))
         check_grid(options.views, options.design, die[2] - die[0], die[3] - die[1])
-    except (OSError, SystemExit) as error:
+    except (OSError, SystemExit, ValueError, KeyError, IndexError) as error:
         fault(f"abstract and grid view not checked: {error}")
 
     print(f"tolerance {TOLERANCE_FIXED * 1000:.0f} ps + {TOLERANCE_SHARE * 100:.0f}% of the block's value")
     for corner in options.corners:
         try:
             arcs, transitions, loads = model_arcs(os.path.join(options.views, f"{options.design}_{corner}.lib"))
-        except (OSError, SystemExit) as error:
+        except (OSError, SystemExit, ValueError, KeyError, IndexError) as error:
             fault(f"{corner}: model not read: {error}")
             continue
         external = [max(0.0, total - own) for total, own in loads.values()]
