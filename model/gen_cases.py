@@ -288,6 +288,27 @@ def trst():
     return {"": (words, result)}
 
 
+def throughput(users, fingers, seed, groups, windows=4):
+    """Equal users with a fixed finger count, or one user per entry of a finger list."""
+    scenario = Scenario(windows=windows, seed=seed)
+    rng = scenario.rng
+    counts = fingers if isinstance(fingers, list) else [fingers] * users
+    for user, count in enumerate(counts):
+        scale = float(rng.uniform(8, 20))
+        record = scenario.record(user, fingers=count, taps=scenario.random_taps(count, 0.6 * scale, scale),
+                                 sf_sel=int(rng.integers(0, 6)), slot_offset=int(rng.integers(0, 2560)))
+        scenario.configure(with_power(record), 0)
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    assert all(len(entry["groups"]) == groups for entry in result.trace), result.trace[0]["groups"]
+    return {"": (words, result)}
+
+
+# Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
+MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
+assert sum(MIXED_FINGERS) % LANES == 0
+
+
 CASE_LIST = {
     "workload":  workload,
     "forward":   forward,
@@ -298,6 +319,11 @@ CASE_LIST = {
     "rst_core":  lambda: reset(701, STATUS_CORE_RESET),
     "rst_fe":    lambda: reset(751, STATUS_FE_RESET),
     "trst_n":    trst,
+    "fingers_20x3":  lambda: throughput(20, 3, 901, 10),
+    "fingers_16x3":  lambda: throughput(16, 3, 911, 8),
+    "fingers_16x2":  lambda: throughput(16, 2, 921, 4),
+    "fingers_8x1":   lambda: throughput(8, 1, 931, 1),
+    "fingers_mixed": lambda: throughput(len(MIXED_FINGERS), MIXED_FINGERS, 941, 6),
 }
 
 
@@ -316,11 +342,11 @@ def main():
             rows.append((f"{name}/{phase}" if phase else name, sizes))
 
     lines = [HEADER.replace("//", "#"),
-             f"# {'case':12} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
+             f"# {'case':14} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
              f"ideal core cycles per window (1,024 U F / {LANES})"]
     for name, sizes in rows:
         cycles = " ".join(str(value) for value in sizes["cycles"])
-        lines.append(f"  {name:12} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
+        lines.append(f"  {name:14} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
                      f"{sizes['windows']:7} {sizes['jobs']:4}  {cycles}")
     (CASES / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[1:]))

@@ -136,3 +136,21 @@ reason = "BIST select is a level and the start a toggle, each held for many core
 scheme = "synchroniser"
 from   = ["u_mbist.done", "u_mbist.running", "u_mbist.fail"]
 reason = "BIST status levels, stable while the TAP captures them."
+
+# ------------------------------------------------------------------
+# Further runs of the bench
+# ------------------------------------------------------------------
+# design.json holds the twelve runs that the bench check and a release
+# count. These run in coverage and mutants only. The eight one-finger
+# users take clk_fe at 7.5 ns, since at 16.276 ns the input cannot
+# outpace a window of 1,024 cycles.
+[[extra_bench]]
+top      = "sic_tb"
+files    = ["tb/sic_tb.sv"]
+plusargs = [
+    "+test=fingers_20x3",
+    "+test=fingers_16x3",
+    "+test=fingers_16x2",
+    "+test=fingers_8x1 +fe_period_ns=7.5",
+    "+test=fingers_mixed",
+]

@@ -21,7 +21,7 @@ module sic_tb;
   localparam int          TAIL_CYCLES  = 12000;
   localparam int          IDLE_CYCLES  = 60000;
   localparam int          HOLD_CYCLES  = 26000;
-  localparam real         FE_PERIOD    = 16.276;
+  localparam int          WINDOW_LIMIT = 17733;
   localparam real         TCK_PERIOD   = 40.0;
   localparam real         SAMPLE_NS    = 0.1;
 
@@ -88,6 +88,7 @@ module sic_tb;
   string       case_root;
   int unsigned seed;
   real         core_period;
+  real         fe_period;
   int          errors;
   bit          two_phase;
   real         deadline_ns;
@@ -133,14 +134,17 @@ module sic_tb;
     end
   end
 
+  // The throughput runs may raise clk_fe, so that the input outpaces a
+  // short window whatever the bank port contention.
   initial begin
+    if (!$value$plusargs("fe_period_ns=%f", fe_period)) fe_period = 16.276;
     clk_fe = 1'b0;
     #(5.3);
     forever begin
       -> fe_pre;
       #(SAMPLE_NS) clk_fe = 1'b1;
-      #(FE_PERIOD / 2.0) clk_fe = 1'b0;
-      #(FE_PERIOD / 2.0 - SAMPLE_NS);
+      #(fe_period / 2.0) clk_fe = 1'b0;
+      #(fe_period / 2.0 - SAMPLE_NS);
     end
   end
 
@@ -800,6 +804,28 @@ module sic_tb;
     $display("FIGURE busy_end_ns %0d", longint'(window_ns[steady]));
   endtask
 
+  // Every window after the first must be processed within the time a
+  // window lasts at the chip rate.
+  task automatic report_throughput();
+    longint period;
+    longint most;
+
+    if (windows_seen < 3) begin
+      fail($sformatf("%0d windows of soft symbols seen, at least 3 are needed for the window period", windows_seen));
+      return;
+    end
+    most = 0;
+    for (int w = 2; w < windows_seen && w < 64; w++) begin
+      period = window_cycle[w] - window_cycle[w - 1];
+      $display("throughput test=%s: window %0d after %0d core cycles", test_name, w, period);
+      if (period > longint'(WINDOW_LIMIT))
+        fail($sformatf("window %0d took %0d core cycles, more than the %0d of one window at the chip rate",
+                       w, period, WINDOW_LIMIT));
+      if (period > most) most = period;
+    end
+    $display("FIGURE %s_cycles %0d", test_name, most);
+  endtask
+
   task automatic run_backpressure();
     in_mode  = HIGH;
     sym_mode = HIGH;
@@ -1114,7 +1140,8 @@ module sic_tb;
     in_random  = next_random(seed ^ 32'ha5a5_0f0f);
     sym_random = next_random(seed ^ 32'h3c3c_1234);
     res_random = next_random(seed ^ 32'h0ff0_9876);
-    $display("test=%s case=%s seed=%0d clk_core %0.3f ns", test_name, case_name, seed, core_period);
+    $display("test=%s case=%s seed=%0d clk_core %0.3f ns clk_fe %0.3f ns", test_name, case_name, seed, core_period,
+             fe_period);
   endtask
 
   // power-up 1, memory test ended twice (trst_n, then select 0), then the case
@@ -1129,6 +1156,12 @@ module sic_tb;
     figures_on = 1'b1;
     run_case(1'b1);
     report_figures();
+  endtask
+
+  task automatic run_throughput();
+    figures_on = 1'b1;
+    run_case(1'b1);
+    report_throughput();
   endtask
 
   task automatic close_run();
@@ -1162,6 +1195,10 @@ module sic_tb;
       "workload": begin
         load_case(case_name, 1'b0);
         run_workload();
+      end
+      "fingers_20x3", "fingers_16x3", "fingers_16x2", "fingers_8x1", "fingers_mixed": begin
+        load_case(case_name, 1'b0);
+        run_throughput();
       end
       "forward", "reconfig", "offsets", "mixed", "malformed": begin
         load_case(case_name, 1'b0);
