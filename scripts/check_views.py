@@ -335,10 +335,34 @@ def check_grid(views, design, width, height):
         found = sorted(pins.get(net, {"shapes": []})["shapes"])
         if found != sorted(boxes):
             fault(f"grid view pins of {net} {found} are not its {len(boxes)} planned tap pins {sorted(boxes)}")
-        print(f"grid view {net}: {len(found)} pins, {nets[net]['wires']} wires on {', '.join(sorted(nets[net]['layers']))}")
-        for layer in CHIP_LAYERS:
-            if layer in nets[net]["layers"]:
-                fault(f"grid view has {net} wires on {layer}")
+        print(f"grid view {net}: {len(found)} pins, {nets[net]['wires']} wire and via entries on "
+              f"{', '.join(sorted(nets[net]['layers']))}")
+    # Shapes and vias on chip layers, in the pins and supply wiring
+    chip = re.compile(r"\b(" + "|".join(CHIP_LAYERS) + r")\b")
+    via_layers = {}
+    used = set()
+    section = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if words and words[0] in ("VIAS", "PINS", "SPECIALNETS"):
+                section = words[0]
+            elif words and words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "VIAS" and words[:1] == ["-"]:
+                via = words[1]
+                via_layers[via] = set()
+            elif section == "VIAS":
+                via_layers[via].update(chip.findall(line))
+            elif section in ("PINS", "SPECIALNETS"):
+                if chip.search(line):
+                    fault(f"grid view line {number} has a shape on a chip layer: {line.strip()[:80]}")
+                placed = re.search(r"\) (\S+)\s*;?\s*$", line)
+                if section == "SPECIALNETS" and placed and not placed.group(1).isdigit():
+                    used.add(placed.group(1))
+    for via in sorted(used):
+        if via_layers.get(via):
+            fault(f"grid view via {via} reaches {', '.join(sorted(via_layers[via]))}")
     others = sorted(set(nets) - set(planned))
     if others:
         fault(f"grid view holds nets besides the supplies: {others[:5]}")
