@@ -85,6 +85,25 @@ window 0. Windows are numbered from there, modulo 256 in every field that carrie
 abandoned (never processed or sent), a status packet reports it, and the block discards samples up to the next
 in_last after the faulty sample. The abandoned window keeps its number, so the next window is numbered one higher.
 
+A framing error in window n + 1 also decides the fate of a kept window n, which needs the first 128 chips of window
+n + 1 (section 4.6). The table below gives the three cases. Window n + 2, the first after the resynchronization, is
+the next window processed, and the output streams go on from there.
+
+=================================  =====================================  ==================================
+Fault in window n + 1              Window n                               Status packets (code 5)
+=================================  =====================================  ==================================
+in_last on chip 0 to 126           abandoned, nothing sent                window n, then window n + 1
+in_last on chip 127 to 510         processed and sent                     window n + 1
+chip 511 without in_last           processed and sent                     window n + 1
+=================================  =====================================  ==================================
+
+The scrambling codes run on through every abandoned window, 512 chips each, so the sender must resume in step with
+the window count. The next window processed after an abandoned one is a first window (section 4.2) for every enabled
+user: no symbol that begins before its first DPCCH boundary is decided, and symbols with chips in an abandoned window
+are never sent. A configuration packet that applies from an abandoned window takes effect in the next window
+processed, with its code state counted from chip 0 of the abandoned window. The residual of the last window processed
+before the fault is sent once window n + 2 has been processed.
+
 A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
 in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
 table below gives. Reserved bits are ignored.

@@ -288,6 +288,35 @@ def trst():
     return {"": (words, result)}
 
 
+def framing():
+    # A stray in_last on chip 60 of window 2 and on chip 300 of window 5, and
+    # the marker of window 8 one chip late, with steady windows between
+    scenario = Scenario(windows=11, seed=951)
+    rng = scenario.rng
+    for user in range(4):
+        scenario.configure(random_user(scenario, user, fingers=2, sf_sel=int(rng.integers(0, 4)),
+                                       slot_offset=int(rng.integers(1, 2560))), 0)
+    scenario.insert((9, 0), [sample(scenario.noise_chip(), last=1)])
+    marks = {(2, 60): 1, (5, 300): 1, (8, WINDOW - 1): 0}
+
+    words, chip = [], -len(scenario.lead)
+    for word in scenario.words():
+        if not word.tag:
+            at = divmod(chip, WINDOW)
+            if at in marks:
+                word = replace(word, last=marks.pop(at))
+            chip += 1
+        words.append(word)
+    assert not marks
+
+    result = SicModel().run(words)
+    scenario.check(result)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
+                    + [status_word(STATUS_FRAMING, window) for window in (1, 2, 5, 8)])
+    assert [entry["window"] for entry in result.trace] == [0, 3, 4, 6, 7, 9, 10]
+    return {"": (words, result)}
+
+
 def throughput(users, fingers, seed, groups, windows=4):
     """Equal users with a fixed finger count, or one user per entry of a finger list."""
     scenario = Scenario(windows=windows, seed=seed)
@@ -319,6 +348,7 @@ CASE_LIST = {
     "rst_core":  lambda: reset(701, STATUS_CORE_RESET),
     "rst_fe":    lambda: reset(751, STATUS_FE_RESET),
     "trst_n":    trst,
+    "framing":   framing,
     "fingers_20x3":  lambda: throughput(20, 3, 901, 10),
     "fingers_16x3":  lambda: throughput(16, 3, 911, 8),
     "fingers_16x2":  lambda: throughput(16, 2, 921, 4),

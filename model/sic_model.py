@@ -255,6 +255,7 @@ class FrontEnd:
         self.chip = 0
         self.received = {}           # window -> chips carried, abandoned windows included
         self.kept = []
+        self.abandoned = []
         self.reached = -1            # highest global chip carried
         self.packet = None
         self.records = []            # (first window, record) in arrival order
@@ -283,10 +284,14 @@ class FrontEnd:
             self.pending = {user: first for user, first in self.pending.items()
                             if first + 1 > self.window}
 
-        # An abandoned window keeps its number, the next one counts on
+        # An abandoned window keeps its number, the next one counts on. The
+        # window before loses its look-ahead when the fault comes before
+        # chip 127, and is abandoned first.
         at_end = self.chip == WINDOW - 1
         if bool(word.last) != at_end:
-            self.statuses.append(status_word(STATUS_FRAMING, self.window))
+            if self.chip < LOOKAHEAD - 1 and self.kept and self.kept[-1] == self.window - 1:
+                self.abandon(self.kept.pop())
+            self.abandon(self.window)
             self.synced = False
         elif at_end:
             self.kept.append(self.window)
@@ -295,6 +300,10 @@ class FrontEnd:
             return
         self.window += 1
         self.chip = 0
+
+    def abandon(self, window):
+        self.statuses.append(status_word(STATUS_FRAMING, window))
+        self.abandoned.append(window)
 
     # Configuration words
     def take_config(self, word):
@@ -354,7 +363,8 @@ class UserState:
     dpdch_soft:    list = field(default_factory=list)
     dpcch_soft:    list = field(default_factory=list)
 
-    def apply(self, record, window):
+    def apply(self, record, window, loaded):
+        """Record taken in window, with its code state given at the start of window loaded."""
         start = WINDOW * window
         if not record.enable:
             self.enabled = False
@@ -368,10 +378,17 @@ class UserState:
 
         # New code epoch, with the first-window rules
         self.record = record
-        self.code = LongCode(record.x, record.y, start)
+        self.code = LongCode(record.x, record.y, WINDOW * loaded)
         self.enabled = True
         self.first_window = window
         self.epoch_start = start + record.phase
+        self.dpdch_sum, self.dpcch_sum = {}, {}
+        self.dpdch_hard, self.dpcch_hard = {}, {}
+
+    def restart(self, window):
+        """First-window rules after a gap, with the code running on."""
+        self.first_window = window
+        self.epoch_start = WINDOW * window + self.record.phase
         self.dpdch_sum, self.dpcch_sum = {}, {}
         self.dpdch_hard, self.dpcch_hard = {}, {}
 
@@ -397,9 +414,13 @@ class Canceller:
         self.trace = []
 
     # Window schedule
-    def process(self, window, records):
-        for record in records:
-            self.users[record.user].apply(record, window)
+    def process(self, window, records, after_gap=False):
+        if after_gap:
+            for state in self.users:
+                if state.enabled:
+                    state.restart(window)
+        for loaded, record in records:
+            self.users[record.user].apply(record, window, loaded)
 
         active = [state for state in self.users if state.enabled]
         ranked = sorted(active, key=lambda state: (-state.record.power, state.user))
@@ -564,9 +585,9 @@ class SicModel:
         for window in front.kept:
             if front.reached < WINDOW * (window + 1) + LOOKAHEAD - 1:
                 break
-            due = [record for first, record in records if first <= window]
+            due = [(first, record) for first, record in records if first <= window]
             records = [(first, record) for first, record in records if first > window]
-            core.process(window, due)
+            core.process(window, due, previous is not None and previous != window - 1)
             if previous is not None:
                 output.extend(self.residual_window(core.residual, previous))
             previous = window

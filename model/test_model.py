@@ -5,8 +5,10 @@
 import numpy as np
 
 from channel import Scenario, packet_words
-from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_PENDING, WINDOW, LongCode, SicModel,
-                       decided_symbols, encode_packet, parse_symbol_packets, status_word, unpack_chip)
+from dataclasses import replace
+
+from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_PENDING, WINDOW, LongCode,
+                       SicModel, decided_symbols, encode_packet, parse_symbol_packets, status_word, unpack_chip)
 
 
 # ------------------------------------------------------------------
@@ -63,20 +65,29 @@ def clean_scenario(phase, windows=3):
     return scenario
 
 
-def test_clean_signs():
-    scenario = Scenario(windows=4, seed=11, noise=0.0)
+def two_users(windows):
+    scenario = Scenario(windows=windows, seed=11, noise=0.0)
     scenario.configure(scenario.record(3, fingers=2, delays=[4, 60], beta_d=10, beta_c=6, sf_sel=0,
                                        slot_offset=7, power=500), 0)
     scenario.configure(scenario.record(8, fingers=4, delays=[0, 31, 90, 127], beta_d=7, beta_c=3, sf_sel=3,
                                        slot_offset=1151, power=900), 1)
-    result = SicModel().run(scenario.words())
-    scenario.check(result)
+    return scenario
+
+
+def check_signs(scenario, result):
+    # Decisions count from the first DPCCH boundary of each first window
+    epochs, starts = {}, {}
+    for entry in result.trace:
+        for user, (record, _, first) in entry["users"].items():
+            if first:
+                epochs[user] = WINDOW * entry["window"] + record.phase
+            starts[user, entry["window"]] = epochs[user]
 
     checked = 0
     for user, window, data, control in parse_symbol_packets(result.symbols):
         transmission = scenario.plan[window][user]
         record, origin = transmission.record, transmission.code.origin
-        epoch_start = origin + record.phase
+        epoch_start = starts[user, window]
         for kind, soft, spreading_factor in (("dpdch", data, record.spreading_factor),
                                              ("dpcch", control, DPCCH_SF)):
             symbols = decided_symbols(window, record.phase, spreading_factor, epoch_start)
@@ -85,7 +96,37 @@ def test_clean_signs():
                 sent = scenario.channel.symbol(user, origin, kind, symbol)
                 assert (value >= 0) == (sent > 0), (user, window, kind, symbol, value)
                 checked += 1
-    assert checked > 250
+    return checked
+
+
+def test_clean_signs():
+    scenario = two_users(4)
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+    assert check_signs(scenario, result) > 250
+
+
+def test_framing_neighbours():
+    # Stray markers on chip 60 of window 2 and chip 300 of window 5, with the
+    # sender in step throughout: the codes run on through abandoned windows
+    scenario = two_users(8)
+    marks = {(2, 60), (5, 300)}
+    words, chip = [], -len(scenario.lead)
+    for word in scenario.words():
+        if not word.tag:
+            if divmod(chip, WINDOW) in marks:
+                word = replace(word, last=1)
+            chip += 1
+        words.append(word)
+
+    result = SicModel().run(words)
+    scenario.check(result)
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0)] + [
+        status_word(STATUS_FRAMING, window) for window in (1, 2, 5)]
+    assert [entry["window"] for entry in result.trace] == [0, 3, 4, 6, 7]
+    assert all(entry["users"][3][2] for entry in result.trace if entry["window"] in (3, 6))
+    assert check_signs(scenario, result) > 300
+    assert len(result.residual) == 4 * WINDOW
 
 
 def test_clean_residual_zero():

@@ -153,4 +153,5 @@ plusargs = [
     "+test=fingers_16x2",
     "+test=fingers_8x1 +fe_period_ns=7.5",
     "+test=fingers_mixed",
+    "+test=framing",
 ]

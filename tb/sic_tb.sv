@@ -1200,7 +1200,7 @@ module sic_tb;
         load_case(case_name, 1'b0);
         run_throughput();
       end
-      "forward", "reconfig", "offsets", "mixed", "malformed": begin
+      "forward", "reconfig", "offsets", "mixed", "malformed", "framing": begin
         load_case(case_name, 1'b0);
         run_case(1'b0);
       end
