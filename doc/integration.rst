@@ -2,18 +2,25 @@
 sic integration notes
 ==========================================
 
+Figures in these notes come from layout 005c (commit 97823d6) and its whole sign-off run, described in run record
+005, unless a section names another source. They will be replaced by the figures of the release run.
+
 1 Block
 =======
 
-``sic`` is a hardened block of IHP SG13G2, placed three times on the chip, once per carrier. Each instance is the same
-GDS, LEF and Liberty. The block uses Metal1 to TopMetal1; TopMetal2 above it belongs to the chip's grid and is free
-of block wiring.
+``sic`` is a hardened block of IHP SG13G2, placed three times on the chip, once per carrier. The three instances
+are made from one GDS, with one LEF abstract and one set of Liberty models. Each instance has its own clocks,
+resets, test access port and supply pins, and nothing is shared between instances inside the block. The block uses
+Metal1 to TopMetal1; TopMetal2 above it belongs to the chip's grid and is free of block wiring.
+
+The die is 2,940 x 2,205 um. Every figure of these notes holds for each instance alone, so the chip's supply and
+test plans count it three times.
 
 2 Views
 =======
 
-``make views`` builds the views listed below from the routed database. None of them is committed; each is rebuilt
-from the repository.
+``make views`` builds the views listed below from the routed database. None of them is committed, and each is
+rebuilt from the repository.
 
 =====================  ==========================================  ==============================================
 View                   File                                        Content
@@ -30,49 +37,289 @@ IR and current         build/signoff/sic/ir/                       static drop a
                                                                    written by the whole sign-off run
 =====================  ==========================================  ==============================================
 
-3 Pins and edges
-================
+3 Pins
+======
 
-The ingest stream and clk_fe enter on the west edge, both output streams leave on the east edge, and JTAG, scan and
-test pins stand on the south edge. clk_core and rst_core_n enter at the southwest corner, where the chip's clock
-generator is expected. The budgets at the ports, against the mean clock arrival at the block's registers, are those
-of the specification: 7.3 ns in and out on clk_fe for in_*, 3.0 ns for sym_*, 3.75 ns for res_*, 12 ns for the JTAG
-pins, with tdo launched on the falling edge of tck, and 10 ns on every port in shift mode. Inputs are timed with an
-sg13g2_buf_4 driver (clocks sg13g2_buf_8) and outputs drive 30 fF.
+3.1 Placement
+-------------
 
-4 Supply
+The abstract gives every pin as a PIN entry with its DIRECTION and one RECT on its LAYER, in um from the lower left
+corner of the die. The table below groups the pins of the 005c abstract by bus, with the centre of each pin along
+its edge (x on the south and north edges, y on the west and east edges). Signal pins are 0.20 x 0.72 um on Metal2
+at the south edge and 0.72 x 0.20 um on Metal3 at the west and east edges. Supply pins are 20 x 10 um on
+TopMetal1. The budget is the external delay of section 3.2 in func mode.
+
+===============  =====  =====  =========  =====================  ==================  ===========
+Pin              Dir    Edge   Layer      Position (um)          Clock               Budget (ns)
+===============  =====  =====  =========  =====================  ==================  ===========
+clk_core         in     south  Metal2     45.12                  \-                  \-
+rst_core_n       in     south  Metal2     55.20                  asynchronous        \-
+tck              in     south  Metal2     80.16                  \-                  \-
+tms              in     south  Metal2     90.24                  tck                 12.0
+tdi              in     south  Metal2     100.32                 tck                 12.0
+tdo              out    south  Metal2     110.40                 tck, falling edge   12.0
+trst_n           in     south  Metal2     120.48                 asynchronous        \-
+scan_in[9:0]     in     south  Metal2     130.56 to 2,631.84     shift               10.0
+scan_out[9:0]    out    south  Metal2     150.72 to 2,810.40     shift               10.0
+scan_en          in     south  Metal2     1,464.96               static in func      \-
+test_mode        in     south  Metal2     1,475.04               static in func      \-
+rst_fe_n         in     west   Metal3     605.22                 asynchronous        \-
+in_data[31:0]    in     west   Metal3     626.22 to 838.32       clk_fe              7.3
+in_ready         out    west   Metal3     636.72                 clk_fe              7.3
+in_valid         in     west   Metal3     643.02                 clk_fe              7.3
+in_last          in     west   Metal3     649.32                 clk_fe              7.3
+in_first         in     west   Metal3     651.42                 clk_fe              7.3
+in_tag           in     west   Metal3     674.52                 clk_fe              7.3
+clk_fe           in     west   Metal3     756.42                 \-                  \-
+res_ready        in     east   Metal3     573.72                 clk_core            3.75
+res_last         out    east   Metal3     575.82                 clk_core            3.75
+res_first        out    east   Metal3     577.92                 clk_core            3.75
+res_data[31:0]   out    east   Metal3     580.02 to 645.12       clk_core            3.75
+res_valid        out    east   Metal3     647.22                 clk_core            3.75
+sym_valid        out    east   Metal3     651.42                 clk_core            3.0
+sym_tag          out    east   Metal3     653.52                 clk_core            3.0
+sym_ready        in     east   Metal3     655.62                 clk_core            3.0
+sym_last         out    east   Metal3     657.72                 clk_core            3.0
+sym_first        out    east   Metal3     659.82                 clk_core            3.0
+sym_data[31:0]   out    east   Metal3     661.92 to 737.52       clk_core            3.0
+VDD              inout  north  TopMetal1  465, 1,445, 2,425      \-                  \-
+VDD              inout  south  TopMetal1  710, 2,180             \-                  \-
+VSS              inout  north  TopMetal1  515, 1,495, 2,475      \-                  \-
+VSS              inout  south  TopMetal1  760, 2,230             \-                  \-
+===============  =====  =====  =========  =====================  ==================  ===========
+
+The bits of a bus are not placed in index order, so the chip reads each bit's place from the abstract. clk_core
+and rst_core_n enter at the southwest corner, where the chip's clock generator is expected.
+
+3.2 Budgets and modes
+---------------------
+
+A budget is the part of a clock period that the chip takes outside the block: an input arrives at most that long
+after the clock edge, and an output must reach the chip's register no later than that before the next edge. Both
+count from the clock arrival at the block's reference register, which is the register nearest the mean arrival of
+the clock tree. Each mode's hand-off SDC names it (``-reference_pin``). The minimum external delay is 0 ns on every
+port, for hold. The budgets per mode are given below (constraints/func.sdc, shift.sdc and mbist.sdc).
+
+=================  ==========  =========  ==========  ==========
+Ports              Clock       func (ns)  mbist (ns)  shift (ns)
+=================  ==========  =========  ==========  ==========
+in_*, in_ready     clk_fe      7.3        7.3         10.0
+sym_*              clk_core    3.0        3.0         10.0
+res_*              clk_core    3.75       3.75        10.0
+tms, tdi, tdo      tck         12.0       12.0        12.0
+scan_in, scan_out  own chain   \-         \-          10.0
+=================  ==========  =========  ==========  ==========
+
+In func and mbist the paths from scan_in are false, and scan_out is held at 0 by scan_en. tdo is launched on the
+falling edge of tck and sampled by the tester on the rising edge, so its path has half a period. Inputs are timed
+with an sg13g2_buf_4 driver, clocks with an sg13g2_buf_8, and every output drives 30 fF. The three reset inputs
+are bounded only by the 7.5 ns limit of the reset crossings.
+
+The modes differ as given below. clk_core, clk_fe and tck are asynchronous to each other in every mode.
+
+=====  =========  =======  ============  =====================================================
+Mode   test_mode  scan_en  BIST select   Clocks
+=====  =========  =======  ============  =====================================================
+func   0          0        0             clk_core 7.5 ns, clk_fe 16.276 ns, tck 40 ns
+mbist  0          0        1             as in func
+shift  1          1        \-            all three at 40 ns (25 MHz)
+=====  =========  =======  ============  =====================================================
+
+4 Clocks
 ========
 
-The block has one supply domain, VDD and VSS at 1.2 V. Each rail has five pins on TopMetal1 at the die edge: three on
-the north edge at 1/6, 1/2 and 5/6 of the die width and two on the south edge at 1/4 and 3/4. At each tap point the
-VDD pin is centred 25 um west and the VSS pin 25 um east of it, each 20 um wide. The chip's grid must connect to all
-ten pins. The block meets its IR-drop limit measured from these pins; the chip's own drop up to them adds to the
-block's and is the chip's share of the 2% allowed at 1.25 times the peak workload power.
+The chip balances its clk_core to the block's pin with the insertion delays below, from the project's clock tree
+check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 005c. They cover
+all 15,557 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
+the 5% on-chip variation of the constraints, and the latest arrival is the latest late one.
 
-Over one fully loaded window (20 users of 4 fingers) the block draws 147 mW at the typical corner, and the static
-drop from its pins is 1.03% on VDD and 0.97% on VSS (whole sign-off run of layout 005c, runs/005). Current densities
-stay under 46% of 70% of the technology's DC limits at 1.25 times that power.
+========  =====================  =====================  ==============  ========
+Corner    Earliest midpoint      Latest midpoint        Latest arrival  Skew
+========  =====================  =====================  ==============  ========
+slow      1.818 ns               2.256 ns               2.369 ns        0.438 ns
+typ       1.156 ns               1.430 ns               1.502 ns        0.274 ns
+fast      0.783 ns               0.971 ns               1.020 ns        0.188 ns
+========  =====================  =====================  ==============  ========
 
-5 Clocks and resets
-===================
+The block plan (section 6) bounds them at 3.0 ns of insertion delay and 0.6 ns of skew at every corner. The
+insertion delays of clk_fe and tck are not reported. Their budgets count from each tree's own reference register,
+as in section 3.2.
 
-clk_core (133.3 MHz), clk_fe (61.44 MHz) and tck (25 MHz) are asynchronous to each other. The block's clk_core tree
-has at most 3.0 ns of insertion delay; the chip balances its own clock to the block's pin accordingly. Each reset is
-asynchronous, active low, and released inside the block through a synchronizer. rst_core_n and rst_fe_n may be
-asserted alone in traffic (interface specification, section 8). in_ready falls through a gate, not a register,
-when rst_core_n falls: the path from rst_core_n to in_ready is held to the 7.5 ns bound of the reset crossings, so
-the front end sees in_ready low at the first clk_fe edge that comes later than that after the reset.
+5 Resets
+========
+
+Each reset is asynchronous, active low, and released inside the block through a synchronizer of its own clock,
+which test_mode bypasses. Each may be asserted alone while the others run. What each reset does alone is given
+below (interface specification, section 8).
+
+==========  ==========================================================================================
+Reset       Effect when asserted alone
+==========  ==========================================================================================
+rst_core_n  The core clears and both sides of the input buffer are flushed. in_ready falls with the reset
+            and stays low until the flush ends. Stream words in progress are cut. After the release the
+            first symbol-stream packet is status code 1, every user is disabled and the input is
+            resynchronized.
+rst_fe_n    The front-end side clears and the input buffer is flushed. The core abandons every window not
+            yet sent, cuts the stream words in progress, disables every user, sends status code 2 and
+            resynchronizes the input.
+trst_n      The test access port returns to Test-Logic-Reset and the BIST select to 0, which ends a memory
+            test. Nothing else changes.
+==========  ==========================================================================================
+
+in_ready falls through a gate, not a register, when rst_core_n falls. The path from rst_core_n to in_ready is held
+to the 7.5 ns bound of the reset crossings, so the front end sees in_ready low at the first clk_fe edge that comes
+later than that after the reset.
 
 6 Test
 ======
 
-The block has ten scan chains (scan_in[9:0] to scan_out[9:0]): chains 0 to 7 on clk_core, chain 8 on clk_fe and chain 9
-on tck. scan_en also enables every clock gate, and test_mode bypasses the reset synchronizers. The TAP is a complete
-IEEE 1149.1 controller with its own IDCODE. On a chip with several TAPs it is placed in the chip's JTAG chain or
-behind the chip's TAP selector. Memory BIST is run through the TAP (interface specification, section 7).
+6.1 Scan
+--------
 
-7 Antennas
+Every flop is on one of ten scan chains. Chain n runs from scan_in[n] to scan_out[n] and holds the flops of one
+clock only. The lengths below come from the flow's scan report of layout 005c (reports/scan_chains.rpt), which
+scripts/scan_chains.py turns into the lengths of the scan shift testbench.
+
+=========  ========  =======================
+Chain      Clock     Flops
+=========  ========  =======================
+0 to 3     clk_core  1,942 each
+4          clk_core  1,941
+5 to 7     clk_core  1,942 each
+8          clk_fe    592
+9          tck       81
+=========  ========  =======================
+
+The 16,208 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
+shift enable of every scan flop and the test enable of every clock gate. test_mode bypasses the reset
+synchronizers, so the tester drives the reset pin of every flop directly. Each scan_out is gated by scan_en and is
+0 outside shift. Both test pins must be held at 0 in functional operation, where the timing takes them as
+constants.
+
+6.2 Test access port and memory BIST
+------------------------------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register that captures 4'b0001. On a chip with
+several TAPs it is placed in the chip's JTAG chain or behind the chip's TAP selector. The three instances return
+the same IDCODE. The instructions are listed below (interface specification, section 7).
+
+=======  ============  =====  ==================================================================================
+Code     Name          Bits   Data register
+=======  ============  =====  ==================================================================================
+0001     IDCODE        32     32'h151C0001, selected in Test-Logic-Reset
+0010     MBIST_CTRL    2      bit 0 BIST select, bit 1 start; Update-DR loads the select and, with start = 1,
+                              launches a run; Capture-DR loads {0, select}
+0011     MBIST_STATUS  16     [13:0] fail per memory, [14] done, [15] running (capture only)
+1111     BYPASS        1      every other code selects BYPASS too
+=======  ============  =====  ==================================================================================
+
+A memory test is run as follows:
+
+1. Load MBIST_CTRL with 2'b11. All 14 memories are tested at once on clk_core with March C- on all-zero and
+   all-one words.
+2. Read MBIST_STATUS until bit 14 (done) is 1. Bit 15 is 1 while the run lasts.
+3. A good part reads 16'h4000: done, not running, no fail bit. A fail bit marks a memory in the order residual
+   banks 0 to 7 (bits 0 to 7), symbol memories 0 to 3 (bits 8 to 11) and user-state memories 0 and 1 (bits 12 and
+   13). The bits hold until the next start.
+4. Load MBIST_CTRL with 2'b00. The core starts afresh and sends status code 6.
+
+A start with the select at 0 is ignored. trst_n ends a run.
+
+7 Supply
+========
+
+The block has one supply domain, VDD and VSS at 1.2 V. Each rail has five pins on TopMetal1 at the die edge:
+three on the north edge at 1/6, 1/2 and 5/6 of the die width and two on the south edge at 1/4 and 3/4. At each tap
+point the VDD pin is centred 25 um west and the VSS pin 25 um east of it. The chip's grid must connect to all ten
+pins. The block's drop is measured from these pins, so the chip's own drop up to them adds to it.
+
+The currents that the chip's grid must deliver to each instance are given below. The workload is one fully loaded
+window (20 users of 4 fingers, all lanes cancelling) at the typical corner. The pin current is the largest current
+in the TopMetal1 strap of one tap pin, from sign-off's solver currents.
+
+==============================  =====================  ========================
+Figure                          At the workload        At 1.25 times
+==============================  =====================  ========================
+Power                           147.02 mW              183.8 mW
+Current per rail                122.5 mA               153.1 mA
+Largest current of one pin      30.8 mA (VSS, south)   38.5 mA
+Static drop, VDD                1.03% (12.4 mV)        1.29% (15.4 mV)
+Static drop, VSS                0.97% (11.7 mV)        1.21% (14.6 mV)
+==============================  =====================  ========================
+
+The limit is 2% per rail at 1.25 times the workload power, measured from the pins. Current densities in the
+block's grid stay under 46% of 70% of the technology's DC limits at 1.25 times. Run record 007 gives the drop
+maps and the figures per layer.
+
+8 Metal fill and density
+========================
+
+The block holds no fill shapes. Its rows are closed with the kit's filler cells only, and no layer carries metal or
+active fill. The kit's density rules are met at chip level, so the chip's fill must cover the block's area too,
+on the layers below, at the kit's spacing from the block's shapes. TopMetal2 over the block is free for the chip's
+grid and fill.
+
+===========================  ====================  ===========================================
+Layers                       Rules                 Density
+===========================  ====================  ===========================================
+Activ                        AFil.g, AFil.g1       35% to 55% over the chip
+Activ                        AFil.g2, AFil.g3      25% to 65% in any 800 x 800 um window
+GatPoly                      GFil.g                at least 15% over the chip
+Metal1 to Metal5             Mn.j, Mn.k            35% to 60% over the chip
+TopMetal1, TopMetal2         TM1.c/d, TM2.c/d      25% to 70% over the chip
+===========================  ====================  ===========================================
+
+Sign-off's DRC of the block ran without the density rules (its report notes that density was not checked), so the
+block's own densities are not known. Fill also adds capacitance that none of the block's timing views contain.
+
+9 Antennas
 ==========
 
-OpenROAD's abstract of the block carries no antenna values. The chip must place an antenna diode beside each gate
-that a block output drives, and beside each block input, before its global routing.
+The abstract carries the antenna figures of every signal pin: the gate area behind each input, the diffusion
+area of each output and the metal and cut areas of the pin's wiring inside the block. The chip's router and antenna
+check count the block's side from them. Sign-off's antenna check found no violation inside the block.
+
+10 Memory models
+================
+
+The block holds 14 of the kit's SRAM macros: eight RM_IHPSG13_2P_256x32_c2_bm_bist, four
+RM_IHPSG13_1P_256x32_c2_bm_bist and two RM_IHPSG13_1P_256x64_c2_bm_bist. The figures below rest on the kit's
+models of them.
+
+=====================================  ===========================================================================
+Figure                                 Model
+=====================================  ===========================================================================
+Setup and hold at the memory pins      Liberty timing arcs at slow_1p08V_125C, typ_1p20V_25C and
+                                       fast_1p32V_m55C
+Memory power, 35.22 mW of 147.02 mW    Liberty internal power per access on the clock pins, and cell leakage
+IR drop and current at the memories    the same power, drawn at the macro's supply pins
+Gate-level and BIST simulation         the kit's behavioural Verilog
+DRC and LVS                            none: the memories are the kit's black boxes
+=====================================  ===========================================================================
+
+The models leave out the following:
+
+- The fast Liberty is characterized at -55 C, while the block's fast corner is fast_1p32V_m40C. The memories are
+  timed at that corner with the -55 C data.
+- A_DLY and B_DLY have no timing arc and no power in the Liberty, and the behavioural Verilog ignores them. The
+  kit's datasheet requires them tied to 1, as the RTL ties them, so no figure covers another setting.
+- The behavioural Verilog checks setup and hold with fixed 1.0 ns windows at every corner. Gate-level runs use it
+  without its timing checks.
+- Internal power is a single value per access type, independent of slew and load.
+- The memories' own supply grids are not modelled. The IR analysis feeds each macro at its VDD!, VDDARRAY! and
+  VSS! pins, and the drop inside it is not known.
+- Nothing is checked inside a macro by DRC or LVS.
+
+11 Not checked
+==============
+
+The following were not checked for layout 005c:
+
+- Metal, active and poly density (section 8).
+- The insertion delays of clk_fe and tck (section 4).
+- Dynamic drop. The drop figures are static, and the activity comes from a run without cell delays, so glitch
+  power is left out.
+- Power and drop at the slow and fast corners. Both are analysed at the typical corner only.
+- The drop of the chip's grid up to the block's pins, and the three instances drawing current together.
+- The inside of the memories (section 10).
+- A whole sign-off run with a passing verdict. The run of 005c failed on its record check alone (run record 005).
