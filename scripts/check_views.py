@@ -26,10 +26,12 @@ CORNERS = ["slow", "typ", "fast"]
 WEST_PORTS = ["in_*", "clk_fe", "rst_fe_n"]
 EAST_PORTS = ["sym_*", "res_*"]
 
-# Operating point of the comparison. Transitions are read at the table
+# Operating points of the comparison. Transitions are read at the table
 # index nearest 0.1 ns, about what the constraints' sg13g2_buf_4 port
-# drivers give, and loads at the index nearest the specified 30 fF plus
-# the pin's own capacitance, so that no value is interpolated.
+# drivers give. Outputs are timed twice: at the index nearest the
+# specified 30 fF plus the pin's own capacitance, which every table of
+# the pin shares, so that no value is interpolated, and at 30 fF itself,
+# where the chip reads the model between its indexes.
 TARGET_TRANSITION = 0.1
 TARGET_LOAD = 0.030
 
@@ -500,7 +502,7 @@ DELAY_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
 CLOCK_TYPES = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
 
-def model_arcs(path):
+def model_arcs(path, specified_load=False):
     """Arcs of the model and the point at which to read them."""
     library = read_liberty(path)
     if library.attributes.get("time_unit") != "1ns":
@@ -546,7 +548,7 @@ def model_arcs(path):
         else:
             pin = pins[name]
             own = float(pin.attributes.get("rise_capacitance", pin.attributes.get("capacitance", 0)))
-            loads[name] = (nearest(shared, TARGET_LOAD + own), own)
+            loads[name] = (TARGET_LOAD + own if specified_load else nearest(shared, TARGET_LOAD + own), own)
 
     arcs = {}
     for name, pin in pins.items():
@@ -580,9 +582,9 @@ def model_arcs(path):
 # ------------------------------------------------------------------
 # Block timing
 # ------------------------------------------------------------------
-def block_timing(corner, results, work, session, transitions, loads):
-    points = os.path.join(work, f"points_{corner}.tcl")
-    report = os.path.join(work, f"port_timing_{corner}.txt")
+def block_timing(corner, results, work, session, transitions, loads, label):
+    points = os.path.join(work, f"points_{label}.tcl")
+    report = os.path.join(work, f"port_timing_{label}.txt")
     with open(points, "w") as file:
         file.write(f"# Operating point of the {corner} model's tables, written by check_views.py\n")
         for name, value in sorted(transitions.items()):
@@ -598,7 +600,7 @@ def block_timing(corner, results, work, session, transitions, loads):
             return None
     if os.path.exists(report):
         os.remove(report)
-    log = os.path.join(work, f"port_timing_{corner}.log")
+    log = os.path.join(work, f"port_timing_{label}.log")
     try:
         with open(log, "w") as output:
             run = subprocess.run(shlex.split(session), env=environment, stdout=output, stderr=subprocess.STDOUT,
@@ -622,8 +624,14 @@ def block_timing(corner, results, work, session, transitions, loads):
     return measured
 
 
-def compare(corner, arcs, measured):
+def kind_of(key):
+    return "clock-to-output" if key[0].startswith("output") else key[0]
+
+
+def compare(corner, arcs, measured, kinds, note=""):
     worst = {}
+    arcs = {key: value for key, value in arcs.items() if kind_of(key) in kinds}
+    measured = {key: value for key, value in measured.items() if kind_of(key) in kinds}
     for key in sorted(set(arcs) | set(measured)):
         if key not in measured:
             fault(f"{corner}: model arc {' '.join(key)} is not timed in the block")
@@ -634,19 +642,19 @@ def compare(corner, arcs, measured):
         model, block = arcs[key], measured[key]
         difference = model - block
         limit = TOLERANCE_FIXED + TOLERANCE_SHARE * abs(block)
-        kind = "clock-to-output" if key[0].startswith("output") else key[0]
+        kind = kind_of(key)
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key, model, block)
         if abs(difference) > limit:
-            fault(f"{corner}: {' '.join(key)} model {model:.4f} ns, block {block:.4f} ns, "
+            fault(f"{corner}: {' '.join(key)}{note} model {model:.4f} ns, block {block:.4f} ns, "
                   f"difference {difference * 1000:+.1f} ps over {limit * 1000:.1f} ps")
-    print(f"{corner}: {len(arcs)} model arcs, {len(measured)} block values")
-    for kind in ("setup", "hold", "clock-to-output"):
+    print(f"{corner}: {len(arcs)} model arcs, {len(measured)} block values{note}")
+    for kind in kinds:
         if kind not in worst:
-            fault(f"{corner}: no {kind} values were compared")
+            fault(f"{corner}: no {kind} values were compared{note}")
             continue
         difference, key, model, block = worst[kind]
-        print(f"{corner:<5} {kind:<16} worst {difference * 1000:+8.2f} ps at {key[1]} "
+        print(f"{corner:<5} {kind + note:<25} worst {difference * 1000:+8.2f} ps at {key[1]} "
               f"({key[0]}, {key[2]} {key[3]}, data {key[4]}): model {model:.5f}, block {block:.5f} ns")
 
 
@@ -684,8 +692,10 @@ def main():
 
     print(f"tolerance {TOLERANCE_FIXED * 1000:.0f} ps + {TOLERANCE_SHARE * 100:.0f}% of the block's value")
     for corner in options.corners:
+        model = os.path.join(options.views, f"{options.design}_{corner}.lib")
         try:
-            arcs, transitions, loads = model_arcs(os.path.join(options.views, f"{options.design}_{corner}.lib"))
+            arcs, transitions, loads = model_arcs(model)
+            specified, _, specified_loads = model_arcs(model, specified_load=True)
         except (OSError, SystemExit, ValueError, KeyError, IndexError) as error:
             fault(f"{corner}: model not read: {error}")
             continue
@@ -693,9 +703,13 @@ def main():
         print(f"{corner}: port and clock transitions {sorted(set(transitions.values()))} ns, "
               f"{len(loads)} output loads of {min(external, default=0):.4f} to {max(external, default=0):.4f} pF "
               f"besides the pin's own")
-        measured = block_timing(corner, options.results, options.work, options.session, transitions, loads)
+        measured = block_timing(corner, options.results, options.work, options.session, transitions, loads, corner)
         if measured is not None:
-            compare(corner, arcs, measured)
+            compare(corner, arcs, measured, ("setup", "hold", "clock-to-output"))
+        measured = block_timing(corner, options.results, options.work, options.session, transitions,
+                                specified_loads, f"{corner}_specified_load")
+        if measured is not None:
+            compare(corner, specified, measured, ("clock-to-output",), f" at {TARGET_LOAD * 1000:.0f} fF")
 
     if faults:
         print(f"{len(faults)} view checks failed")
