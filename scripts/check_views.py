@@ -20,27 +20,33 @@ BLOCK_CUTS = ["Cont", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 CORNERS = ["slow", "typ", "fast"]
 
-# Planned edges of the signal ports (plan, section 8): the ingest
+# Planned edges of the signal ports (block plan, section 8): the ingest
 # stream and its clock and reset on the west edge, both output streams
 # on the east edge, and every other port on the south edge.
 WEST_PORTS = ["in_*", "clk_fe", "rst_fe_n"]
 EAST_PORTS = ["sym_*", "res_*"]
 
-# Operating points of the comparison. Transitions are read at the table
-# index nearest 0.1 ns, about what the constraints' sg13g2_buf_4 port
-# drivers give. Outputs are timed twice: at the index nearest the
-# specified 30 fF plus the pin's own capacitance, which every table of
-# the pin shares, so that no value is interpolated, and at 30 fF itself,
-# where the chip reads the model between its indexes.
+# Operating points of the comparison. Each arc counts from the edge of
+# its related clock at the clock port that its timing type names, with
+# no clock uncertainty, which the chip adds. Setup and hold include the
+# block's derates, and clock-to-output delays leave them to the chip.
+# Transitions at the data and clock ports are read at the table index
+# nearest 0.1 ns, about what the constraints' sg13g2_buf_4 port drivers
+# give. Outputs are timed twice: at the index nearest the specified
+# 30 fF plus the pin's own capacitance, which every table of the pin
+# shares, so that no value is interpolated, and at 30 fF itself, where
+# the chip reads the model between its indexes.
 TARGET_TRANSITION = 0.1
 TARGET_LOAD = 0.030
 
 # Tolerance of the model against the block's own timing. Both sides
-# time the same paths at the same point, so they differ by rounding
-# alone. The limit must still catch a model error that matters at the
-# chip: 10 ps is a fifth of the 50 ps hold uncertainty, the smallest
-# margin in the constraints, and 1% a fifth of the 5% derate, so that a
-# model that lost the derate on an arc fails.
+# time the same paths at the same point, so at the shared indexes they
+# differ by rounding alone, and at 30 fF also by the model's
+# interpolation, which the chip inherits. The limit must still catch a
+# model error that matters at the chip: 10 ps is a fifth of the 50 ps
+# hold uncertainty, the smallest margin in the constraints, and 1% a
+# fifth of the 5% derate, so that a model that lost the derate on an
+# arc fails.
 TOLERANCE_FIXED = 0.010
 TOLERANCE_SHARE = 0.01
 
