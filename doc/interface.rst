@@ -97,12 +97,13 @@ in_last on chip 127 to 510         processed and sent                     window
 chip 511 without in_last           processed and sent                     window n + 1
 =================================  =====================================  ==================================
 
-The scrambling codes run on through every abandoned window, 512 chips each, so the sender must resume in step with
-the window count. The next window processed after an abandoned one is a first window (section 4.2) for every enabled
-user: no symbol that begins before its first DPCCH boundary is decided, and symbols with chips in an abandoned window
-are never sent. A configuration packet that applies from an abandoned window takes effect in the next window
-processed, with its code state counted from chip 0 of the abandoned window. The residual of the last window processed
-before the fault is sent once window n + 2 has been processed.
+A misplaced marker means that the sender's chips may have slipped against the air interface, so the block carries
+no user across an abandoned window. From the first window processed after an abandoned one, every user is disabled,
+as after a reset, until a configuration packet that applies from that window or a later one enables it again. That
+window is then a first window (section 4.2) for the user, with the code state and slot offset of its packet.
+Symbols with chips in an abandoned window are never sent. A packet that applies from an abandoned window is dropped,
+and its user stays pending (section 5.1) until the block has started a later window. The residual of the last
+window processed before the fault is sent once the next window has been processed.
 
 A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
 in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
@@ -305,10 +306,31 @@ after a core reset and reports status code 6. Memory contents are lost.
 6 Throughput
 ============
 
-A window of U users with F fingers each takes 1,024 U F / L core cycles of processing plus at most 10% for lane
-start offsets, pipeline fill and group changes. With 20 users of 4 fingers at L = 8 this is at most 11,264 cycles
-against the 17,733 cycles that a window lasts at 3.84 Mchip/s. When samples arrive faster than the block processes
-them, in_ready limits the input rate, and the window period on the output streams equals the processing time.
+The requirement is that a window of U users with F fingers takes 1,024 U F / L core cycles of processing plus at
+most 10% for lane start offsets, pipeline fill and group changes. With 20 users of 4 fingers at L = 8 this is at
+most 11,264 cycles, against the 17,733 cycles that a window lasts at 3.84 Mchip/s. The block meets it only where
+the users' fingers fill the lanes of every group.
+
+A window whose users form G groups (section 4.6) takes 1,024 G cycles plus 50 to 60 cycles a group. Groups hold
+whole users, so lanes that the next user's fingers do not fit stay idle for the whole group. Two users always fit
+one group, so a window of up to 20 users forms at most 10 groups and is processed within about 10,800 cycles,
+whatever the finger counts. Sample writes wait while a cancel pass holds the banks' write ports, so at small loads
+the input sets the window period. When samples arrive faster than the block takes them, in_ready limits the input
+rate, and the window period on the output streams is the larger of the processing time and that input time.
+
+The window periods measured by the testbench, with samples offered at the full rate, are given below against the
+requirement.
+
+==================  ======  ======  ================  ===============  ==================
+Users x fingers     Jobs    Groups  Window cycles     1,024 U F / L    Requirement (+10%)
+==================  ======  ======  ================  ===============  ==================
+20 x 4              80      10      10,800            10,240           11,264
+20 x 3              60      10      10,775            7,680            8,448
+16 x 3              48      8       8,632             6,144            6,758
+16 x 2              32      4       4,384 to 4,839    4,096            4,506
+8 x 1               8       1       1,532 to 1,595    1,024            1,126
+16 of 1 to 4        40      6       6,504             5,120            5,632
+==================  ======  ======  ================  ===============  ==================
 
 7 Test access port and memory test
 ==================================
