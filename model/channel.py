@@ -91,7 +91,9 @@ class Scenario:
         self.inserts = defaultdict(list)
         self.lead = [sample(self.noise_chip()) for _ in range(2)] + [sample(self.noise_chip(), last=1)]
         self.sample_first = set()
+        self.marks = {}              # (window, chip) -> in_last sent there, for framing errors
         self.skipped = 0             # windows the block numbers before window 0 of the plan
+        self.restarts = set()        # first windows processed after an abandoned one
         self.cache = {}
 
     def noise_chip(self):
@@ -135,22 +137,28 @@ class Scenario:
             at = "lead" if window == 0 else (window - 1, WINDOW // 2)
         self.insert(at, packet_words(data or encode_packet(record)))
 
-        previous = self.plan[window - 1].get(record.user) if window > 0 else None
+        previous = self.plan[window - 1].get(record.user) if window > 0 and window not in self.restarts else None
         if not record.enable:
             transmission = None
-        elif record.load_code:
+        elif record.load_code or previous is None:
             transmission = Transmission(record, LongCode(record.x, record.y, WINDOW * window))
-        elif previous is not None:
+        else:
             kept = previous.record
             effective = replace(record, sf_sel=kept.sf_sel, slot_offset=kept.slot_offset, x=kept.x, y=kept.y)
             transmission = Transmission(effective, previous.code)
-        else:
-            raise ValueError("the plan enables users only with load_code = 1")
 
-        for users in self.plan[window:]:
+        # Until the next restart, which disables every user
+        stop = min([later for later in self.restarts if later > window], default=len(self.plan))
+        for users in self.plan[window:stop]:
             users.pop(record.user, None)
             if transmission is not None:
                 users[record.user] = transmission
+
+    def restart(self, window):
+        """Disable every user from window on, the first window processed after a framing error."""
+        self.restarts.add(window)
+        for users in self.plan[window:]:
+            users.clear()
 
     # Stream
     def samples(self, length=None):
@@ -165,8 +173,8 @@ class Scenario:
         for chip in range(WINDOW * self.windows + self.tail):
             window, index = divmod(chip, WINDOW)
             words.extend(self.inserts.get((window, index), []))
-            words.append(sample(chips[:, chip], last=int(index == WINDOW - 1),
-                                first=int((window, index) in self.sample_first)))
+            last = self.marks.get((window, index), int(index == WINDOW - 1))
+            words.append(sample(chips[:, chip], last=last, first=int((window, index) in self.sample_first)))
         words.extend(self.inserts["end"])
         return words
 

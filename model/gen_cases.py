@@ -289,31 +289,53 @@ def trst():
 
 
 def framing():
-    # A stray in_last on chip 60 of window 2 and on chip 300 of window 5, and
-    # the marker of window 8 one chip late, with steady windows between
-    scenario = Scenario(windows=11, seed=951)
+    # A stray in_last on chip 60 of window 3 and on chip 300 of window 7, and
+    # the marker of window 10 one chip late, each between processed windows
+    scenario = Scenario(windows=13, seed=951)
     rng = scenario.rng
-    for user in range(4):
-        scenario.configure(random_user(scenario, user, fingers=2, sf_sel=int(rng.integers(0, 4)),
-                                       slot_offset=int(rng.integers(1, 2560))), 0)
-    scenario.insert((9, 0), [sample(scenario.noise_chip(), last=1)])
-    marks = {(2, 60): 1, (5, 300): 1, (8, WINDOW - 1): 0}
+    scenario.marks.update({(3, 60): 1, (7, 300): 1, (10, WINDOW - 1): 0})
+    for window in (4, 8, 11):
+        scenario.restart(window)
 
-    words, chip = [], -len(scenario.lead)
-    for word in scenario.words():
-        if not word.tag:
-            at = divmod(chip, WINDOW)
-            if at in marks:
-                word = replace(word, last=marks.pop(at))
-            chip += 1
-        words.append(word)
-    assert not marks
+    def user(number, **fields):
+        fields.setdefault("sf_sel", int(rng.integers(0, 4)))
+        fields.setdefault("slot_offset", int(rng.integers(1, 2560)))
+        return random_user(scenario, number, fingers=2, **fields)
 
-    result = SicModel().run(words)
-    scenario.check(result)
+    for number in range(4):
+        scenario.configure(user(number), 0)
+
+    # Window 2 is abandoned with window 3, so the packet for user 1 that
+    # applies from it is dropped. The packets that follow the fault come from
+    # a host that has seen status code 5.
+    scenario.insert((1, 300), packet_words(encode_packet(user(1))))
+    scenario.configure(user(2), 4, (3, 30))
+    scenario.configure(user(0, load_code=False), 4, (3, 100))
+    scenario.configure(user(3), 4, (3, 150))
+    scenario.configure(user(1), 6, (5, 400))
+
+    # Window 6 is processed and sent, window 7 abandoned
+    scenario.configure(user(0), 8, (7, 350))
+    scenario.configure(user(1), 8, (7, 380))
+    scenario.configure(user(2, load_code=False), 8, (7, 410))
+    scenario.configure(user(3), 9, (8, 200))
+
+    # Packets between the unmarked chip 511 and the late marker
+    scenario.configure(user(1, load_code=False), 11, (11, 0))
+    scenario.configure(user(0), 11, (11, 0))
+    scenario.insert((11, 0), [sample(scenario.noise_chip(), last=1)])
+    scenario.configure(user(2), 12, (11, 300))
+    scenario.configure(user(3, load_code=False), 12, (11, 320))
+
+    words, result = run(scenario)
     expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
-                    + [status_word(STATUS_FRAMING, window) for window in (1, 2, 5, 8)])
-    assert [entry["window"] for entry in result.trace] == [0, 3, 4, 6, 7, 9, 10]
+                    + [status_word(STATUS_FRAMING, window) for window in (2, 3, 7, 10)])
+    assert [entry["window"] for entry in result.trace] == [0, 1, 4, 5, 6, 8, 9, 11, 12]
+    assert [(first, record.user) for first, record in result.records][4] == (2, 1)
+    firsts = {(entry["window"], number) for entry in result.trace
+              for number, (_, _, first) in entry["users"].items() if first}
+    assert {(4, 0), (4, 2), (4, 3), (6, 1), (8, 0), (8, 1), (8, 2), (9, 3), (11, 0), (11, 1), (12, 2),
+            (12, 3)} <= firsts
     return {"": (words, result)}
 
 

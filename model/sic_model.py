@@ -280,9 +280,11 @@ class FrontEnd:
 
         self.received.setdefault(self.window, []).append(unpack_chip(word.data))
         self.reached = WINDOW * self.window + self.chip
-        if self.chip == LOOKAHEAD - 1:
-            self.pending = {user: first for user, first in self.pending.items()
-                            if first + 1 > self.window}
+
+        # Chip 127 lets the block start the window before, if it was kept. A
+        # packet dropped with an abandoned window stays pending until then.
+        if self.chip == LOOKAHEAD - 1 and self.kept and self.kept[-1] == self.window - 1:
+            self.pending = {user: first for user, first in self.pending.items() if first >= self.window}
 
         # An abandoned window keeps its number, the next one counts on. The
         # window before loses its look-ahead when the fault comes before
@@ -363,8 +365,7 @@ class UserState:
     dpdch_soft:    list = field(default_factory=list)
     dpcch_soft:    list = field(default_factory=list)
 
-    def apply(self, record, window, loaded):
-        """Record taken in window, with its code state given at the start of window loaded."""
+    def apply(self, record, window):
         start = WINDOW * window
         if not record.enable:
             self.enabled = False
@@ -378,17 +379,10 @@ class UserState:
 
         # New code epoch, with the first-window rules
         self.record = record
-        self.code = LongCode(record.x, record.y, WINDOW * loaded)
+        self.code = LongCode(record.x, record.y, start)
         self.enabled = True
         self.first_window = window
         self.epoch_start = start + record.phase
-        self.dpdch_sum, self.dpcch_sum = {}, {}
-        self.dpdch_hard, self.dpcch_hard = {}, {}
-
-    def restart(self, window):
-        """First-window rules after a gap, with the code running on."""
-        self.first_window = window
-        self.epoch_start = WINDOW * window + self.record.phase
         self.dpdch_sum, self.dpcch_sum = {}, {}
         self.dpdch_hard, self.dpcch_hard = {}, {}
 
@@ -415,12 +409,12 @@ class Canceller:
 
     # Window schedule
     def process(self, window, records, after_gap=False):
+        # No user is carried across an abandoned window
         if after_gap:
             for state in self.users:
-                if state.enabled:
-                    state.restart(window)
-        for loaded, record in records:
-            self.users[record.user].apply(record, window, loaded)
+                state.enabled = False
+        for record in records:
+            self.users[record.user].apply(record, window)
 
         active = [state for state in self.users if state.enabled]
         ranked = sorted(active, key=lambda state: (-state.record.power, state.user))
@@ -577,15 +571,17 @@ class SicModel:
         for window, chips in front.received.items():
             residual[:, WINDOW * window:WINDOW * window + len(chips)] = np.array(chips).T
 
-        # A window needs chips 0 to 127 of the next window, and is sent after the next processed one
+        # A window needs chips 0 to 127 of the next window, and is sent after the next processed one.
+        # Packets that apply from an abandoned window are dropped.
         core = self.canceller(residual)
-        records = list(front.records)
+        abandoned = set(front.abandoned)
+        records = [(first, record) for first, record in front.records if first not in abandoned]
         output = []
         previous = None
         for window in front.kept:
             if front.reached < WINDOW * (window + 1) + LOOKAHEAD - 1:
                 break
-            due = [(first, record) for first, record in records if first <= window]
+            due = [record for first, record in records if first <= window]
             records = [(first, record) for first, record in records if first > window]
             core.process(window, due, previous is not None and previous != window - 1)
             if previous is not None:

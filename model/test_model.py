@@ -65,12 +65,12 @@ def clean_scenario(phase, windows=3):
     return scenario
 
 
-def two_users(windows):
+def two_users(windows, second=1):
     scenario = Scenario(windows=windows, seed=11, noise=0.0)
     scenario.configure(scenario.record(3, fingers=2, delays=[4, 60], beta_d=10, beta_c=6, sf_sel=0,
                                        slot_offset=7, power=500), 0)
     scenario.configure(scenario.record(8, fingers=4, delays=[0, 31, 90, 127], beta_d=7, beta_c=3, sf_sel=3,
-                                       slot_offset=1151, power=900), 1)
+                                       slot_offset=1151, power=900), second)
     return scenario
 
 
@@ -91,12 +91,17 @@ def check_signs(scenario, result):
         for kind, soft, spreading_factor in (("dpdch", data, record.spreading_factor),
                                              ("dpcch", control, DPCCH_SF)):
             symbols = decided_symbols(window, record.phase, spreading_factor, epoch_start)
-            assert len(symbols) == len(soft)
+            assert len(soft) == len(symbols)
             for symbol, value in zip(symbols, soft):
                 sent = scenario.channel.symbol(user, origin, kind, symbol)
                 assert (value >= 0) == (sent > 0), (user, window, kind, symbol, value)
                 checked += 1
     return checked
+
+
+def users_by_window(result):
+    return {entry["window"]: sorted((user, first) for user, (_, _, first) in entry["users"].items())
+            for entry in result.trace}
 
 
 def test_clean_signs():
@@ -107,26 +112,53 @@ def test_clean_signs():
 
 
 def test_framing_neighbours():
-    # Stray markers on chip 60 of window 2 and chip 300 of window 5, with the
-    # sender in step throughout: the codes run on through abandoned windows
-    scenario = two_users(8)
-    marks = {(2, 60), (5, 300)}
-    words, chip = [], -len(scenario.lead)
-    for word in scenario.words():
-        if not word.tag:
-            if divmod(chip, WINDOW) in marks:
-                word = replace(word, last=1)
-            chip += 1
-        words.append(word)
+    # Stray markers on chip 60 of window 2 and chip 300 of window 5 disable
+    # both users, and fresh packets bring them back one at a time
+    scenario = two_users(8, second=0)
+    scenario.marks.update({(2, 60): 1, (5, 300): 1})
+    scenario.restart(3)
+    scenario.restart(6)
+    scenario.configure(scenario.record(3, fingers=2, load_code=False, slot_offset=300, power=500), 3, (2, 100))
+    scenario.configure(scenario.record(8, fingers=3, sf_sel=1, slot_offset=40, power=900), 4, (3, 200))
+    scenario.configure(scenario.record(8, fingers=2, load_code=False, sf_sel=2, power=900), 6, (5, 400))
+    scenario.configure(scenario.record(3, fingers=2, slot_offset=2000, power=500), 7, (6, 300))
 
-    result = SicModel().run(words)
+    result = SicModel().run(scenario.words())
     scenario.check(result)
     assert result.statuses == [status_word(STATUS_CORE_RESET, 0)] + [
         status_word(STATUS_FRAMING, window) for window in (1, 2, 5)]
-    assert [entry["window"] for entry in result.trace] == [0, 3, 4, 6, 7]
-    assert all(entry["users"][3][2] for entry in result.trace if entry["window"] in (3, 6))
-    assert check_signs(scenario, result) > 300
+    assert users_by_window(result) == {0: [(3, True), (8, True)], 3: [(3, True)], 4: [(3, False), (8, True)],
+                                       6: [(8, True)], 7: [(3, True), (8, False)]}
+    assert check_signs(scenario, result) > 150
     assert len(result.residual) == 4 * WINDOW
+
+
+def test_framing_dropped_packet():
+    # A packet that applies from abandoned window 3 is dropped, and its user
+    # stays pending until chip 127 of window 5, after which the block can
+    # start window 4
+    scenario = two_users(8, second=0)
+    scenario.marks[3, 300] = 1
+    scenario.restart(4)
+    dropped = scenario.record(5, fingers=2, power=700)
+    scenario.insert((2, 200), packet_words(encode_packet(dropped)))
+    scenario.configure(scenario.record(3, fingers=2, slot_offset=7, power=500), 4, (3, 400))
+    scenario.configure(scenario.record(8, fingers=2, slot_offset=99, power=900), 4, (3, 450))
+    for at in ((4, 50), (4, 200)):
+        scenario.insert(at, packet_words(encode_packet(scenario.record(5, fingers=1, power=800))))
+    scenario.configure(scenario.record(5, fingers=2, sf_sel=1, slot_offset=600, power=600), 6, (5, 200))
+
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 3)] + [
+        status_word(STATUS_PENDING, 4, 5)] * 2
+    assert [(first, record.user, record.power) for first, record in result.records if record.user == 5] == [
+        (3, 5, 700), (6, 5, 600)]
+    assert users_by_window(result) == {
+        0: [(3, True), (8, True)], 1: [(3, False), (8, False)], 2: [(3, False), (8, False)],
+        4: [(3, True), (8, True)], 5: [(3, False), (8, False)], 6: [(3, False), (5, True), (8, False)],
+        7: [(3, False), (5, False), (8, False)]}
+    assert check_signs(scenario, result) > 150
 
 
 def test_clean_residual_zero():
