@@ -303,8 +303,8 @@ The models leave out the following:
   timed at that corner with the -55 C data.
 - A_DLY and B_DLY have no timing arc and no power in the Liberty, and the behavioural Verilog ignores them. The
   kit's datasheet requires them tied to 1, as the RTL ties them, so no figure covers another setting.
-- The behavioural Verilog checks setup and hold with fixed 1.0 ns windows at every corner. Gate-level runs use it
-  without its timing checks.
+- The behavioural Verilog checks setup and hold with fixed 1.0 ns windows at every corner. The project's
+  gate-level runs leave its specify block out.
 - Internal power is a single value per access type, independent of slew and load.
 - The memories' own supply grids are not modelled. The IR analysis feeds each macro at its VDD!, VDDARRAY! and
   VSS! pins, and the drop inside it is not known.
