@@ -21,6 +21,8 @@ module sic_tb;
   localparam int          TAIL_CYCLES  = 12000;
   localparam int          IDLE_CYCLES  = 60000;
   localparam int          HOLD_CYCLES  = 26000;
+  localparam int          FAULT_HOLD   = 12000;
+  localparam int          FULL_CYCLES  = 2000;
   localparam int          WINDOW_LIMIT = 17733;
   localparam real         TCK_PERIOD   = 40.0;
   localparam real         SAMPLE_NS    = 0.1;
@@ -863,6 +865,48 @@ module sic_tb;
     finish_traffic();
   endtask
 
+  // res_ready is held low from the first status packet of code 5, and the
+  // input must stall for FULL_CYCLES inside the hold. The window before the
+  // fault is then still unsent, and abandoned windows must give up their
+  // slots to the windows after the resynchronization.
+  task automatic run_framing();
+    int     fault;
+    longint stalled;
+    longint longest;
+
+    in_mode  = RANDOM;
+    sym_mode = RANDOM;
+    res_mode = RANDOM;
+    set_deadline(FAULT_HOLD);
+    traffic_on = 1'b1;
+    power_up(1'b1);
+
+    fault = 0;
+    while (fault < st_count[0] && st_words[st_base[0] + fault][3:0] != 4'd5) fault++;
+    if (fault == st_count[0])
+      fail("framing: the case has no status packet of code 5");
+    while (st_index <= fault && !outputs_done()) @(posedge clk_core);
+
+    hold_on  = 1'b1;
+    res_mode = LOW;
+    stalled  = 0;
+    longest  = 0;
+    repeat (FAULT_HOLD) begin
+      @(core_pre);
+      stalled = (in_valid && in_ready === 1'b0) ? stalled + 1 : 0;
+      if (stalled > longest) longest = stalled;
+    end
+    $display("framing: res_ready low for %0d core cycles from status packet %0d, input held off for %0d at most",
+             FAULT_HOLD, fault, longest);
+    if (longest < longint'(FULL_CYCLES))
+      fail($sformatf("framing: the input was held off for %0d core cycles at most while res_ready was low, %0d needed",
+                     longest, FULL_CYCLES));
+    res_mode = RANDOM;
+    last_progress = core_cycles;
+    hold_on = 1'b0;
+    finish_traffic();
+  endtask
+
   task automatic run_reset(input bit core);
     logic [31:0] pick;
     int          target;
@@ -1200,9 +1244,13 @@ module sic_tb;
         load_case(case_name, 1'b0);
         run_throughput();
       end
-      "forward", "reconfig", "offsets", "mixed", "malformed", "framing": begin
+      "forward", "reconfig", "offsets", "mixed", "malformed": begin
         load_case(case_name, 1'b0);
         run_case(1'b0);
+      end
+      "framing": begin
+        load_case(case_name, 1'b0);
+        run_framing();
       end
       "backpressure": begin
         load_case(case_name, 1'b0);
