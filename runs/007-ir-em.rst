@@ -53,8 +53,10 @@ VSS   11.66 mV, 0.971%, _070496_              11.66 mV, 0.971%, _070496_
 ====  ======================================  ======================================
 
 The two analyses differ by less than 0.001 mV. Their pin voltages, written for the same 301,891 VDD and 301,877 VSS
-pins, agree to within 1 uV at every pin, so the two forms of the sources give the same solution on this grid. The
-worst pins lie in the middle of the central band, and fillers beside them share the same rail node.
+pins, agree to within 1 uV at every pin, so the two forms of the sources give the same solution on this grid.
+Sign-off's IR check drives the same open solver, so the agreement confirms the set-up (power, sources and
+resistances) and is no independent check of the solver. The worst pins lie in the middle of the central band, and
+fillers beside them share the same rail node.
 
 The margins against both forms of the limit are given below, from sign-off's figures. Static drop is linear in
 the currents, so the drop at 1.25 times is 1.25 times the drop at the workload.
@@ -115,8 +117,9 @@ VDD, 0.252 mA VSS) are printed by the check and not judged, for the reason given
 ==========================
 
 flow/ir_map.tcl stops with an error on a power listing that misses an instance of the layout, on a sign-off
-configuration that does not give exactly five points for a rail, and on a voltage file without a pin. With the
-configuration's second VDD point removed it stopped with "gives 4 sources for VDD, not 5" and exit code 1.
+configuration that does not give exactly five points for a rail, and on a voltage file without a pin. Two were
+tried on layout 005c and both stopped with exit code 1: a power listing without the row of _114403_ ("1 instances
+have no power"), and a configuration without its second VDD point ("gives 4 sources for VDD, not 5").
 
 6 Updating the figures
 ======================
@@ -141,3 +144,4 @@ Current density                ``make check-em RESULTS_DIR=... EM_DIR=...``
 - Dynamic drop, and drop at the slow and fast corners.
 - The drop inside the memories, whose supply grids are not modelled (integration notes, section 10).
 - The chip's drop up to the tap pins, which adds to the block's.
+- The drop with a solver other than the one that sign-off drives (section 2).
