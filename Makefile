@@ -273,6 +273,18 @@ EM_DIR ?= build/signoff/$(DESIGN)/ir
 check-em: $(RESULTS_DIR)/final.def
 	$(ODB_PYTHON) scripts/check_em.py $< $(EM_DIR)
 
+# Static drop maps of the routed grid under sign-off's workload power.
+POWER_DIR  ?= build/signoff/$(DESIGN)/power
+IR_MAP_DIR ?= $(REPORTS_DIR)/ir_map
+
+$(IR_MAP_DIR)/ir_map.rpt: $(RESULTS_DIR)/final.def $(POWER_DIR)/instances.tsv signoff/sic.toml \
+    $(FLOW_DIR)/ir_map.tcl $(VIEWS)
+	$(call run_stage,ir_map,IR_MAP_SOURCE=$< IR_MAP_POWER=$(POWER_DIR)/instances.tsv \
+	  IR_MAP_SOURCES=signoff/sic.toml IR_MAP_DIR=$(IR_MAP_DIR) $(call VIEWER_RUN,ir_map))
+
+.PHONY: ir-map
+ir-map: $(IR_MAP_DIR)/ir_map.rpt
+
 # Outline and utilization of the routed design.
 check-outline: $(RESULTS_DIR)/final.def
 	$(ODB_PYTHON) scripts/check_outline.py $<
