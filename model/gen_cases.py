@@ -312,6 +312,11 @@ def framing():
     scenario.configure(user(2), 4, (3, 30))
     scenario.configure(user(0, load_code=False), 4, (3, 100))
     scenario.configure(user(3), 4, (3, 150))
+
+    # User 1 stays pending until chip 127 of window 5, from which the block
+    # can start window 4. A packet before that point is discarded, since one
+    # that waited for window 4 would hold back the chips that window needs.
+    scenario.insert((4, 300), packet_words(encode_packet(user(1))))
     scenario.configure(user(1), 6, (5, 400))
 
     # Window 6 is processed and sent, window 7 abandoned
@@ -328,8 +333,9 @@ def framing():
     scenario.configure(user(3, load_code=False), 12, (11, 320))
 
     words, result = run(scenario)
-    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
-                    + [status_word(STATUS_FRAMING, window) for window in (2, 3, 7, 10)])
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 2),
+                             status_word(STATUS_FRAMING, 3), status_word(STATUS_PENDING, 4, 1),
+                             status_word(STATUS_FRAMING, 7), status_word(STATUS_FRAMING, 10)])
     assert [entry["window"] for entry in result.trace] == [0, 1, 4, 5, 6, 8, 9, 11, 12]
     assert [(first, record.user) for first, record in result.records][4] == (2, 1)
     firsts = {(entry["window"], number) for entry in result.trace
