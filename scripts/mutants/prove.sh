@@ -1,0 +1,47 @@
+#!/bin/bash
+# ------------------------------------------------------------------
+# prove.sh   Miter proof of one mutant against its unit
+# ------------------------------------------------------------------
+# usage: prove.sh NUMBER MODULE CONSTRAINTS FOLDER [SECONDS]
+# Exit 0: proved equal. Exit 1: a difference was found. Exit 2: no
+# answer (time-out, error or unknown status), which is never a pass.
+set -uo pipefail
+
+number=$1
+module=$2
+constraints=$3
+folder=$4
+seconds=${5:-600}
+root=$(pwd)
+
+rm -rf "$folder"
+mkdir -p "$folder"
+
+# Mutant and gold copies, clock gates as enables
+source=$(python3 -c "import sys; sys.path.insert(0, 'scripts/mutants'); import mutate; print(mutate.MUTANTS[$number][0])") || exit 2
+python3 scripts/mutants/mutate.py "$number" "$folder/mutant.sv" || exit 2
+sed -i "s/^module $module\b/module ${module}_mutant/" "$folder/mutant.sv"
+python3 scripts/mutants/ungate.py "$source" "$folder/gold.sv" || exit 2
+python3 scripts/mutants/ungate.py "$folder/mutant.sv" "$folder/gate.sv" || exit 2
+
+# Flattened miter
+yosys -q -l "$folder/miter.log" -p "read_slang rtl/sic_pkg.sv formal/cells.sv rtl/sic_clock_gate.sv \
+    $folder/gold.sv $folder/gate.sv --top $module --top ${module}_mutant --ignore-assertions; \
+  proc; memory_map; opt_clean; \
+  miter -equiv -flatten -make_assert $module ${module}_mutant miter; \
+  hierarchy -top miter; bwmuxmap; opt_clean; \
+  write_verilog -noattr $folder/flat.v" > /dev/null || { tail -5 "$folder/miter.log"; exit 2; }
+python3 scripts/mutants/miter.py "$folder/flat.v" "$folder/miter.v" "$constraints" || exit 2
+
+# Proof
+cp formal/miter.sby "$folder/miter.sby"
+cd "$folder"
+timeout --kill-after=30 "$seconds" sby -f miter.sby > sby.log 2>&1
+status=$?
+cd "$root"
+result=$(grep -o 'DONE (\(PASS\|FAIL\|UNKNOWN\|ERROR\|TIMEOUT\)' "$folder/sby.log" | tail -n 1)
+case "$status:$result" in
+  "0:DONE (PASS")  exit 0 ;;
+  "2:DONE (FAIL")  exit 1 ;;
+  *)               echo "prove: no answer for mutant $number (exit $status, ${result:-no status})"; exit 2 ;;
+esac
