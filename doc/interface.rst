@@ -102,8 +102,9 @@ no user across an abandoned window. From the first window processed after an aba
 as after a reset, until a configuration packet that applies from that window or a later one enables it again. That
 window is then a first window (section 4.2) for the user, with the code state and slot offset of its packet.
 Symbols with chips in an abandoned window are never sent. A packet that applies from an abandoned window is dropped,
-and its user stays pending (section 5.1) until the block has started a later window. The residual of the last
-window processed before the fault is sent once the next window has been processed.
+and its user stays pending as section 5.1 gives. No window after the fault reaches a chip before it, so the last
+window processed before the fault is final, and is sent on the residual stream, once it has been processed and the
+fault has been seen.
 
 A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
 in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
@@ -272,10 +273,12 @@ chip. Saturation makes this order visible.
 --------------------------------
 
 A configuration packet applies from the first window whose chip 0 follows its in_last in the input stream. From its
-in_last until the input stream has carried chip 127 of the window after the one it applies from, the packet is pending, and a new
-packet for the same user is discarded whole (status code 3). A packet for the same user that arrives after that
-point waits in the input buffer, if it must, until the block has started the window of the pending packet, and is
-then taken. A packet therefore always applies whole, in exactly one window, whatever the processing delay.
+in_last until the input stream has carried chip 127 of the window after the one it applies from, the packet is
+pending, and a new packet for the same user is discarded whole (status code 3). For a packet that applies from an
+abandoned window (section 3.1), the next window processed takes the place of that window in this rule. A packet for
+the same user that arrives after that point waits in the input buffer, if it must, until the block has started the
+window of the pending packet, or the one that takes its place, and is then taken. A packet therefore always applies
+whole, in exactly one window, whatever the processing delay.
 
 The block's own reads of user state and its writes of running code states come before configuration writes, which
 wait in the input buffer. This moves no value seen at a port.
@@ -287,7 +290,8 @@ Two lanes that reach the same residual chip in one cancel step both subtract, in
 update is lost. Sample writes and residual-stream reads share a bank's write port with the lanes' write-back, which
 comes first; they wait in their buffers. They never touch chips that the lanes use. A window's chips are written by
 the input stream into a free window slot only, and a slot is freed only after the window in it has been sent on the
-residual stream. While no slot is free, in_ready stays low once the input buffer is full.
+residual stream, or at once when that window is abandoned. While no slot is free, in_ready stays low once the input
+buffer is full.
 
 5.3 Symbol store
 ----------------
@@ -327,8 +331,8 @@ Users x fingers     Jobs    Groups  Window cycles     1,024 U F / L    Requireme
 20 x 4              80      10      10,800            10,240           11,264
 20 x 3              60      10      10,775            7,680            8,448
 16 x 3              48      8       8,632             6,144            6,758
-16 x 2              32      4       4,384 to 4,839    4,096            4,506
-8 x 1               8       1       1,532 to 1,595    1,024            1,126
+16 x 2              32      4       4,384 and 4,839   4,096            4,506
+8 x 1               8       1       1,139 and 1,668   1,024            1,126
 16 of 1 to 4        40      6       6,504             5,120            5,632
 ==================  ======  ======  ================  ===============  ==================
 

@@ -91,7 +91,9 @@ module sic
     logic [WORD_W-1:0]        sample_data;
     logic                     sample_ready;
     logic                     slot_free;
+    logic [1:0]               free_slot;
     logic                     window_ready;
+    logic                     window_gap;
     logic [WIN_W-1:0]         ready_window;
     logic                     cfg_valid;
     logic [USER_W-1:0]        cfg_user;
@@ -116,6 +118,7 @@ module sic
     logic [2*UWORD_W-1:0]     us_wdata;
     logic                     commit;
     logic [WIN_W-1:0]         commit_window;
+    logic                     commit_restart;
     logic [USERS-1:0]         user_sel;
     logic [USERS-1:0]         user_fresh;
     logic [USERS-1:0]         user_known;
@@ -307,7 +310,9 @@ module sic
         .sample_data   (sample_data),
         .sample_ready  (sample_ready),
         .slot_free     (slot_free),
+        .free_slot     (free_slot),
         .window_ready  (window_ready),
+        .window_gap    (window_gap),
         .ready_window  (ready_window),
         .cfg_valid     (cfg_valid),
         .cfg_user      (cfg_user),
@@ -348,6 +353,7 @@ module sic
         .query_window  (query_window),
         .commit        (commit),
         .commit_window (commit_window),
+        .commit_restart (commit_restart),
         .user_sel      (user_sel),
         .user_fresh    (user_fresh),
         .user_known    (user_known),
@@ -369,6 +375,7 @@ module sic
         .clear         (core_clear),
         .scan_en       (scan_en),
         .window_ready  (window_ready),
+        .window_gap    (window_gap),
         .ready_window  (ready_window),
         .pair_free     (pair_free),
         .us_en         (us_en),
@@ -378,6 +385,7 @@ module sic
         .us_rdata      (user_rdata),
         .commit        (commit),
         .commit_window (commit_window),
+        .commit_restart (commit_restart),
         .user_sel      (user_sel),
         .user_fresh    (user_fresh),
         .user_known    (user_known),
@@ -638,6 +646,7 @@ module sic
         .window_final (window_final),
         .final_slot   (final_slot),
         .slot_free    (slot_free),
+        .free_slot    (free_slot),
         .rd_valid     (resout_valid),
         .rd_bank      (resout_bank),
         .rd_addr      (resout_addr),

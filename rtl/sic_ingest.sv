@@ -32,8 +32,10 @@ module sic_ingest
 
     // window slots and progress
     input  logic                slot_free,
+    input  logic [1:0]          free_slot,
     output logic                window_ready,
     output logic [WIN_W-1:0]    ready_window,
+    output logic                window_gap,
 
     // configuration
     output logic                cfg_valid,
@@ -117,11 +119,11 @@ module sic_ingest
     logic              synced;
     logic [WIN_W-1:0]  in_window;
     logic [8:0]        in_chip;
-    logic [2:0]        slots_used;
+    logic [3:0]        slot_busy;
     logic              kept_pending;
     logic [WIN_W-1:0]  kept_window;
-    logic              lookahead_seen;
-    logic [WIN_W-1:0]  lookahead_window;
+    logic              marked_seen;
+    logic [WIN_W-1:0]  marked_window;
 
     logic              in_packet;
     logic [3:0]        word_count;
@@ -131,6 +133,7 @@ module sic_ingest
     logic [WORD_W-1:0] low_word;
 
     logic              sample_mark;
+    logic              sample_gap;
     logic [WIN_W-1:0]  sample_window;
 
     // ==============================================================
@@ -143,6 +146,7 @@ module sic_ingest
     logic is_config;
     logic cut_packet;
     logic framing_error;
+    logic drop_kept;
     logic needs_slot;
     logic period_over;
     logic start_bad;
@@ -167,14 +171,20 @@ module sic_ingest
     assign framing_error = synced & (head_last != (in_chip == 9'(WINDOW - 1)));
     assign needs_slot    = synced & (in_chip == 9'd0);
 
+    // A fault before chip 127 leaves the kept window without its
+    // look-ahead, so that window is abandoned and reported first.
+    assign drop_kept     = ~cut_packet & is_sample & framing_error & kept_pending;
+
     // The packet pending for the user applies from query_window. Its
-    // pending time ends once the input has carried chip 127 of a later
-    // window, abandoned or not.
+    // pending time ends once that window, or for an abandoned one the
+    // next kept window, has its look-ahead in: the block can then start
+    // it without more input, so a packet that waits for it never stalls
+    // the stream for good.
     logic [WIN_W-1:0] distance;
 
     assign query_user  = head_data[12:8];
-    assign distance    = lookahead_window - query_window;
-    assign period_over = lookahead_seen & (distance != WIN_W'(0)) & (distance < WIN_W'(128));
+    assign distance    = marked_window - query_window;
+    assign period_over = marked_seen & (distance < WIN_W'(128));
     assign start_bad   = (head_data[3:0] != 4'h1) | (head_data[12:8] >= USER_W'(USERS));
     assign start_wait  = ~start_bad & query_pending & period_over;
 
@@ -198,8 +208,11 @@ module sic_ingest
         end else if (is_sample) begin
             if (!synced) begin
                 take = 1'b1;
+            end else if (drop_kept) begin
+                report      = status_free;
+                report_code = ST_FRAMING;
             end else begin
-                take        = sample_free & (~needs_slot | (slots_used != 3'd4)) & (~framing_error | status_free);
+                take        = sample_free & (~needs_slot | ~slot_busy[in_window[1:0]]) & (~framing_error | status_free);
                 report      = take & framing_error;
                 report_code = ST_FRAMING;
             end
@@ -238,11 +251,15 @@ module sic_ingest
     assign applies_from  = (synced && in_chip != 9'd0) ? in_window + WIN_W'(1) : in_window;
 
     // An abandoned window keeps its number, so the next one counts on,
-    // and its slot is given back at once.
+    // and its slot is given back at once. Slots are held by window
+    // number, since a gap lets a new window reach the slot of an older
+    // one that is not yet sent.
     logic abandon;
+    logic abandon_kept;
     logic lookahead_chip;
 
     assign abandon        = write_sample & framing_error;
+    assign abandon_kept   = drop_kept & status_free;
     assign lookahead_chip = write_sample & (in_chip == 9'(LOOKAHEAD - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -250,25 +267,33 @@ module sic_ingest
             synced         <= 1'b0;
             in_window      <= '0;
             in_chip        <= '0;
-            slots_used     <= '0;
+            slot_busy      <= '0;
             kept_pending   <= 1'b0;
             kept_window    <= '0;
-            lookahead_seen <= 1'b0;
+            marked_seen    <= 1'b0;
             in_packet      <= 1'b0;
             word_count     <= '0;
         end else if (clear) begin
             synced         <= 1'b0;
             in_window      <= '0;
             in_chip        <= '0;
-            slots_used     <= '0;
+            slot_busy      <= '0;
             kept_pending   <= 1'b0;
             kept_window    <= '0;
-            lookahead_seen <= 1'b0;
+            marked_seen    <= 1'b0;
             in_packet      <= 1'b0;
             word_count     <= '0;
         end else begin
             // window slots
-            slots_used <= slots_used + 3'(write_sample && in_chip == 9'd0) - 3'(slot_free) - 3'(abandon);
+            for (int i = 0; i < 4; i++) begin
+                if ((slot_free && free_slot == 2'(i))
+                    || (abandon && in_window[1:0] == 2'(i))
+                    || (abandon_kept && kept_window[1:0] == 2'(i))) begin
+                    slot_busy[i] <= 1'b0;
+                end else if (write_sample && in_chip == 9'd0 && in_window[1:0] == 2'(i)) begin
+                    slot_busy[i] <= 1'b1;
+                end
+            end
 
             // samples
             if (take && is_sample) begin
@@ -291,12 +316,12 @@ module sic_ingest
             if (write_sample && !framing_error && in_chip == 9'(WINDOW - 1)) begin
                 kept_pending <= 1'b1;
                 kept_window  <= in_window;
-            end else if (lookahead_chip) begin
+            end else if (lookahead_chip || abandon_kept) begin
                 kept_pending <= 1'b0;
             end
-            if (lookahead_chip) begin
-                lookahead_seen   <= 1'b1;
-                lookahead_window <= in_window;
+            if (lookahead_chip && kept_pending) begin
+                marked_seen   <= 1'b1;
+                marked_window <= kept_window;
             end
 
             // packets
@@ -366,6 +391,7 @@ module sic_ingest
         sample_addr   <= {in_window[1:0], in_chip[8:3]};
         sample_data   <= head_data;
         sample_mark   <= kept_pending & (in_chip == 9'(LOOKAHEAD - 1));
+        sample_gap    <= framing_error;
         sample_window <= kept_window;
     end
 
@@ -381,6 +407,16 @@ module sic_ingest
 
     always_ff @(posedge clk) begin
         ready_window <= sample_window;
+    end
+
+    // The faulty sample reports the gap as it is written, never ahead of
+    // the kept window that its own write may make ready.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_gap <= 1'b0;
+        end else begin
+            window_gap <= sample_valid & sample_ready & sample_gap & ~clear;
+        end
     end
 
     // ==============================================================
@@ -447,7 +483,7 @@ module sic_ingest
         if (status_free && report) begin
             status_code   <= report_code;
             status_user   <= (report_code == ST_FRAMING) ? USER_W'(0) : packet_user;
-            status_window <= in_window;
+            status_window <= drop_kept ? kept_window : in_window;
         end
     end
 
@@ -455,7 +491,7 @@ module sic_ingest
     // Checks
     // ==============================================================
     a_slots: assert property (@(posedge clk) disable iff (clear)
-        slots_used <= 3'd4)
-        else $error("ingest: more than four window slots in use");
+        slot_free |-> slot_busy[free_slot])
+        else $error("ingest: slot %0d freed while not in use", free_slot);
 
 endmodule

@@ -14,6 +14,7 @@ module sic_residual_out
     input  logic                    window_final,
     input  logic [1:0]              final_slot,
     output logic                    slot_free,
+    output logic [1:0]              free_slot,
 
     // bank reads on idle port A cycles
     output logic                    rd_valid,
@@ -79,6 +80,7 @@ module sic_residual_out
 
     always_ff @(posedge clk) begin
         if (sent) begin
+            free_slot <= slot_queue[0];
             for (int i = 0; i < 3; i++) begin
                 slot_queue[i] <= slot_queue[i+1];
             end

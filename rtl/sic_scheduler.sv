@@ -18,6 +18,7 @@ module sic_scheduler
     // progress of the input and the outputs
     input  logic                     window_ready,
     input  logic [WIN_W-1:0]         ready_window,
+    input  logic                     window_gap,
     input  logic                     pair_free,
 
     // user state
@@ -28,6 +29,7 @@ module sic_scheduler
     input  logic [2*UWORD_W-1:0]     us_rdata,
     output logic                     commit,
     output logic [WIN_W-1:0]         commit_window,
+    output logic                     commit_restart,
     input  logic [USERS-1:0]         user_sel,
     input  logic [USERS-1:0]         user_fresh,
     input  logic [USERS-1:0]         user_known,
@@ -101,7 +103,12 @@ module sic_scheduler
     logic [2:0]       ready_count;
     logic [1:0]       pairs_free;
     logic             has_previous;
+    logic             has_last;
+    logic             gap_seen;
+    logic             flush;
     logic [WIN_W-1:0] window;
+    logic [WIN_W-1:0] last_window;
+    logic             restart;
     logic [1:0]       previous;
     logic [USERS-1:0] enabled_prev;
     logic [USERS-1:0] enabled_now;
@@ -111,18 +118,28 @@ module sic_scheduler
     assign window_start = (state == S_IDLE) & (ready_count != 3'd0) & (pairs_free != 2'd0);
     assign window_end   = (state == S_END) & ~comb_busy;
 
+    // No window after a gap reaches back into the last window processed
+    // before it, so that window is final once every window made ready
+    // ahead of the gap is done. Waiting for the next window instead
+    // would hold its slot, which a window after the gap may need.
+    assign flush = (state == S_IDLE) & gap_seen & (ready_count == 3'd0);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_count  <= '0;
             pairs_free   <= 2'd2;
             pair         <= 1'b0;
             has_previous <= 1'b0;
+            has_last     <= 1'b0;
+            gap_seen     <= 1'b0;
             enabled_prev <= '0;
         end else if (clear) begin
             ready_count  <= '0;
             pairs_free   <= 2'd2;
             pair         <= 1'b0;
             has_previous <= 1'b0;
+            has_last     <= 1'b0;
+            gap_seen     <= 1'b0;
             enabled_prev <= '0;
         end else begin
             ready_count <= ready_count + 3'(window_ready) - 3'(window_start);
@@ -130,7 +147,18 @@ module sic_scheduler
             if (window_end) begin
                 pair         <= ~pair;
                 has_previous <= 1'b1;
+                has_last     <= 1'b1;
                 enabled_prev <= enabled_now;
+            end else if (commit && restart) begin
+                enabled_prev <= '0;
+            end
+            if (flush) begin
+                has_previous <= 1'b0;
+            end
+            if (window_gap) begin
+                gap_seen <= 1'b1;
+            end else if (flush) begin
+                gap_seen <= 1'b0;
             end
         end
     end
@@ -150,13 +178,18 @@ module sic_scheduler
             ready_queue[ready_tail] <= ready_window;
         end
         if (window_end) begin
-            previous <= window[1:0];
+            previous    <= window[1:0];
+            last_window <= window;
         end
     end
 
-    assign window_slot   = window[1:0];
-    assign commit        = state == S_COMMIT;
-    assign commit_window = window;
+    // A window that does not follow the last one processed comes after
+    // an abandoned window, and starts every user afresh.
+    assign restart        = has_last & (window != last_window + WIN_W'(1));
+    assign window_slot    = window[1:0];
+    assign commit         = state == S_COMMIT;
+    assign commit_window  = window;
+    assign commit_restart = commit & restart;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,7 +197,7 @@ module sic_scheduler
             window_final <= 1'b0;
         end else begin
             window_done  <= window_end & ~clear;
-            window_final <= window_end & has_previous & ~clear;
+            window_final <= (window_end | flush) & has_previous & ~clear;
         end
     end
 
@@ -172,7 +205,9 @@ module sic_scheduler
         if (window_end) begin
             done_users  <= enabled_now;
             done_window <= window;
-            final_slot  <= previous;
+        end
+        if (window_end || flush) begin
+            final_slot <= previous;
         end
     end
 

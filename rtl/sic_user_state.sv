@@ -34,6 +34,7 @@ module sic_user_state
     // commit at the start of a window
     input  logic                 commit,
     input  logic [WIN_W-1:0]     commit_window,
+    input  logic                 commit_restart,
     output logic [USERS-1:0]     user_sel,
     output logic [USERS-1:0]     user_fresh,
     output logic [USERS-1:0]     user_known,
@@ -49,6 +50,7 @@ module sic_user_state
     logic [USERS-1:0]   pending;
     logic [WIN_W-1:0]   pending_window [USERS];
     logic [USERS-1:0]   due;
+    logic [USERS-1:0]   stale;
     logic               window_clk;
     logic               window_enable;
 
@@ -128,9 +130,14 @@ module sic_user_state
         pending_window[cfg_user] <= cfg_window;
     end
 
+    // A packet for an abandoned window is dropped at the next commit.
+    logic [WIN_W-1:0] behind [USERS];
+
     always_comb begin
         for (int u = 0; u < USERS; u++) begin
-            due[u] = commit & pending[u] & (pending_window[u] == commit_window);
+            behind[u] = commit_window - pending_window[u];
+            due[u]    = commit & pending[u] & (behind[u] == WIN_W'(0));
+            stale[u]  = commit & pending[u] & (behind[u] != WIN_W'(0)) & (behind[u] < WIN_W'(128));
         end
     end
 
@@ -154,14 +161,14 @@ module sic_user_state
             for (int u = 0; u < USERS; u++) begin
                 if (cfg_done && cfg_user == USER_W'(u)) begin
                     pending[u] <= 1'b1;
-                end else if (due[u]) begin
+                end else if (due[u] || stale[u]) begin
                     pending[u] <= 1'b0;
                 end
             end
             if (commit) begin
                 user_sel   <= user_sel ^ due;
                 user_fresh <= due;
-                user_known <= user_known | due;
+                user_known <= (commit_restart ? '0 : user_known) | due;
             end
         end
     end
@@ -169,6 +176,10 @@ module sic_user_state
     // ==============================================================
     // Checks
     // ==============================================================
+    a_stale: assert property (@(posedge clk) disable iff (clear)
+        commit && !commit_restart |-> stale == '0)
+        else $error("user state: packet for window %0d left behind without a gap", commit_window);
+
     a_pending: assert property (@(posedge clk) disable iff (clear)
         cfg_done |-> !pending_all[cfg_user])
         else $error("user state: second packet for pending user %0d", cfg_user);
