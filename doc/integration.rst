@@ -37,6 +37,12 @@ IR and current         build/signoff/sic/ir/                       static drop a
                                                                    written by the whole sign-off run
 =====================  ==========================================  ==============================================
 
+The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but
+not in their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the
+routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). The reset inputs appear
+in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the
+chip's to keep.
+
 3 Pins
 ======
 
