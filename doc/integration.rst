@@ -2,8 +2,8 @@
 sic integration notes
 ==========================================
 
-Figures in these notes come from layout 005c (commit 97823d6) and its whole sign-off run, described in run record
-005, unless a section names another source. They will be replaced by the figures of the release run.
+Figures in these notes come from the release layout 009c (commit 0b16d56, release 1.0) and its whole sign-off run,
+described in run records 009 and 007, unless a section names another source.
 
 1 Block
 =======
@@ -50,7 +50,7 @@ chip's to keep.
 -------------
 
 The abstract gives every pin as a PIN entry with its DIRECTION and one RECT on its LAYER, in um from the lower left
-corner of the die. The table below groups the pins of the 005c abstract by bus, with the centre of each pin along
+corner of the die. The table below groups the pins of the 009c abstract by bus, with the centre of each pin along
 its edge (x on the south and north edges, y on the west and east edges). Signal pins are 0.20 x 0.72 um on Metal2
 at the south edge and 0.72 x 0.20 um on Metal3 at the west and east edges. Supply pins are 20 x 10 um on
 TopMetal1. The budget is the external delay of section 3.2 in func mode.
@@ -135,16 +135,16 @@ shift  1          1        \-            all three at 40 ns (25 MHz)
 ========
 
 The chip balances its clk_core to the block's pin with the insertion delays below, from the project's clock tree
-check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 005c. They cover
-all 15,557 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
+check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 009c. They cover
+all 15,572 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
 the 5% on-chip variation of the constraints, and the latest arrival is the latest late one.
 
 ========  =====================  =====================  ==============  ========
 Corner    Earliest midpoint      Latest midpoint        Latest arrival  Skew
 ========  =====================  =====================  ==============  ========
-slow      1.818 ns               2.256 ns               2.369 ns        0.438 ns
-typ       1.156 ns               1.430 ns               1.502 ns        0.274 ns
-fast      0.783 ns               0.971 ns               1.020 ns        0.188 ns
+slow      1.882 ns               2.275 ns               2.390 ns        0.393 ns
+typ       1.182 ns               1.440 ns               1.512 ns        0.258 ns
+fast      0.790 ns               0.988 ns               1.037 ns        0.198 ns
 ========  =====================  =====================  ==============  ========
 
 The block plan (section 6) bounds them at 3.0 ns of insertion delay and 0.6 ns of skew at every corner. The
@@ -183,20 +183,22 @@ later than that after the reset.
 --------
 
 Every flop is on one of ten scan chains. Chain n runs from scan_in[n] to scan_out[n] and holds the flops of one
-clock only. The lengths below come from the flow's scan report of layout 005c (reports/scan_chains.rpt), which
+clock only. The lengths below come from the flow's scan report of layout 009c (reports/scan_chains.rpt), which
 scripts/scan_chains.py turns into the lengths of the scan shift testbench.
 
 =========  ========  =======================
 Chain      Clock     Flops
 =========  ========  =======================
-0 to 3     clk_core  1,942 each
-4          clk_core  1,941
-5 to 7     clk_core  1,942 each
+0, 1      clk_core  1,944 each
+2          clk_core  1,943
+3 to 5     clk_core  1,944 each
+6          clk_core  1,943
+7          clk_core  1,944
 8          clk_fe    592
 9          tck       81
 =========  ========  =======================
 
-The 16,208 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
+The 16,223 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
 shift enable of every scan flop and the test enable of every clock gate. test_mode bypasses the reset
 synchronizers, so the tester drives the reset pin of every flop directly. Each scan_out is gated by scan_en and is
 0 outside shift. Both test pins must be held at 0 in functional operation, where the timing takes them as
@@ -246,11 +248,11 @@ in the TopMetal1 strap of one tap pin, from sign-off's solver currents.
 ==============================  =====================  ========================
 Figure                          At the workload        At 1.25 times
 ==============================  =====================  ========================
-Power                           147.02 mW              183.8 mW
-Current per rail                122.5 mA               153.1 mA
-Largest current of one pin      30.8 mA (VSS, south)   38.5 mA
-Static drop, VDD                1.03% (12.4 mV)        1.29% (15.4 mV)
-Static drop, VSS                0.97% (11.7 mV)        1.21% (14.6 mV)
+Power                           147.27 mW              184.1 mW
+Current per rail                122.7 mA               153.4 mA
+Largest current of one pin      31.0 mA (VSS, south)   38.8 mA
+Static drop, VDD                1.02% (12.2 mV)        1.27% (15.3 mV)
+Static drop, VSS                0.95% (11.4 mV)        1.19% (14.3 mV)
 ==============================  =====================  ========================
 
 The limit is 2% per rail at 1.25 times the workload power, measured from the pins. Current densities in the
@@ -297,7 +299,7 @@ Figure                                 Model
 =====================================  ===========================================================================
 Setup and hold at the memory pins      Liberty timing arcs at slow_1p08V_125C, typ_1p20V_25C and
                                        fast_1p32V_m55C
-Memory power, 35.22 mW of 147.02 mW    Liberty internal power per access on the clock pins, and cell leakage
+Memory power, 35.22 mW of 147.27 mW    Liberty internal power per access on the clock pins, and cell leakage
 IR drop and current at the memories    the same power, drawn at the macro's supply pins
 Gate-level and BIST simulation         the kit's behavioural Verilog
 DRC and LVS                            none: the memories are the kit's black boxes
@@ -319,7 +321,7 @@ The models leave out the following:
 11 Not checked
 ==============
 
-The following were not checked for layout 005c:
+The following were not checked for layout 009c:
 
 - Metal, active and poly density (section 8).
 - The insertion delays of clk_fe and tck (section 4).
@@ -328,4 +330,5 @@ The following were not checked for layout 005c:
 - Power and drop at the slow and fast corners. Both are analysed at the typical corner only.
 - The drop of the chip's grid up to the block's pins, and the three instances drawing current together.
 - The inside of the memories (section 10).
-- A whole sign-off run with a passing verdict. The run of 005c failed on its record check alone (run record 005).
+- The timing models of sym_ready. The views check finds their setup and hold arcs up to 41 ps more pessimistic
+  than the block's own timing, beyond its tolerance, and the cause was not found (README, section 3).

@@ -1,10 +1,9 @@
 ==========================================
-007 IR drop and current density (draft)
+007 IR drop and current density
 ==========================================
 
-**Draft on layout 005c (commit 97823d6).** Every figure below comes from layout 005c and its whole sign-off run
-(run record 005), or from the flow's own analysis of that layout. The figures are to be replaced by those of the
-release run, with the commands of section 6.
+Every figure below comes from the release layout 009c (commit 0b16d56) and its whole sign-off run (run record 009),
+or from the flow's own analysis of that layout with the run's power listing, made with the commands of section 6.
 
 The block draws its supply from five tap pins per rail on TopMetal1. The specification allows 2% of static drop
 per rail at 1.25 times the peak workload power, measured from the taps, which the locked limit restates as 1.6% at
@@ -21,16 +20,16 @@ the power of their clock pins. The clock tree is the buffers and clock gates tha
 =============  ============  ======
 Group          Power (mW)    Share
 =============  ============  ======
-Macros         35.22         24.0%
-Clock tree     24.12         16.4%
-Registers      66.00         44.9%
-Logic          21.68         14.7%
-Total          147.02        100%
+Macros         35.22         23.9%
+Clock tree     24.37         16.6%
+Registers      66.50         45.2%
+Logic          21.17         14.4%
+Total          147.27        100%
 =============  ============  ======
 
-Of the total, 112.17 mW is internal, 34.82 mW switching and 0.02 mW leakage. The activity comes from a run
+Of the total, 112.22 mW is internal, 35.02 mW switching and 0.02 mW leakage. The activity comes from a run
 without cell delays, so glitch power is left out (sign-off's note). At 1.25 times the workload the block draws
-183.8 mW, 153.1 mA per rail at 1.2 V.
+184.1 mW, 153.4 mA per rail at 1.2 V.
 
 2 Static drop
 =============
@@ -46,14 +45,15 @@ Worst drop per rail at the workload power is given below, with the pin where it 
 ====  ======================================  ======================================
 Rail  Sign-off's IR check                     Flow's own analysis
 ====  ======================================  ======================================
-VDD   12.35 mV, 1.029%, _114403_              12.35 mV, 1.029%, _114403_
-      at (1587.48, 816.175)                   at (1587.48, 816.17), Metal1
-VSS   11.66 mV, 0.971%, _070496_              11.66 mV, 0.971%, _070496_
-      at (1391.41, 910.732)                   at (1391.41, 910.73), Metal1
+VDD   12.21 mV, 1.018%,                       12.21 mV, 1.018%,
+      clkbuf_2_4__f__000799_                  clkbuf_2_4__f__000799_
+      at (1303.64, 876.507)                   at (1303.64, 876.51), Metal1
+VSS   11.42 mV, 0.952%, _070669_              11.42 mV, 0.952%, _070669_
+      at (1306.51, 873)                       at (1306.51, 873.00), Metal1
 ====  ======================================  ======================================
 
-The two analyses differ by less than 0.001 mV. Their pin voltages, written for the same 301,891 VDD and 301,877 VSS
-pins, agree to within 1 uV at every pin, so the two forms of the sources give the same solution on this grid.
+The two analyses give the same worst drop and place on both rails to the last printed digit. On layout 005c,
+where their pin voltages were compared pin by pin, they agreed to within 1 uV at every pin.
 Sign-off's IR check drives the same open solver, so the agreement confirms the set-up (power, sources and
 resistances) and is no independent check of the solver. The worst pins lie in the middle of the central band, and
 fillers beside them share the same rail node.
@@ -64,8 +64,8 @@ the currents, so the drop at 1.25 times is 1.25 times the drop at the workload.
 ====  =================  ==============  =========  ==================  ==============
 Rail  At the workload    Locked limit    Margin     At 1.25 times       Margin to 2%
 ====  =================  ==============  =========  ==================  ==============
-VDD   1.029% (12.4 mV)   1.6% (19.2 mV)  0.57%      1.287% (15.4 mV)    0.71% (8.6 mV)
-VSS   0.971% (11.7 mV)   1.6% (19.2 mV)  0.63%      1.214% (14.6 mV)    0.79% (9.4 mV)
+VDD   1.018% (12.2 mV)   1.6% (19.2 mV)  0.58%      1.272% (15.3 mV)    0.73% (8.7 mV)
+VSS   0.952% (11.4 mV)   1.6% (19.2 mV)  0.65%      1.189% (14.3 mV)    0.81% (9.7 mV)
 ====  =================  ==============  =========  ==================  ==============
 
 3 Drop maps
@@ -77,11 +77,11 @@ south edges. The hatched areas are the memories.
 
 .. figure:: 007-ir-vdd.png
 
-   VDD drop at the workload power, layout 005c
+   VDD drop at the workload power, layout 009c
 
 .. figure:: 007-ir-vss.png
 
-   VSS rise at the workload power, layout 005c
+   VSS rise at the workload power, layout 009c
 
 4 Current density
 =================
@@ -94,24 +94,24 @@ as a share of that bar, with the margin left.
 =============  ==========  ======  ==========  ======
 Layer          VDD         Margin  VSS         Margin
 =============  ==========  ======  ==========  ======
-Metal1 rails   45.4%       54.6%   38.1%       61.9%
-Metal2         10.5%       89.5%   4.5%        95.5%
-Metal3         3.3%        96.7%   1.6%        98.4%
-Metal4         43.4%       56.6%   37.8%       62.2%
-Metal5         45.2%       54.8%   38.2%       61.8%
-TopMetal1      30.3%       69.7%   30.5%       69.5%
-Via1           5.2%        94.8%   5.0%        95.0%
-Via2           5.2%        94.8%   5.0%        95.0%
-Via3           5.2%        94.8%   5.0%        95.0%
-Via4           6.0%        94.0%   8.9%        91.1%
-TopVia1        11.8%       88.2%   8.3%        91.7%
+Metal1 rails   38.2%       61.8%   38.9%       61.1%
+Metal2         6.0%        94.0%   9.5%        90.5%
+Metal3         2.2%        97.8%   2.1%        97.9%
+Metal4         43.9%       56.1%   38.1%       61.9%
+Metal5         45.5%       54.5%   38.6%       61.4%
+TopMetal1      30.5%       69.5%   30.8%       69.2%
+Via1           4.9%        95.1%   4.3%        95.7%
+Via2           4.9%        95.1%   4.3%        95.7%
+Via3           4.9%        95.1%   4.3%        95.7%
+Via4           5.9%        94.1%   8.9%        91.1%
+TopVia1        11.9%       88.1%   8.3%        91.7%
 =============  ==========  ======  ==========  ======
 
-The worst places are a VDD rail stretch between the stacks at x 1445.0 and 1511.5 um (0.140 mA against
-0.308 mA), the VDD Metal5 strap at (701.0, 125.5) (2.530 mA against 5.600 mA) and the VDD Metal4 strap at
-(466.8, 2064.8) (2.685 mA against 6.188 mA). The largest TopMetal1 currents, 38.2 mA (VDD) and 38.5 mA (VSS),
-flow in the 12 um straps beside the south tap pins at x 710 and 760 um. The solver's own Metal1 figures (0.291 mA
-VDD, 0.252 mA VSS) are printed by the check and not judged, for the reason given in run record 005.
+The worst places are the VDD Metal5 strap at (701.0, 125.5) (2.547 mA against 5.600 mA), the VDD Metal4 strap at
+(466.8, 2064.8) (2.714 mA against 6.188 mA) and a VSS rail stretch between the stacks at x 1556.2 and 1617.5 um
+(0.120 mA against 0.308 mA). The largest TopMetal1 currents, 38.45 mA (VDD) and 38.80 mA (VSS), flow in the 12 um
+straps beside the south tap pins at x 710 and 760 um. The solver's own Metal1 figures (0.185 mA VDD, 0.196 mA VSS)
+are printed by the check and not judged, for the reason given in run record 005.
 
 5 Checks of the new script
 ==========================
