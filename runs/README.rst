@@ -20,6 +20,9 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 005a  45519c1   detailed route    +0.368    0       +0.203 / +0.081   0         0      2,940 x 2,205 um
 005b  9d6a999   detailed route    +0.280    0       +0.269 / +0.108   0         0      2,940 x 2,205 um
 005c  97823d6   timing ECO        +0.148 *  0       +0.326 / +0.108   0         0      2,940 x 2,205 um
+009a  bb8e745   timing ECO        +0.148 *  0       +0.326 / +0.108   0         0      2,940 x 2,205 um
+009b  e1cb7cb   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
+009c  0b16d56   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -32,3 +35,9 @@ Records:
 - 004-first-full-pass.rst: the first routed pass, its whole sign-off run and the outline at RTL freeze
 - 005-second-full-pass.rst: the input port in a core reset, the rail currents, the timing ECO and the whole
   sign-off run of 005c
+- 006-mutant-survivors.rst: unit benches and miter proofs that answer the five surviving mutants
+- 007-ir-em.rst: power by group, static drop with its maps, and current density per layer, on layout 009c
+- 008-throughput-and-framing.rst: window periods at every finger count, the split-user estimate, and the framing
+  errors between processed windows that led to commit e1cb7cb
+- 009-release.rst: the baseline 009a, the release layout 009c and its whole sign-off run (SIGNOFF PASS), the
+  project's own checks and the release run
