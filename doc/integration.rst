@@ -189,7 +189,7 @@ scripts/scan_chains.py turns into the lengths of the scan shift testbench.
 =========  ========  =======================
 Chain      Clock     Flops
 =========  ========  =======================
-0, 1      clk_core  1,944 each
+0, 1       clk_core  1,944 each
 2          clk_core  1,943
 3 to 5     clk_core  1,944 each
 6          clk_core  1,943

@@ -1,6 +1,6 @@
-==========================================
+========================================================================
 005 Second full pass: reset of the input port, rail currents, timing ECO
-==========================================
+========================================================================
 
 This pass rebuilt the layout from a clean build folder, mended the input port's behaviour in a core reset, put the
 current-density check on a sound footing, added a timing ECO stage on the routed database and made the whole

@@ -1,6 +1,6 @@
-==========================================
+========================================================================
 008 Throughput at every finger count, and framing errors between windows
-==========================================
+========================================================================
 
 The bench gained six runs, kept under [[extra_bench]] because the design's own bench holds the twelve runs that
 sign-off allows for one bench: five sustained runs at finger counts other than 4, and a run with window markers

@@ -1,6 +1,6 @@
-==========================================
+=============================================
 009 Release layout and its whole sign-off run
-==========================================
+=============================================
 
 This pass changed the locked limits (cell ceiling 170,000, a goal on the die area), rebuilt the layout of 005c
 from a clean build folder as a baseline, laid out the RTL change for framing errors (commit e1cb7cb, run record
