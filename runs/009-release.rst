@@ -104,8 +104,10 @@ mutant-answers       pass      10, 95 and 108 killed by their unit benches; 8 an
 
 The views check passed on the views of layout 009a (005c), whose largest difference was 4.7 ps. On 009c the
 models of sym_ready are the more pessimistic in every failing arc: a chip timed against them loses up to 41 ps that
-the block does not need, and is not put at risk. The cause was not found in the time of this pass. The miss stands
-in signoff/pending.
+the block does not need, and is not put at risk. The cause is not proved. A timing report of the hold path from
+sym_ready shows its input buffer, an sg13g2_buf_2, driving 107 fF, mostly wire, with a 0.284 ns slew at the slow
+corner, a far longer first net than any other input has, and the model and the block's own timing may treat that
+net differently. The miss stands in signoff/pending.
 
 5 Release run
 =============
