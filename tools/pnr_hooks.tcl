@@ -28,3 +28,11 @@ proc repair_routed {setup_margin hold_margin limit_margin rules} {
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Inputs of a gate that carry one signal are timed one by one, as the
+# block's own timing reports and sign-off's slack time them. The
+# router's model writer otherwise times them as switching together,
+# which only the timing model would then hold.
+proc inputs_one_by_one {} {
+  set_joint_inputs 0
+}
