@@ -207,7 +207,7 @@ $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_grid.def: $(VIEWS_DIR)/$(DESIGN)
 
 # Each timing model is written in a session of its own, with only its
 # corner's libraries read.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef $(FLOW_DIR)/timing_model.tcl $(CORNER_VIEWS)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef $(FLOW_DIR)/timing_model.tcl $(CORNER_VIEWS) $(PNR_HOOKS)
 	@mkdir -p $(@D)
 	$(call run_stage,timing_model_$*,MODEL_CORNER=$* $(call PNR_RUN,timing_model))
 

@@ -10,6 +10,11 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 source $::env(RC_TCL)
 read_spef $::env(CHECK_SPEF)
 
+# Inputs of a gate that carry one signal are timed one by one, as in
+# the session that writes the model.
+source $::env(PNR_HOOKS)
+inputs_one_by_one
+
 # ------------------------------------------------------------------
 # Constraints as the timing model reads them
 # ------------------------------------------------------------------

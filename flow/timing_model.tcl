@@ -19,5 +19,13 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Inputs of a gate that one signal reaches twice, such as a port that
+# fans out and meets itself again, are timed one by one, as the block's
+# own timing times them. Timed as switching together, the setup and
+# hold arcs of sym_ready on layout 009c came out up to 41 ps more
+# pessimistic than the block's own timing of the same paths.
+source $::env(PNR_HOOKS)
+inputs_one_by_one
+
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
   $::env(VIEWS_DIR)/$::env(DESIGN)_$corner.lib
