@@ -3,7 +3,9 @@ sic integration notes
 ==========================================
 
 Figures in these notes come from the release layout 009c (commit 0b16d56, release 1.0) and its whole sign-off run,
-described in run records 009 and 007, unless a section names another source.
+described in run records 009 and 007, unless a section names another source. Layout 010 of release 1.1 (commit
+818bdd7), rebuilt from a clean checkout, has the same final DEF byte for byte, so the figures hold for it; only its
+timing models differ (section 2, run record 010).
 
 1 Block
 =======
@@ -39,7 +41,10 @@ IR and current         build/signoff/sic/ir/                       static drop a
 
 The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but
 not in their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the
-routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). The reset inputs appear
+routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of
+a gate that one signal reaches twice one by one, as sign-off's timing does. On layout 010 the largest difference
+over the 455 arcs of a corner is 4.35 ps, a clock-to-output arc at the slow corner, and the setup and hold arcs
+agree within 2.8 ps (run record 010). The reset inputs appear
 in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the
 chip's to keep.
 
@@ -321,7 +326,7 @@ The models leave out the following:
 11 Not checked
 ==============
 
-The following were not checked for layout 009c:
+The following were not checked for layouts 009c and 010:
 
 - Metal, active and poly density (section 8).
 - The insertion delays of clk_fe and tck (section 4).
@@ -330,5 +335,3 @@ The following were not checked for layout 009c:
 - Power and drop at the slow and fast corners. Both are analysed at the typical corner only.
 - The drop of the chip's grid up to the block's pins, and the three instances drawing current together.
 - The inside of the memories (section 10).
-- The timing models of sym_ready. The views check finds their setup and hold arcs up to 41 ps more pessimistic
-  than the block's own timing, beyond its tolerance, and the cause was not found (README, section 3).
