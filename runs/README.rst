@@ -23,6 +23,7 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 009a  bb8e745   timing ECO        +0.148 *  0       +0.326 / +0.108   0         0      2,940 x 2,205 um
 009b  e1cb7cb   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 009c  0b16d56   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
+010   818bdd7   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -41,3 +42,5 @@ Records:
   errors between processed windows that led to commit e1cb7cb
 - 009-release.rst: the baseline 009a, the release layout 009c and its whole sign-off run (SIGNOFF PASS), the
   project's own checks and the release run
+- 010-views-release.rst: the cause of the views check's miss at sym_ready, the fix in the timing models, and the
+  whole sign-off run, own checks and release run of layout 010 (release 1.1)
