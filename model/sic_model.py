@@ -424,6 +424,7 @@ class Canceller:
             "users":        {state.user: (state.record, state.code.origin, state.first_window == window)
                              for state in active},
             "groups":       [[state.user for state in group] for group in groups],
+            "group_jobs":   [sum(state.record.fingers for state in group) for group in groups],
             "ideal_cycles": 1024 * sum(state.record.fingers for state in active) // self.lanes,
             "gaps":         [],
             "saturated":    [],
@@ -499,13 +500,7 @@ class Canceller:
                 steps.append((offset, lane, state, finger, first, stop - start))
                 lane += 1
 
-        # Cycle gaps between lanes that share residual chips
-        gaps = set()
-        for index, step in enumerate(steps):
-            for other in steps[index + 1:]:
-                if step[4] < other[4] + other[5] and other[4] < step[4] + step[5]:
-                    gaps.add(abs(step[0] - other[0]))
-        entry["gaps"].append(gaps)
+        entry["gaps"].append(self.cycle_gaps(steps))
         entry["saturated"].append(0)
 
         chips_of = {}
@@ -529,6 +524,16 @@ class Canceller:
             self.residual[:, target] = np.clip(value, -128, 127)
 
     @staticmethod
+    def cycle_gaps(steps):
+        """Cycle gaps between lanes that share residual chips."""
+        gaps = set()
+        for index, step in enumerate(steps):
+            for other in steps[index + 1:]:
+                if step[4] < other[4] + other[5] and other[4] < step[4] + step[5]:
+                    gaps.add(abs(step[0] - other[0]))
+        return gaps
+
+    @staticmethod
     def order(steps):
         return sorted(steps, key=lambda step: step[0])
 
@@ -541,6 +546,33 @@ class Canceller:
         words.append(pack_chip(control))
         return [OutputWord(int(index == 0), int(index == len(words) - 1), word)
                 for index, word in enumerate(words)]
+
+
+class RangeCanceller(Canceller):
+    """Chip-range schedule: every job on all lanes, one job after another."""
+
+    def groups(self, ranked):
+        groups, jobs = [], self.lanes
+        for state in ranked:
+            if jobs >= self.lanes:
+                groups.append([])
+                jobs = 0
+            groups[-1].append(state)
+            jobs += state.record.fingers
+        return groups
+
+    # The lanes of a job cover disjoint chip ranges and finish together, so
+    # no lane offsets apply and jobs subtract in list order.
+    @staticmethod
+    def cycle_gaps(steps):
+        return set()
+
+    @staticmethod
+    def order(steps):
+        return list(steps)
+
+
+SCHEDULES = {"whole": Canceller, "range": RangeCanceller}
 
 
 # ------------------------------------------------------------------
@@ -557,8 +589,11 @@ class Result:
 
 
 class SicModel:
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, schedule="whole"):
+        if schedule not in SCHEDULES:
+            raise ValueError(f"unknown schedule {schedule}")
         self.lanes = lanes
+        self.schedule = schedule
 
     def run(self, words, start_status=STATUS_CORE_RESET):
         statuses = [status_word(start_status, 0)]
@@ -591,7 +626,7 @@ class SicModel:
         return Result(core.symbols, statuses, output, core.trace, front.records)
 
     def canceller(self, residual):
-        return Canceller(residual, self.lanes)
+        return SCHEDULES[self.schedule](residual, self.lanes)
 
     @staticmethod
     def residual_window(residual, window):

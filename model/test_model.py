@@ -2,13 +2,18 @@
 # test_model.py   Self-checks of the reference model
 # ------------------------------------------------------------------
 
+from pathlib import Path
+
 import numpy as np
 
 from channel import Scenario, packet_words
 from dataclasses import replace
 
-from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_PENDING, WINDOW, LongCode,
-                       SicModel, decided_symbols, encode_packet, parse_symbol_packets, status_word, unpack_chip)
+from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_PENDING, WINDOW, Canceller,
+                       InputWord, LongCode, RangeCanceller, SicModel, UserState, decided_symbols, dpdch_code,
+                       encode_packet, parse_symbol_packets, status_word, unpack_chip)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 # ------------------------------------------------------------------
@@ -193,6 +198,135 @@ def test_pending_rule():
     assert result.statuses == [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_PENDING, 1, 5)]
     assert [(first, record.power) for first, record in result.records] == [(0, 100), (2, 300)]
     assert [entry["users"][5][0].power for entry in result.trace] == [100, 100, 300, 300]
+
+
+# ------------------------------------------------------------------
+# Order of processing
+# ------------------------------------------------------------------
+
+# Finger counts in rank order, with the group sizes in jobs of each schedule
+GROUPINGS = [
+    ([1] * 20, [8, 8, 4], [8, 8, 4]),
+    ([2] * 20, [8] * 5, [8] * 5),
+    ([3] * 20, [6] * 10, [9] * 6 + [6]),
+    ([4] * 20, [8] * 10, [8] * 10),
+    ([3, 3, 4, 1, 1, 1, 1, 1, 1, 1, 1, 2, 3, 4, 2], [6, 8, 6, 7, 2], [10, 8, 9, 2]),
+]
+
+
+def ranked_states(fingers):
+    scenario = Scenario(windows=1, seed=5)
+    states = []
+    for user, count in enumerate(fingers):
+        state = UserState(user)
+        state.record = scenario.record(user, fingers=count)
+        states.append(state)
+    return states
+
+
+def group_jobs(groups):
+    return [sum(state.record.fingers for state in group) for group in groups]
+
+
+def test_groups_by_schedule():
+    for fingers, whole, chip_range in GROUPINGS:
+        ranked = ranked_states(fingers)
+        for canceller, expected in ((Canceller(None), whole), (RangeCanceller(None), chip_range)):
+            groups = canceller.groups(ranked)
+            assert group_jobs(groups) == expected, (fingers, type(canceller).__name__, group_jobs(groups))
+            assert [state for group in groups for state in group] == ranked
+
+
+def test_groups_in_trace():
+    # The mix of the grouping table, ranked by power apart from user number
+    fingers = GROUPINGS[-1][0]
+    users = [7, 2, 19, 0, 11, 5, 14, 3, 9, 16, 1, 12, 6, 18, 10]
+    scenario = Scenario(windows=2, seed=17)
+    for rank, (user, count) in enumerate(zip(users, fingers)):
+        scenario.configure(scenario.record(user, fingers=count, power=5000 - 100 * rank), 0)
+    words = scenario.words()
+
+    for schedule, expected, members in (
+            ("whole", GROUPINGS[-1][1], [[7, 2], [19, 0, 11, 5, 14], [3, 9, 16, 1, 12], [6, 18], [10]]),
+            ("range", GROUPINGS[-1][2], [[7, 2, 19], [0, 11, 5, 14, 3, 9, 16, 1], [12, 6, 18], [10]])):
+        result = SicModel(schedule=schedule).run(words)
+        scenario.check(result)
+        assert all(entry["group_jobs"] == expected for entry in result.trace), schedule
+        assert all(entry["groups"] == members for entry in result.trace), schedule
+
+
+def opposed_pair(delay):
+    """Two one-finger users with one code, all decisions +1 and taps of opposite sign."""
+    scenario = Scenario(windows=1, seed=13)
+    code = scenario.random_code()
+    states = []
+    for user, tap in ((0, 127), (1, -127)):
+        record = scenario.record(user, fingers=1, delays=[delay], taps=[(tap, 0, tap, 0)], beta_d=15, beta_c=15,
+                                 sf_sel=0, slot_offset=0, code=code)
+        state = UserState(user)
+        state.apply(record, 0)
+        state.dpdch_hard = {symbol: 1 for symbol in range(WINDOW // 8)}
+        state.dpcch_hard = {symbol: 1 for symbol in range(WINDOW // DPCCH_SF)}
+        states.append(state)
+    return states, code
+
+
+def cancel_pair(canceller_class, delay):
+    states, code = opposed_pair(delay)
+    residual = np.full((4, 2 * WINDOW), 100, dtype=np.int64)
+    entry = {"gaps": [], "saturated": []}
+    canceller_class(residual).cancel(states, 0, entry)
+    return residual[:, delay:delay + WINDOW], code, entry["saturated"][0]
+
+
+def first_user_signs(code):
+    """Signs of the chips that user 0 subtracts, rows a0 I, a0 Q, a1 I, a1 Q."""
+    chips = np.arange(WINDOW)
+    s_i, s_q = LongCode(*code, 0).values(0, WINDOW)
+    a = 15 * dpdch_code(chips, 0)
+    b = 15
+    u_i = s_i * a - s_q * b
+    u_q = s_i * b + s_q * a
+    return np.sign(np.stack([u_i, u_q, u_i, u_q]))
+
+
+def test_range_job_order():
+    # u is 0 or +-30, and a tap of +-127 regenerates (+-127 u + 16) >> 5 =
+    # +-119, so user 1 subtracts exactly the negative of user 0. From 100,
+    # user 0 first gives 100 - 119 + 119 = 100 where it subtracts 119, and
+    # min(100 + 119, 127) - 119 = 8 where it adds 119. User 1 first swaps
+    # the two.
+    for delay in (3, 8):
+        residual, code, saturated = cancel_pair(RangeCanceller, delay)
+        signs = first_user_signs(code)
+        assert np.array_equal(residual, np.where(signs < 0, 8, 100)), delay
+        assert saturated == np.count_nonzero(signs < 0) > 0
+
+    # The cycle order puts lane 1 first at delay 3, lane 0 at delay 8
+    residual, code, _ = cancel_pair(Canceller, 3)
+    assert np.array_equal(residual, np.where(first_user_signs(code) > 0, 8, 100))
+    residual, code, _ = cancel_pair(Canceller, 8)
+    assert np.array_equal(residual, np.where(first_user_signs(code) < 0, 8, 100))
+
+
+def read_hex(path):
+    """Words of a case file, between its header and its sentinel."""
+    lines = path.read_text().splitlines()
+    assert lines[0].startswith("//") and set(lines[-1]) == {"f"}, path
+    return [int(line, 16) for line in lines[1:-1]]
+
+
+def test_default_schedule_unchanged():
+    # The committed forward case saturates on shared chips at every cycle gap
+    case = CASES / "forward"
+    words = [InputWord(value >> 34, value >> 33 & 1, value >> 32 & 1, value & 0xFFFFFFFF)
+             for value in read_hex(case / "input.hex")]
+    expected = [read_hex(case / name) for name in ("sym.hex", "status.hex", "res.hex")]
+    for model in (SicModel(), SicModel(schedule="whole")):
+        result = model.run(words)
+        assert [[word.first << 33 | word.last << 32 | word.data for word in result.symbols], result.statuses,
+                [word.first << 33 | word.last << 32 | word.data for word in result.residual]] == expected
+    assert SicModel(schedule="range").run(words).residual != result.residual
 
 
 if __name__ == "__main__":
