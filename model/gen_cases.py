@@ -394,10 +394,17 @@ CASE_LIST = {
     "rst_fe":    lambda: reset(751, STATUS_FE_RESET),
     "trst_n":    trst,
     "framing":   framing,
+    "fingers_20x4":  lambda: throughput(20, 4, 961, {"whole": 10, "range": 10}),
     "fingers_20x3":  lambda: throughput(20, 3, 901, {"whole": 10, "range": 7}),
+    "fingers_19x3":  lambda: throughput(19, 3, 971, {"whole": 10, "range": 7}),
     "fingers_16x3":  lambda: throughput(16, 3, 911, {"whole": 8, "range": 6}),
     "fingers_16x2":  lambda: throughput(16, 2, 921, {"whole": 4, "range": 4}),
+    "fingers_11x3":  lambda: throughput(11, 3, 981, {"whole": 6, "range": 4}),
+    "fingers_13x1":  lambda: throughput(13, 1, 991, {"whole": 2, "range": 2}),
     "fingers_8x1":   lambda: throughput(8, 1, 931, {"whole": 1, "range": 1}),
+    "fingers_7x4":   lambda: throughput(7, 4, 1031, {"whole": 4, "range": 4}),
+    "fingers_20x1":  lambda: throughput(20, 1, 1041, {"whole": 3, "range": 3}),
+    "fingers_3x1":   lambda: throughput(3, 1, 1051, {"whole": 1, "range": 1}),
     "fingers_mixed": lambda: throughput(len(MIXED_FINGERS), MIXED_FINGERS, 941, {"whole": 6, "range": 5}),
 }
 
