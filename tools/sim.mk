@@ -96,3 +96,45 @@ netlist-bist: tb/sic_tb.sv
 	 $(foreach test,$(BIST_TESTS),$(call sim_run,netlist_$(test),sic_tb,$(SIM_MODELS) $(FINAL_NETLIST) tb/sic_tb.sv \
 	   +test=$(test) +period_ns=$(SIM_PERIOD)) || failed=1;) \
 	 exit $$failed
+
+# ------------------------------------------------------------------
+# Throughput
+# ------------------------------------------------------------------
+# The sustained cases run through the bench's fingers_20x3 test, which
+# takes any case by +case, with the probe bound to the block, three runs
+# at a time. Input at 16.276 ns takes 1,111 core cycles a window and its
+# writes wait behind cancel passes, so cases of four groups or fewer run
+# clk_fe at the core period to keep the input from setting the window
+# period at the ports.
+THROUGHPUT_DIR      := build/throughput
+THROUGHPUT_CASES    := fingers_20x4 fingers_20x3 fingers_19x3 fingers_16x3 fingers_16x2 fingers_11x3 \
+                       fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_mixed fingers_3x1
+THROUGHPUT_FAST     := fingers_16x2 fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_3x1
+THROUGHPUT_PARALLEL := 3
+THROUGHPUT_PROBE    := tests/throughput/sic_throughput_probe.sv
+
+# Below one group of jobs the fixed cost of a window alone exceeds 10%
+# of 1,024 U F / L, so these cases are listed with their figures and do
+# not fail the check.
+THROUGHPUT_LISTED   := fingers_3x1
+
+.PHONY: check-throughput $(addprefix throughput-,$(THROUGHPUT_CASES))
+
+# Every run is made and the logs are judged afterwards, so a failed or
+# missing run fails the check through the script as well.
+check-throughput: $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) scripts/check_throughput.py
+	@mkdir -p $(THROUGHPUT_DIR)
+	@rm -f $(THROUGHPUT_DIR)/*.log $(THROUGHPUT_DIR)/*.time $(THROUGHPUT_DIR)/report.txt
+	@status=0; \
+	 $(MAKE) --no-print-directory -k -j $(THROUGHPUT_PARALLEL) $(addprefix throughput-,$(THROUGHPUT_CASES)) \
+	   || status=1; \
+	 python3 scripts/check_throughput.py --logs $(THROUGHPUT_DIR) --summary tests/cases/summary.txt \
+	   $(addprefix --listed ,$(THROUGHPUT_LISTED)) --report $(THROUGHPUT_DIR)/report.txt $(THROUGHPUT_CASES) \
+	   || status=1; \
+	 exit $$status
+
+throughput-%: SIM_DIR     := $(THROUGHPUT_DIR)
+throughput-%: SIM_TIMEOUT := 300
+$(addprefix throughput-,$(THROUGHPUT_CASES)): throughput-%:
+	@$(call sim_run,$*,sic_tb,$(SIM_MODELS) $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) \
+	   +test=fingers_20x3 +case=$* $(if $(filter $*,$(THROUGHPUT_FAST)),+fe_period_ns=$(SIM_PERIOD)))
