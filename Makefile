@@ -261,7 +261,7 @@ SIGNOFF_FLAGS ?=
 signoff: route
 	status=0; \
 	signoff run signoff/sic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-route check-em check-views sim-checks mutant-answers || status=1; \
+	$(MAKE) -k check-route check-em check-views sim-checks mutant-answers check-throughput || status=1; \
 	exit $$status
 
 # clk_core insertion delay and skew on the extracted wires.
