@@ -10,8 +10,8 @@ from pathlib import Path
 import numpy as np
 
 from channel import Scenario, packet_words
-from sic_model import (LANES, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET, STATUS_FRAMING,
-                       STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, SCHEDULES, SicModel,
+from sic_model import (LANES, LOOKAHEAD, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET, STATUS_FRAMING,
+                       STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, LongCode, SCHEDULES, SicModel,
                        encode_packet, sample, status_word)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -378,6 +378,209 @@ def throughput(users, fingers, seed, groups, windows=4):
     return {"": (words, result)}
 
 
+def first_edge():
+    # First windows at o = 255 and o = 1 with delays up to 127. At o = 255 the
+    # cancel step of the first window reaches chip 125 of the window after.
+    scenario = Scenario(windows=5, seed=1101)
+    rng = scenario.rng
+    for user in range(4):
+        scale = float(rng.uniform(8, 20))
+        record = scenario.record(user, fingers=2, taps=scenario.random_taps(2, 0.6 * scale, scale),
+                                 sf_sel=int(rng.integers(0, 6)), slot_offset=int(rng.integers(0, 2560)))
+        scenario.configure(with_power(record), 0)
+
+    def edge(user, window, slot_offset, sf_sel, delays, at=None):
+        record = scenario.record(user, fingers=len(delays), delays=delays,
+                                 taps=scenario.random_taps(len(delays), 20, 40), beta_d=12, beta_c=8,
+                                 sf_sel=sf_sel, slot_offset=slot_offset)
+        scenario.configure(with_power(record), window, at)
+
+    edge(10, 1, 255 + 2048, 0, [127, 126, 64, 0])
+    edge(13, 1, 1 + 512, 0, [127, 0])
+    edge(11, 2, 1 + 256, 5, [127, 100, 3])
+    edge(12, 2, 255, 2, [127, 125])
+    edge(10, 3, 255 + 1024, 1, [127, 127, 1, 126], at=(2, 300))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    firsts = {(entry["window"], user) for entry in result.trace
+              for user, (_, _, first) in entry["users"].items() if first}
+    assert {(1, 10), (1, 13), (2, 11), (2, 12), (3, 10)} <= firsts, firsts
+    return {"": (words, result)}
+
+
+def reenable():
+    # Each user is on for two windows, off for two and back with
+    # load_code = 0, the soonest that the pending rule allows
+    scenario = Scenario(windows=7, seed=1201)
+    rng = scenario.rng
+    phases = [0, 1, 128, 255]
+    plan = [(user, 0, phase) for user, phase in enumerate(phases)]
+    plan += [(user + 4, 5, phase) for user, phase in enumerate(phases)]
+    for user, sf_sel, phase in plan:
+        start = 0 if sf_sel == 0 else 1
+        first = random_user(scenario, user, fingers=2, sf_sel=int(rng.integers(0, 6)))
+        scenario.configure(first, start, None if start == 0 else (0, 300))
+        scenario.configure(random_user(scenario, user, fingers=2, enable=False), start + 2, (start + 1, 300))
+        again = random_user(scenario, user, fingers=2, load_code=False, sf_sel=sf_sel,
+                            slot_offset=phase + 256 * int(rng.integers(0, 10)))
+        scenario.configure(again, start + 4, (start + 3, 300))
+    scenario.configure(random_user(scenario, 9, fingers=3, sf_sel=1), 0)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    firsts = {(entry["window"], user) for entry in result.trace
+              for user, (_, _, first) in entry["users"].items() if first}
+    assert {(4, user) for user in range(4)} | {(5, user) for user in range(4, 8)} <= firsts, firsts
+    return {"": (words, result)}
+
+
+def retune():
+    # load_code = 0 for users that stay enabled, with words 2 to 4 and
+    # sf_sel off the running state, which the block must ignore
+    scenario = Scenario(windows=6, seed=1301)
+    rng = scenario.rng
+    loads = {}
+    for user, (sf_sel, slot_offset) in enumerate([(0, 300), (2, 1), (5, 1790), (1, 2559)]):
+        record = random_user(scenario, user, fingers=2 + user % 2, sf_sel=sf_sel, slot_offset=slot_offset,
+                             power=4000 - 1000 * user)
+        scenario.configure(record, 0)
+        loads[user] = record
+
+    def retune_user(user, window, **fields):
+        record = scenario.record(user, load_code=False, taps=scenario.random_taps(fields["fingers"], 10, 30),
+                                 **fields)
+        kept = loads[user]
+        state = LongCode(kept.x, kept.y, 0).state(WINDOW * window)
+        assert record.sf_sel != kept.sf_sel and record.slot_offset % 256 != kept.slot_offset % 256
+        assert (record.x, record.y) != state
+        scenario.configure(record, window, (window - 1, 300))
+
+    # Lowest user to first rank with more fingers, then the first to last
+    # with the code words of its own load, which differ from the running state
+    retune_user(3, 2, fingers=4, delays=[5, 90, 127, 0], power=0xFFFF, beta_d=15, beta_c=2, sf_sel=4,
+                slot_offset=77)
+    retune_user(0, 3, fingers=1, delays=[126], power=10, beta_d=3, beta_c=9, sf_sel=3,
+                slot_offset=loads[0].slot_offset + 1, code=(loads[0].x, loads[0].y))
+    retune_user(3, 4, fingers=2, delays=[64, 66], power=2500, sf_sel=0, slot_offset=1000,
+                code=(1 << 24, 0x1FFFFFF))
+    retune_user(1, 4, fingers=3, delays=[1, 2, 3], power=3500, sf_sel=int(rng.integers(3, 6)),
+                slot_offset=128, code=(0x1555555, 0x0AAAAAA))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    assert result.trace[2]["groups"][0][0] == 3 and result.trace[3]["groups"][-1][-1] == 0
+    assert not any(first for entry in result.trace[1:] for _, _, first in entry["users"].values())
+    return {"": (words, result)}
+
+
+def alternate(scenario, user, origin, spreading_factor, phase):
+    """DPDCH data of alternating sign from the code origin on."""
+    stop = WINDOW * (scenario.windows + 1) + LOOKAHEAD
+    for symbol in range((origin - phase) // spreading_factor - 1, (stop - phase) // spreading_factor + 1):
+        scenario.channel.sent[(user, origin, "dpdch", symbol)] = 1 - 2 * (symbol % 2)
+
+
+def edge_decisions():
+    # At o = 1 a cancel range begins 255 chips before its window, so it
+    # needs the decisions of the window before
+    scenario = Scenario(windows=5, seed=1401)
+    users = [(0, 1, [0, 5], 0), (1, 257, [127], 0), (2, 1 + 1024, [64, 3, 126], 0), (3, 1 + 2048, [30, 31], 1)]
+    for user, slot_offset, delays, window in users:
+        record = scenario.record(user, fingers=len(delays), delays=delays,
+                                 taps=scenario.random_taps(len(delays), 12, 24), beta_d=12, beta_c=4, sf_sel=0,
+                                 slot_offset=slot_offset)
+        scenario.configure(with_power(record), window)
+        alternate(scenario, user, WINDOW * window, 8, slot_offset % 256)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    assert all(record.phase == 1 for entry in result.trace for record, _, _ in entry["users"].values())
+    return {"": (words, result)}
+
+
+def hazard_sweep():
+    # Full-scale taps and gains, so that nearly every subtraction saturates
+    # and the result depends on the order of the lanes
+    delays = [[0, 1, 2, 3], [64, 66, 126, 127], [1, 3, 66, 126]]
+    for seed in range(1501, 1540):
+        scenario = Scenario(windows=4, seed=seed)
+        rng = scenario.rng
+        for user, (slot_offset, power) in enumerate([(1 + 256, 60000), (0, 50000), (1 + 1536, 40000)]):
+            taps = [tuple(int(value) for value in rng.choice([-128, 127], 4)) for _ in range(4)]
+            record = scenario.record(user, fingers=4, delays=delays[user], taps=taps, beta_d=15, beta_c=15,
+                                     sf_sel=int(rng.integers(0, 3)), slot_offset=slot_offset, power=power)
+            scenario.configure(record, 0)
+        words, result = run(scenario)
+        if schedule == "range":
+            other = SicModel().run(words)
+        else:
+            other = LaneOrderModel().run(words)
+        if other.residual != result.residual:
+            break
+    else:
+        raise AssertionError("no seed shows the subtraction order")
+
+    saturated = sum(sum(entry["saturated"]) for entry in result.trace)
+    assert saturated > 1000, saturated
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    return {"": (words, result)}
+
+
+def framing_loaded():
+    # A stray in_last on chip 200 of window 3 under 20 users of 4 fingers.
+    # Window 2 is processed and sent, every user is loaded again for window 4.
+    scenario = Scenario(windows=7, seed=1601)
+    rng = scenario.rng
+    scenario.marks[(3, 200)] = 1
+    scenario.restart(4)
+
+    def user(number):
+        scale = float(rng.uniform(8, 20))
+        record = scenario.record(number, fingers=4, taps=scenario.random_taps(4, 0.6 * scale, scale),
+                                 sf_sel=int(rng.integers(0, 6)), slot_offset=int(rng.integers(0, 2560)))
+        return with_power(record)
+
+    for number in range(20):
+        scenario.configure(user(number), 0)
+
+    # The packet for user 0 on chip 150 of window 3 waits in the input
+    # buffer until window 2, the window of its pending packet, has started.
+    # The fault and the first chips of window 4 then arrive while window 2
+    # still uses chips 0 to 126 of window 3.
+    scenario.configure(user(0), 2, (1, 300))
+    scenario.configure(user(0), 4, (3, 150))
+    for number in range(1, 20):
+        scenario.configure(user(number), 4, (3, 300))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 3)])
+    assert [entry["window"] for entry in result.trace] == [0, 1, 2, 4, 5, 6]
+    assert all(len(entry["groups"]) == 10 for entry in result.trace)
+    return {"": (words, result)}
+
+
+def remark():
+    # A stray in_last on chip 300 of window 2 and the next marker 511 chips
+    # after it. The block waits for that marker, so window 3 starts behind it.
+    scenario = Scenario(windows=6, seed=1701)
+    rng = scenario.rng
+    scenario.marks[(2, 300)] = 1
+
+    # Chips 301 to 510, 300 more samples and chip 511 with its marker
+    scenario.insert((2, WINDOW - 1), [sample(scenario.noise_chip()) for _ in range(300)])
+    scenario.restart(3)
+    for number in range(4):
+        scenario.configure(random_user(scenario, number, fingers=2, sf_sel=int(rng.integers(0, 4))), 0)
+    for number in (0, 2, 5):
+        scenario.configure(random_user(scenario, number, fingers=2, sf_sel=int(rng.integers(0, 4))), 3, (2, 400))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 2)])
+    assert [entry["window"] for entry in result.trace] == [0, 1, 3, 4, 5]
+    return {"": (words, result)}
+
+
 # Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
 MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
 assert sum(MIXED_FINGERS) % LANES == 0
@@ -406,6 +609,13 @@ CASE_LIST = {
     "fingers_20x1":  lambda: throughput(20, 1, 1041, {"whole": 3, "range": 3}),
     "fingers_3x1":   lambda: throughput(3, 1, 1051, {"whole": 1, "range": 1}),
     "fingers_mixed": lambda: throughput(len(MIXED_FINGERS), MIXED_FINGERS, 941, {"whole": 6, "range": 5}),
+    "first_edge":     first_edge,
+    "reenable":       reenable,
+    "retune":         retune,
+    "edge_decisions": edge_decisions,
+    "hazard_sweep":   hazard_sweep,
+    "framing_loaded": framing_loaded,
+    "remark":         remark,
 }
 
 

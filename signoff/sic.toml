@@ -143,7 +143,9 @@ reason = "BIST status levels, stable while the TAP captures them."
 # design.json holds the twelve runs that the bench check and a release
 # count. These run in coverage and mutants only. The eight one-finger
 # users take clk_fe at 7.5 ns, since at 16.276 ns the input cannot
-# outpace a window of 1,024 cycles.
+# outpace a window of 1,024 cycles. The directed cases below run through
+# the test whose pacing they need, and the first-window case runs at both
+# input rates.
 [[extra_bench]]
 top      = "sic_tb"
 files    = ["tb/sic_tb.sv"]
@@ -154,4 +156,12 @@ plusargs = [
     "+test=fingers_8x1 +fe_period_ns=7.5",
     "+test=fingers_mixed",
     "+test=framing",
+    "+test=fingers_20x3 +case=first_edge",
+    "+test=fingers_20x3 +case=first_edge +fe_period_ns=7.5",
+    "+test=reconfig +case=reenable",
+    "+test=reconfig +case=retune",
+    "+test=offsets +case=edge_decisions",
+    "+test=forward +case=hazard_sweep",
+    "+test=framing +case=framing_loaded",
+    "+test=framing +case=remark",
 ]
