@@ -105,8 +105,8 @@ The findings below were read from the landed plan, specification, run records an
      - Throughput formula missed when the finger count does not divide the lane count
      - Groups hold whole users, so at 3 fingers two of eight lanes idle: 16 users of 3 fingers take 8 groups (8,192 cycles plus overhead) against 1,024 x 48 / 8 = 6,144 plus 10% = 6,758. Any 20 users still fit 10 groups, about 10,800 of the 17,733 cycles of a window.
      - medium
-     - Not fixed. The specification (section 6) states the window periods as built; the split-user schedule, estimated at pass level, would meet neither 16 x 3 nor 20 x 3 and was not built. Listed as an open item in the README
-     - extra bench runs ``fingers_20x3``, ``fingers_16x3``, ``fingers_16x2``, ``fingers_8x1`` and ``fingers_mixed`` (every window within 17,733 cycles, periods printed); run 008
+     - Fixed by the chip-range schedule (specification sections 4.6 and 6, plan sections 4 and 5): every job runs on all lanes over its own range of chips, and groups take whole users up to at least L jobs. The whole-user schedule is the first attempt, measured in run 011
+     - ``make check-throughput`` (processing cycles of twelve sustained cases, failing on the whole-user schedule); extra bench runs ``fingers_*``; runs 008 and 011
    * - 12
      - Surviving mutants answered by argument only
      - Mutants 8, 10, 90, 95 and 108 survive; the proof for 90 timed out, and the others rest on reasoning.
@@ -179,3 +179,188 @@ Groups are formed of whole users only, so a user's fingers are never split acros
 symbol-store hold and the cancel-only pass that the plan needed for split users. At 8 lanes and 4 fingers a user
 nothing changes. At 6 or 7 lanes, users of 4 fingers would leave lanes idle and miss the throughput limit, so the
 lane count is 8 (see the plan, section 2).
+
+The chip-range schedule replaced the whole-user groups for finding 11. A job now runs on all lanes at once, each over
+its own range of the job's chips, and a group takes whole users until it holds at least L jobs, so lanes no longer
+idle for lack of a job. The subtractions of a cancel step apply in job order, which changed the outputs of the cases
+that saturate on chips shared between jobs.
+
+6 Review of the chip-range schedule
+====================================
+
+The plan and the specification as changed for the chip-range schedule were reviewed against each other alone, with
+cases worked through for every finger count, reconfiguration, framing errors and resets, the order of
+subtractions, storage, bank conflicts and the lane counts 6 and 7. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 14 26 6 26 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - Throughput of every finger count under the chip-range schedule
+     - None fails the plan's own count: 20 x 3 takes 7,847 against 8,448, 13 x 1 1,707 against 1,830, 3 x 1 401 against 422.
+     - note
+     - None
+     - ``make check-throughput`` (processing cycles of the twelve sustained cases)
+   * - 21
+     - Decision latency of a one-user group has no derivation
+     - The 20-cycle wait rests on an unstated combiner latency; 1 x 3 has 1.4 cycles of margin, 1 x 1 and 1 x 2 miss.
+     - gap
+     - Latency taken stage by stage from the pipeline in the throughput estimate (22 cycles); cancel jobs wait for valid decisions
+     - throughput estimate; assertion that no cancel job starts on decisions not yet valid
+   * - 22
+     - Count of group changes and first-group preparation
+     - 130 J + 6 G charges a change before the first group; the first group's records are read in no stated time.
+     - gap
+     - Plan section 5: 6 (G - 1), first group prepared during the ranking
+     - ``make check-throughput``
+   * - 23
+     - Windows below L jobs
+     - Section 6 of the specification says such windows may take longer, but 2 x 1 and 3 x 1 meet the count.
+     - gap
+     - Specification section 6 states the fixed cost; the throughput check lists 3 x 1 with its figure and holds every case of 8 jobs or more
+     - ``make check-throughput``
+   * - 24
+     - First-window cancel step beyond the decided range
+     - A cancel step of 512 chips from b1 regenerates the undecided DPCCH symbol and writes up to chip 381 of the next window.
+     - error
+     - Plan section 5: the lanes leave out every chip from the 256th of a first window's cancel step
+     - bench runs ``offsets`` and ``first_edge`` (slot phases 1 and 255, delays up to 127)
+   * - 25
+     - First-window masking and carried sums
+     - The plan did not say that chips before b1 are dropped and carried sums ignored after a restart.
+     - gap
+     - Plan section 5 states it; the behaviour of the interface specification, section 4.2, is unchanged
+     - bench runs ``offsets``, ``reconfig`` and ``reenable``
+   * - 26
+     - Code-state jumps other than R
+     - Window starts, first-window boundaries and the next cancel start need jumps of 512, o and 256 + o.
+     - gap
+     - Those states stay in the user record and come from the lanes whose ranges reach them (plan section 5); the jump unit serves only the lane offsets
+     - bench runs ``reenable``, ``offsets`` and ``workload``
+   * - 27
+     - Running state under the two-copy record
+     - With load_code = 0 the running state must survive the flip of the select bit.
+     - gap
+     - The running code states are fields of their own in both copies, written by the scheduler (plan section 3), as in the present design
+     - bench runs ``reconfig`` and ``retune``
+   * - 28
+     - Enable and first-window flags across resets and abandoned windows
+     - The plan names no reset-cleared enable or first-window flag.
+     - gap
+     - Unchanged from the present design (user state, interface specification sections 3.1 and 8)
+     - bench runs ``rst_core``, ``rst_fe`` and ``framing``
+   * - 29
+     - Storage of the decisions of the window before
+     - A cancel range starting 255 chips early needs up to 31 DPDCH decisions of window w - 1.
+     - gap
+     - Kept in the symbol store with the partial sums, as in the present design (plan section 5)
+     - bench run ``edge_decisions`` (SF 8, slot phase 1)
+   * - 30
+     - Sizes of parts and combiner input rate
+     - 9 DPDCH parts at SF 8 (not 10), 11 at 7 lanes, 12 at 6; one-finger users at SF 8 hand over about 1.25 parts a cycle.
+     - gap
+     - Plan section 5 gives the counts and one part a cycle per lane
+     - sustained run ``fingers_20x1``; assertion that no part is overwritten before the combiner takes it
+   * - 31
+     - Hazard formula omits a change of user
+     - The issue distance of a chip between two jobs is (j - j' + 1) R + (b - b') + (d - d'), at least 1; forwarding is needed for 1 to 4 cycles.
+     - note
+     - Plan section 4 gives the general distance; the compare is by bank and address
+     - bench run ``hazard_sweep`` (delays 0 to 3, 64, 66, 126 and 127 with saturating chips)
+   * - 32
+     - Read and write of one address on one edge
+     - A read at the edge of a write to the same address is served by forwarding; the macro's result is not used.
+     - note
+     - None, as in the present design
+     - bench run ``forward``
+   * - 33
+     - Window start counts samples written
+     - A window must start only when the needed chips are in the banks.
+     - gap
+     - The ingest reports a window ready when chip 127 of the next window is written, as in the present design
+     - bench runs ``workload`` and ``fingers_*``
+   * - 34
+     - Abandoned slot reused while the window before still reads it
+     - A fault on chip 200 of window n + 1 frees its slot at once while window n reads its chips 0 to 126.
+     - note
+     - None. A window's slot is its number modulo 4, so the slot of an abandoned window n + 1 is next written by window n + 5
+     - bench run ``framing_loaded`` (fault at chip 200 under a 20 x 4 load while window n is processed, res_ready low)
+   * - 35
+     - Slot rotation text and out-of-order freeing
+     - Plan section 3 says a window is final once the next is processed and sent while it is processed.
+     - note
+     - Wording; slots are held by number, as in the present design
+     - bench run ``framing``
+   * - 36
+     - Residual-stream reads
+     - The plan put residual reads on port B, which the wrapper uses for writes only.
+     - error
+     - Plan section 4: residual reads use port A of a bank that no lane reads
+     - bench run ``backpressure``
+   * - 37
+     - Free write-port cycles for samples
+     - In a cancel step each bank's write port is free once a job; in-order samples may get one write a job.
+     - gap
+     - Plan section 5 derives the worst case: 11 of 20.6 samples in the longest step, within the 16-word buffer
+     - not run at the real chip rate; the bench offers samples faster
+   * - 38
+     - Which buffer is the input buffer
+     - The asynchronous FIFO and the sample buffer are both 16 words.
+     - note
+     - Unchanged; integration notes
+     - bench run ``reconfig``
+   * - 39
+     - Stopping a window mid-step on a reset
+     - The plan does not say how parts, open sums and shadow registers clear.
+     - gap
+     - Every unit clears on the core's clear, as in the present design
+     - bench runs ``rst_core``, ``rst_fe`` and ``mbist``
+   * - 40
+     - Lane count 6 and 7
+     - R = 87 and 75 keep lanes on distinct banks and meet 20 x 4; the part counts differ.
+     - gap
+     - Plan sections 2 and 5 give R, parts and the reason for 8 lanes
+     - elaboration at LANES 6 and 7
+   * - 41
+     - 17,733 cycles a window at 7.5 ns
+     - 512 chips at 3.84 Mchip/s last 17,778 cycles of 7.5 ns.
+     - note
+     - None; the locked limit uses 17,733, which is the stricter figure
+     - none
+   * - 42
+     - 128 chips of the next window against 127 used
+     - The largest chip read is 126 of the next window.
+     - note
+     - None; the specification keeps 128
+     - bench run ``framing``
+   * - 43
+     - Resynchronization after a misplaced marker
+     - Interface specification section 3.1 reads two ways for a marker on chip k other than 511.
+     - gap
+     - The faulty sample is not the next marker, as the specification's second sentence gives; section 3.1 now says so in one rule
+     - bench run ``remark`` (stray marker on chip 300, the next one 511 chips later)
+   * - 44
+     - Throughput not visible at the ports
+     - The processing time is measured inside the block.
+     - gap
+     - The throughput probe is the project's own measurement; the bench sees the window period at the ports
+     - ``make check-throughput``
+   * - 45
+     - Other points for the bench
+     - rst_fe_n after a window's symbols and before its residual; order of status packets; slot offsets 2,560 to 4,095.
+     - gap
+     - Open. The first two follow the specification's sections 8 and 3.2 as the bench reads them; for slot offsets above 2,559 the specification gives no rule, and the model and the RTL take the offset modulo 256 by their source, which no case runs
+     - bench runs ``rst_fe`` and ``malformed``; no case with a slot offset above 2,559
+   * - 46
+     - Bank conflicts at job and group changes
+     - None: all lanes change job together on distinct banks.
+     - note
+     - None
+     - assertion of one access per port and bank per cycle

@@ -79,7 +79,7 @@ Bits       Field
 =========  ============================
 
 The residual stream and the residual memories use the same layout. After each reset, and after each framing error,
-the block discards samples up to and including the next sample with in_last = 1. The next sample is then chip 0 of
+the block discards samples up to and including the next sample with in_last = 1, not counting the faulty sample. The next sample is then chip 0 of
 window 0. Windows are numbered from there, modulo 256 in every field that carries the number. A sample with in_last =
 1 at a chip other than 511, or chip 511 without in_last, is a framing error. The window in which it occurs is
 abandoned (never processed or sent), a status packet reports it, and the block discards samples up to the next
@@ -259,12 +259,11 @@ and the residual at chip n + delay(f) becomes r - e, each part limited to -128 .
 
 A window is processed once its chips and the first 128 chips of the next window have arrived. The users enabled in
 the window are ranked by falling power (ties: lower user first), and their fingers in finger order form a list of
-jobs. The list is cut into groups of whole users, each group as many users as fit in L jobs (L is the lane count,
-the LANES parameter, 8 in this block). A job's position in its group is its lane l. For each group in turn, all its
-jobs despread (reading the residual as left by the groups and windows before), then all its jobs cancel. Within one
-cancel step, two subtractions on one residual chip apply in the order of the cycle at which their lanes reach it:
-lane l reaches residual chip p_l + k at cycle (p_l - l) mod 8 + k, where p_l is the residual chip of its first user
-chip. Saturation makes this order visible.
+jobs. The list is cut into groups of whole users: a group takes users in list order until it holds at least L jobs
+(L is the lane count, the LANES parameter, 8 in this block), so only the last group of a window can hold fewer. For
+each group in turn, all its jobs despread (reading the residual as left by the groups and windows before), then all
+its jobs cancel. Within one cancel step the jobs apply in list order: every subtraction of a job on a residual chip
+comes before the subtractions of later jobs on that chip. Saturation makes this order visible.
 
 5 Shared resources
 ==================
@@ -286,7 +285,7 @@ wait in the input buffer. This moves no value seen at a port.
 5.2 Residual memory
 -------------------
 
-Two lanes that reach the same residual chip in one cancel step both subtract, in the order of section 4.6; no
+Two jobs that reach the same residual chip in one cancel step both subtract, in the order of section 4.6; no
 update is lost. Sample writes and residual-stream reads share a bank's write port with the lanes' write-back, which
 comes first; they wait in their buffers. They never touch chips that the lanes use. A window's chips are written by
 the input stream into a free window slot only, and a slot is freed only after the window in it has been sent on the
@@ -311,30 +310,21 @@ after a core reset and reports status code 6. Memory contents are lost.
 ============
 
 The requirement is that a window of U users with F fingers takes 1,024 U F / L core cycles of processing plus at
-most 10% for lane start offsets, pipeline fill and group changes. With 20 users of 4 fingers at L = 8 this is at
-most 11,264 cycles, against the 17,733 cycles that a window lasts at 3.84 Mchip/s. The block meets it only where
-the users' fingers fill the lanes of every group.
+most 10% for pipeline fill and group changes. Processing is counted from the start of the window's first despread
+step to the last residual write of its last cancel step. With 20 users of 4 fingers at L = 8 this is at most 11,264
+cycles, against the 17,733 cycles that a window lasts at 3.84 Mchip/s.
 
-A window whose users form G groups (section 4.6) takes 1,024 G cycles plus 50 to 60 cycles a group. Groups hold
-whole users, so lanes that the next user's fingers do not fit stay idle for the whole group. Two users always fit
-one group, so a window of up to 20 users forms at most 10 groups and is processed within about 10,800 cycles,
-whatever the finger counts. Sample writes wait while a cancel pass holds the banks' write ports, so at small loads
-the input sets the window period. When samples arrive faster than the block takes them, in_ready limits the input
+Every job runs on all L lanes at once, each lane over its own range of the job's 512 chips, so no lane idles for lack
+of a job whatever the finger counts. A job takes 65 cycles a step at L = 8, one more than 512 / 8, which keeps the
+lanes on distinct residual banks. A window of J jobs in G groups (section 4.6) therefore takes about 130 J cycles plus
+a few cycles a group. Below about one group of jobs the fixed cost of a window (pipeline fill, the turn from
+despreading to cancelling and the last write) is more than 10% of 1,024 U F / L, so a window of fewer than L jobs
+may take longer than the requirement.
+
+The processing time is not seen at the ports. Sample writes wait while a cancel step holds the banks' write
+ports, and residual-stream reads wait while the lanes hold the read ports, so at small loads the input sets the
+window period. When samples arrive faster than the block takes them, in_ready limits the input
 rate, and the window period on the output streams is the larger of the processing time and that input time.
-
-The window periods measured by the testbench, with samples offered at the full rate, are given below against the
-requirement.
-
-==================  ======  ======  ================  ===============  ==================
-Users x fingers     Jobs    Groups  Window cycles     1,024 U F / L    Requirement (+10%)
-==================  ======  ======  ================  ===============  ==================
-20 x 4              80      10      10,800            10,240           11,264
-20 x 3              60      10      10,775            7,680            8,448
-16 x 3              48      8       8,632             6,144            6,758
-16 x 2              32      4       4,384 and 4,839   4,096            4,506
-8 x 1               8       1       1,139 and 1,668   1,024            1,126
-16 of 1 to 4        40      6       6,504             5,120            5,632
-==================  ======  ======  ================  ===============  ==================
 
 7 Test access port and memory test
 ==================================

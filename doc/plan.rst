@@ -17,11 +17,12 @@ in signoff/sic.limits.toml.
 2 Units
 =======
 
-Each window is processed in groups. A group holds the fingers of whole users, at most L jobs, issued in falling
-order of user power. A lane runs each job in two passes over the residual: a despread pass of 512 cycles and a
-cancel pass of 512 cycles. Lanes move in lock step, so the fingers of one user complete a symbol within 7 cycles of
-each other, and the combiner decides each symbol during the despread pass as soon as all of the user's fingers have
-it. The RTL units are listed below, one module per file, with their instance names.
+Each window is processed in groups of whole users, issued in falling order of user power, each group at least L
+jobs where the window has that many. A job is one finger of one user. Every job runs on all L lanes at once, each
+lane over its own range of the job's 512 chips, first in the group's despread step and then in its cancel step.
+A user's fingers follow one another, so each lane sums the user's symbols over its range itself, and the combiner
+adds only the parts of symbols that cross a range end and decides every symbol. The RTL units are listed below,
+one module per file, with their instance names.
 
 ==================  =====================  ===================  =============================================================
 Unit                Module                 Instance             Function
@@ -30,16 +31,17 @@ Ingest              sic_ingest             u_ingest             input stream on 
                                                                 and packet decode, sample and configuration writes
 User state          sic_user_state         u_ustate             two 256x64 memories, select bit and pending commit per user,
                                                                 running code states
-Window scheduler    sic_scheduler          u_sched              window and chip counters, power ranking, groups, lane start
-                                                                offsets, pass sequencing, port B grants
-Lane                sic_lane               u_lane[0..L-1]       scrambling and OVSF codes, despread, tap weighting per
-                                                                symbol, chip regeneration, subtract and saturate
+Window scheduler    sic_scheduler          u_sched              window and chip counters, power ranking, groups, job
+                                                                preparation and code jumps, step sequencing
+Lane                sic_lane               u_lane[0..L-1]       scrambling and OVSF codes over its chip range, despread, tap
+                                                                weighting and sums per symbol over a user's fingers, chip
+                                                                regeneration, subtract and saturate
 Bank crossbar       sic_crossbar           u_xbar               lane-to-bank rotation, read and write paths, hazard check and
                                                                 forwarding
 Residual bank       sic_residual_bank      u_bank[0..7]         one two-port 256x32 memory with its read register and write
                                                                 history
-Combiner            sic_combiner           u_comb               combined metrics per user and symbol, decisions, partial sums
-                                                                at window edges, decisions for the cancel pass
+Combiner            sic_combiner           u_comb               sums of symbols across lane ranges and window edges,
+                                                                decisions, soft symbols, decisions for the cancel step
 Symbol store        sic_symbol_store       u_symstore           four single-port 256x32 memories
 Symbol output       sic_symbol_out         u_symout             soft-symbol and status packets
 Residual output     sic_residual_out       u_resout             final windows on the residual stream
@@ -51,13 +53,17 @@ The wrappers sic_sram_2p_256x32, sic_sram_1p_256x32 and sic_sram_1p_256x64 hold 
 holds the kit's clock-gate cell sg13g2_slgcp_1 with its test enable on scan_en, and sic_sync, sic_reset_sync and
 sic_async_fifo hold every clock-domain crossing. Parameters stand in sic_pkg.
 
-The lane count L is the LANES parameter. Every unit is written for 6, 7 and 8 lanes. Because groups hold whole
-users, two users of 4 fingers fit a group only at 8 lanes. At 6 or 7 lanes 20 such users take 20 groups, or 20,480
-cycles, which misses the window of 17,733 cycles. The lane count is therefore 8. The cell counts of each value tried at the first synthesis are recorded in runs/.
+The lane count L is the LANES parameter. Every unit is written for 6, 7 and 8 lanes. A job takes R cycles a step,
+R being the smallest odd number of at least 512 / L chips: 65 at 8 lanes, 75 at 7 and 87 at 6. A window of 20 users
+of 4 fingers then takes about 80 x 2 x R cycles: 10,400 at 8 lanes, 12,000 at 7 and 13,920 at 6, each within the
+17,733 cycles of a window, and each meets the throughput requirement. The lane count is 8, one lane for each
+residual bank, for which the crossbar and the floorplan are laid out. The cell counts of each value tried at the first synthesis are recorded in runs/.
 
 Size. The plan first estimated 31,000 cells. The first synthesis at 8 lanes gave about 85,000 (84,902, run 001),
 and no lane count from 6 to 8 comes near the estimate, so the size of the block is that of 8 lanes: about 85,000
-cells after synthesis, with a ceiling of 170,000, twice that count.
+cells after synthesis, with a ceiling of 170,000, twice that count. The chip-range schedule brought it to about
+118,000 (run 011), mostly for the tap products of every chip and the combiner's walk and buffers; the outline was
+kept.
 
 3 Memories
 ==========
@@ -98,10 +104,12 @@ sums: 19 words, or 380 words for 20 users, within the 512 words of a pair.
 4 Residual read-modify-write
 ============================
 
-A pass starts at residual chip p (the window start plus the finger delay for despread, the first undecided DPCCH
-boundary plus the finger delay for cancel). Lane l starts d = (p - l) mod 8 cycles after the pass start, so that in
-every cycle t it reaches bank (l + t) mod 8 and no two lanes meet at a bank. The cancel pass of one chip runs through
-the stages below, with address to write-back in 5 cycles.
+A step of a job covers 512 user chips from chip b (the window start for despread, the first undecided DPCCH
+boundary for cancel), at residual chips from p = b plus the finger delay. Lane j takes the chips from p + j R on,
+R of them, or the rest of the 512 on the last lane, and all lanes start a job in the same cycle. In cycle t of the job
+lane j reaches bank (p + j R + t) mod 8. R is odd, so the L lanes always meet L different banks, whatever the delay,
+also at the change from one job to the next. The cancel step of one chip runs through the stages below, with
+address to write-back in 5 cycles.
 
 ====  =========  ==========================================================================
 Edge  Stage      Action
@@ -114,28 +122,82 @@ Edge  Stage      Action
 5     write      crossbar routes the write; port B samples address and data
 ====  =========  ==========================================================================
 
-Two lanes whose residual ranges overlap reach the same chip 1 to 7 cycles apart. A read whose port A edge comes at or
-before the port B edge of an earlier write to the same address returns stale data. Each bank therefore keeps its
-last 4 port B writes beside the writes in flight, and the hazard check compares every read with all writes that land
-from its own port A edge up to its subtract edge, same edge included, and forwards the newest match.
+The ranges of one job never overlap, but a job can read a chip that the job before wrote a few cycles earlier. A
+chip that job k issues on lane j in cycle t of the job is issued by job k + 1 on lane j' in cycle t' of the next
+job, D = (j - j' + 1) R + (b - b') + (d - d') cycles later, where b and d are the step's first user chip and the
+finger delay. D is at least 1, since job k + 1 issues only after the last issue of job k, so list order holds on
+every chip. Only D of 1 to 4 needs forwarding: jobs two or more apart are at least R + 1 cycles apart. All lanes at one
+stage of the pipeline belong to one job, so lane l takes the crossbar slot l R mod 8, and the slots rotate onto the
+banks with lane 0's bank. The hazard check compares a read with the writes of its own bank, since at a job change
+the lane that wrote a chip is no longer the lane next to the reader. A read whose port A edge
+comes at or before the port B edge of an earlier write to the same address returns stale data. Each bank therefore
+keeps its last 4 port B writes beside the writes in flight, and the hazard check compares every read with all
+writes that land from its own port A edge up to its subtract edge, same edge included, and forwards the newest
+match. Writes that landed before a read's port A edge are in the memory. The first despread job of a group starts
+6 cycles after the last cancel issue, when the last write has landed, so despread reads need no forwarding.
 
-The despread pass uses port A only. Sample writes and residual-output reads use port B of a bank whose port B no lane
-write-back claims in that cycle, and otherwise wait in their 16-word buffers.
+The despread step uses port A only. Sample writes use port B of a bank whose port B no lane write-back claims in that
+cycle, and residual-output reads use port A of a bank that no lane reads in that cycle; otherwise they wait in their
+16-word buffers.
 
 5 Schedule and throughput
 =========================
 
-A window of U users with F fingers takes 1,024 U F / L cycles plus overhead. At L = 8, 20 users of 4 fingers form
-10 groups of 1,024 cycles, 10,240 cycles in all. The overhead per pass is the largest lane start offset (7 cycles),
-the read-modify-write depth (5 cycles) and the drain of the last symbol through the combiner (about 10 cycles), about
-22 cycles, or 440 cycles for the 20 passes of a window, plus the ranking of the users at the window start (at most
-about 40 cycles). The total of about 10,720 cycles is 4.7% over the ideal figure, within the 10% allowed (11,264),
-and well inside the 17,733 cycles that a window lasts at 3.84 Mchip/s and 133.3 MHz. The bench's sustained run
-measures it (runs/).
+A group of J jobs takes a despread step and a cancel step of J R cycles each. Within a step the jobs follow one
+another without a gap, each on all lanes, in list order, so the subtractions of a cancel step apply in that order.
+The last lane has 512 - (L - 1) R chips, 57 at 8 lanes, and idles for the rest of each job. The despread step of a
+job covers the window's 512 user chips. Its cancel step covers the chips of the DPCCH symbols decided in the window
+(interface specification, section 4.5): 512 chips from s0, or in a first window with a slot phase other than 0 the
+256 chips from b1, for which the lanes leave out every chip from the 256th of the step on. Before b1 in a first
+window the lanes drop the chips from every sum.
 
-The ingest receives about 15 chips during one cancel pass, when every bank's port B is taken by write-back at 8
-lanes, so its 16-word buffer is enough at the real chip rate. When the bench offers samples faster, in_ready holds
-them back.
+Job preparation. While a job runs, the scheduler prepares the next one from the user records, which it reads during
+the steps of the group before, or for the first group during the ranking: delay, taps, gains, spreading factor and
+slot phase, and the code state at each lane's first chip. The user record holds the code states at the window start
+and at the first undecided DPCCH boundary, as in section 3. A jump unit advances a code state by R chips in one cycle
+with a fixed matrix over GF(2) and gives the L lane states of a step in L - 1 cycles. The states for the next window
+are taken from the lanes whose ranges reach those chips: the last lane ends on the next window start, and the lane
+that holds chip 256 of a first window's cancel step gives the next cancel start. For a cancel job the scheduler also
+forms the eight regeneration products of the finger's tap and the user's gains in a shared multiplier. Each lane
+takes its next job from a shadow register at the job boundary.
+
+Combining. A lane's range covers the same user chips for every finger of a user, so its k-th symbol part is the same
+symbol for each finger. The lane weights every chip with the finger's tap before it despreads it: with
+P = hI rI + hQ rQ and Q = hI rQ - hQ rI of an antenna, a chip adds cd (sI P + sQ Q) to mD and sI Q - sQ P to mC,
+which takes eight products of 8 x 8 bits a chip and keeps the tap out of the sums. The weighted chips go into part
+registers, one for each DPDCH and DPCCH symbol part of the range, which the first finger of a user starts and the
+later fingers add to. A range of R chips touches at most ceil((R - 1) / 8) + 1 DPDCH symbols at SF 8 (9 at 8 lanes,
+11 at 7, 12 at 6) and 2 DPCCH symbols. A part of at most R chips and four fingers needs 28 bits. After the user's
+last finger a DPDCH symbol within one range goes to the combiner at once. The parts at both ends of each range
+wait for the combiner's walk, which reads them one lane a cycle in chip order, adds the parts of symbols that cross
+a range end, of DPCCH symbols, which span up to five ranges, and the partial sums carried from the window before.
+The combiner decides every symbol, writes the soft symbols through two buffers, so that one user is written out
+while the next arrives, and holds the decision bits of every user of the group. The decisions of the window before
+that a cancel range reaches back to (up to 31 DPDCH symbols at SF 8) are read back from the symbol store, where they
+are kept with the partial sums as before. At the start of a cancel job each lane takes the decision bits of its
+range.
+
+Transitions. A cancel job needs the decisions of its user. When a group holds two users or more, the first user is
+decided while the later users despread, at least 65 cycles before its first cancel job. The cancel step then
+follows the despread step at once. A group of one user waits for the decisions of its last symbols, about 20 cycles
+from the last despread issue. After a cancel step the next group's despread starts 6 cycles after the last cancel
+issue, when the last write has landed.
+
+Figures. At 8 lanes a window of J jobs in G groups takes about 130 J + 6 (G - 1) cycles from its first despread to
+its last write, plus about 20 cycles for every group of one user and 5 for the last write. The ranking of the users
+comes before the first despread step and is not part of this time. Below L jobs the fixed cost of a window is a
+larger share: one user of one finger takes about 160 cycles against 1,024 / 8 x 1.10 = 140.8. The estimate for each
+finger count, with every overhead taken from the pipeline of the units, is given by scripts/throughput_estimate.py
+and recorded in runs/.
+
+Ports. The despread step leaves the banks' write ports free. In a cancel step every lane writes each cycle, and
+sample writes take the cycles in which the last lane idles, 8 cycles a job, in which each bank's write port is free
+once, in bank order. Samples are written in chip order, so at least one sample is written each job. The longest
+cancel step, 11 jobs (seven users of one finger and one of four), takes 715 cycles, in which 20.6 chips arrive at
+3.84 Mchip/s and at least 11 are written, so the 16-word input buffer, drained in the despread step before, holds
+the rest. Residual-stream reads use the read ports in the cycles in which no lane reads that bank, which during
+both steps are again the cycles in which the last lane idles, and between windows every cycle. When the bench offers
+samples faster than the chip rate, in_ready holds them back.
 
 6 Clocks, resets and modes
 ==========================
