@@ -589,7 +589,7 @@ class Result:
 
 
 class SicModel:
-    def __init__(self, lanes=LANES, schedule="whole"):
+    def __init__(self, lanes=LANES, schedule="range"):
         if schedule not in SCHEDULES:
             raise ValueError(f"unknown schedule {schedule}")
         self.lanes = lanes

@@ -316,17 +316,17 @@ def read_hex(path):
     return [int(line, 16) for line in lines[1:-1]]
 
 
-def test_default_schedule_unchanged():
-    # The committed forward case saturates on shared chips at every cycle gap
+def test_cases_follow_range_schedule():
+    # The committed forward case shares chips between the jobs of a cancel
+    # step, where the order of the schedules differs
     case = CASES / "forward"
     words = [InputWord(value >> 34, value >> 33 & 1, value >> 32 & 1, value & 0xFFFFFFFF)
              for value in read_hex(case / "input.hex")]
     expected = [read_hex(case / name) for name in ("sym.hex", "status.hex", "res.hex")]
-    for model in (SicModel(), SicModel(schedule="whole")):
-        result = model.run(words)
-        assert [[word.first << 33 | word.last << 32 | word.data for word in result.symbols], result.statuses,
-                [word.first << 33 | word.last << 32 | word.data for word in result.residual]] == expected
-    assert SicModel(schedule="range").run(words).residual != result.residual
+    result = SicModel(schedule="range").run(words)
+    assert [[word.first << 33 | word.last << 32 | word.data for word in result.symbols], result.statuses,
+            [word.first << 33 | word.last << 32 | word.data for word in result.residual]] == expected
+    assert SicModel(schedule="whole").run(words).residual != result.residual
 
 
 if __name__ == "__main__":
