@@ -4,7 +4,8 @@
 
 module sic
     import sic_pkg::ADDR_W, sic_pkg::WORD_W, sic_pkg::UWORD_W, sic_pkg::USER_W, sic_pkg::WIN_W,
-           sic_pkg::USERS, sic_pkg::BANKS, sic_pkg::LANE_W, sic_pkg::METRIC_W;
+           sic_pkg::USERS, sic_pkg::BANKS, sic_pkg::STATE_W, sic_pkg::PRE_W, sic_pkg::SUM_W,
+           sic_pkg::INDEX_W, sic_pkg::SLOT_W;
 #(
     parameter int LANES = sic_pkg::LANES
 ) (
@@ -124,67 +125,71 @@ module sic
     logic [USERS-1:0]         user_known;
 
     // scheduler to lanes and combiner
-    logic [LANES-1:0]         load_common;
-    logic [LANES-1:0]         load_delay;
-    logic [LANES-1:0]         load_tap;
-    logic [2:0]               load_kind;
-    logic [UWORD_W-1:0]       load_word;
-    logic                     load_code;
-    logic                     load_keep;
-    logic                     load_first;
-    logic [LANE_W-1:0]        load_slot;
-    logic [LANES*UWORD_W-1:0] lane_run_a;
-    logic [LANES*UWORD_W-1:0] lane_run_b;
-    logic                     pass_run;
-    logic                     pass_cancel;
-    logic [9:0]               pass_cycle;
-    logic [1:0]               window_slot;
-    logic [LANES-1:0]         lane_idle;
-    logic [LANES-1:0]         lane_quiet;
-    logic                     slot_load;
-    logic [LANE_W-1:0]        slot_index;
-    logic [USER_W-1:0]        slot_user;
-    logic [1:0]               slot_fingers;
-    logic [2:0]               slot_sf_sel;
-    logic [7:0]               slot_offset;
-    logic                     slot_first;
-    logic                     finish;
-    logic                     pair;
-    logic                     comb_busy;
-    logic                     comb_decided;
-    logic                     window_done;
-    logic [WIN_W-1:0]         done_window;
-    logic [USERS-1:0]         done_users;
-    logic                     window_final;
-    logic [1:0]               final_slot;
-    logic                     pair_free;
+    logic                      job_start;
+    logic                      job_cancel;
+    logic                      job_first;
+    logic                      job_head;
+    logic                      job_tail;
+    logic [9:0]                job_base;
+    logic [9:0]                job_limit;
+    logic [6:0]                job_delay;
+    logic [7:0]                job_phase;
+    logic [2:0]                job_sf_sel;
+    logic [WORD_W-1:0]         weight_tap;
+    logic [8*PRE_W-1:0]        regen_products;
+    logic [SLOT_W-1:0]         job_slot;
+    logic [USER_W-1:0]         job_user;
+    logic [1:0]                window_slot;
+    logic [LANES-1:0]          state_load;
+    logic [STATE_W-1:0]        state_next;
+    logic [LANES*STATE_W-1:0]  lane_state;
+    logic [LANES-1:0]          lane_capture;
+    logic [LANES-1:0]          lane_idle;
+    logic                      pass_run;
+    logic                      pass_cancel;
+    logic                      pair;
+    logic                      comb_busy;
+    logic                      comb_user_ready;
+    logic                      dec_ready;
+    logic [63:0]               dec_data;
+    logic [1:0]                dec_control;
+    logic                      window_done;
+    logic [WIN_W-1:0]          done_window;
+    logic [USERS-1:0]          done_users;
+    logic                      window_final;
+    logic [1:0]                final_slot;
+    logic                      pair_free;
 
     // lanes to crossbar and combiner
     logic [LANES-1:0]          lane_rd_valid;
+    logic [LANES*3-1:0]        lane_rd_bank;
     logic [LANES*ADDR_W-1:0]   lane_rd_addr;
     logic [LANES-1:0]          lane_valid_2;
+    logic [LANES*3-1:0]        lane_bank_2;
     logic [LANES*ADDR_W-1:0]   lane_addr_2;
     logic [LANES-1:0]          lane_valid_3;
+    logic [LANES*3-1:0]        lane_bank_3;
     logic [LANES*ADDR_W-1:0]   lane_addr_3;
     logic [LANES*WORD_W-1:0]   lane_rd_data;
     logic [LANES-1:0]          lane_fwd_near;
     logic [LANES*WORD_W-1:0]   lane_near_data;
     logic [LANES-1:0]          lane_wr_valid;
+    logic [LANES*3-1:0]        lane_wr_bank;
     logic [LANES*ADDR_W-1:0]   lane_wr_addr;
     logic [LANES*WORD_W-1:0]   lane_wr_data;
-    logic [LANES-1:0]          dpdch_valid;
-    logic [LANES*METRIC_W-1:0] dpdch_metric;
-    logic [LANES-1:0]          dpdch_odd;
-    logic [LANES-1:0]          dpdch_edge;
-    logic [LANES-1:0]          dpdch_taken;
-    logic [LANES-1:0]          dpcch_valid;
-    logic [LANES*METRIC_W-1:0] dpcch_metric;
-    logic [LANES-1:0]          dpcch_edge;
-    logic [LANES-1:0]          dpcch_taken;
-    logic [LANES*LANE_W-1:0]   lane_slot;
-    logic [LANES*3-1:0]        lane_offset;
-    logic [LANES-1:0]          dec_data;
-    logic [LANES-1:0]          dec_control;
+    logic [LANES-1:0]          part_valid;
+    logic [LANES-1:0]          part_parity;
+    logic [LANES*INDEX_W-1:0]  part_index;
+    logic [LANES*SUM_W-1:0]    part_value;
+    logic [LANES-1:0]          edge_valid;
+    logic [LANES-1:0]          edge_parity;
+    logic [LANES*SUM_W-1:0]    edge_head_d;
+    logic [LANES*SUM_W-1:0]    edge_tail_d;
+    logic [LANES*SUM_W-1:0]    edge_head_c;
+    logic [LANES*SUM_W-1:0]    edge_tail_c;
+    logic [LANES*INDEX_W-1:0]  edge_index_d;
+    logic [LANES*2-1:0]        edge_index_c;
+    logic [LANES*6-1:0]        edge_flags;
 
     // banks
     logic [BANKS-1:0]          bank_a_ren;
@@ -370,57 +375,56 @@ module sic
     sic_scheduler #(
         .LANES (LANES)
     ) u_sched (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .clear         (core_clear),
-        .scan_en       (scan_en),
-        .window_ready  (window_ready),
-        .window_gap    (window_gap),
-        .ready_window  (ready_window),
-        .pair_free     (pair_free),
-        .us_en         (us_en),
-        .us_we         (us_we),
-        .us_addr       (us_addr),
-        .us_wdata      (us_wdata),
-        .us_rdata      (user_rdata),
-        .commit        (commit),
-        .commit_window (commit_window),
-        .commit_restart (commit_restart),
-        .user_sel      (user_sel),
-        .user_fresh    (user_fresh),
-        .user_known    (user_known),
-        .load_common   (load_common),
-        .load_delay    (load_delay),
-        .load_tap      (load_tap),
-        .load_kind     (load_kind),
-        .load_word     (load_word),
-        .load_code     (load_code),
-        .load_keep     (load_keep),
-        .load_first    (load_first),
-        .load_slot     (load_slot),
-        .lane_run_a    (lane_run_a),
-        .lane_run_b    (lane_run_b),
-        .lane_idle     (lane_idle),
-        .pass_run      (pass_run),
-        .pass_cancel   (pass_cancel),
-        .pass_cycle    (pass_cycle),
-        .window_slot   (window_slot),
-        .slot_load     (slot_load),
-        .slot_index    (slot_index),
-        .slot_user     (slot_user),
-        .slot_fingers  (slot_fingers),
-        .slot_sf_sel   (slot_sf_sel),
-        .slot_offset   (slot_offset),
-        .slot_first    (slot_first),
-        .finish        (finish),
-        .pair          (pair),
-        .comb_busy     (comb_busy),
-        .comb_decided  (comb_decided),
-        .window_done   (window_done),
-        .done_window   (done_window),
-        .done_users    (done_users),
-        .window_final  (window_final),
-        .final_slot    (final_slot)
+        .clk             (clk_core),
+        .rst_n           (core_rst_n),
+        .clear           (core_clear),
+        .scan_en         (scan_en),
+        .window_ready    (window_ready),
+        .window_gap      (window_gap),
+        .ready_window    (ready_window),
+        .pair_free       (pair_free),
+        .us_en           (us_en),
+        .us_we           (us_we),
+        .us_addr         (us_addr),
+        .us_wdata        (us_wdata),
+        .us_rdata        (user_rdata),
+        .commit          (commit),
+        .commit_window   (commit_window),
+        .commit_restart  (commit_restart),
+        .user_sel        (user_sel),
+        .user_fresh      (user_fresh),
+        .user_known      (user_known),
+        .job_start       (job_start),
+        .job_cancel      (job_cancel),
+        .job_first       (job_first),
+        .job_head        (job_head),
+        .job_tail        (job_tail),
+        .job_base        (job_base),
+        .job_limit       (job_limit),
+        .job_delay       (job_delay),
+        .job_phase       (job_phase),
+        .job_sf_sel      (job_sf_sel),
+        .weight_tap      (weight_tap),
+        .regen_products  (regen_products),
+        .job_slot        (job_slot),
+        .job_user        (job_user),
+        .window_slot     (window_slot),
+        .state_load      (state_load),
+        .state_next      (state_next),
+        .lane_state      (lane_state),
+        .lane_capture    (lane_capture),
+        .lane_idle       (lane_idle),
+        .pass_run        (pass_run),
+        .pass_cancel     (pass_cancel),
+        .pair            (pair),
+        .comb_busy       (comb_busy),
+        .comb_user_ready (comb_user_ready),
+        .dec_ready       (dec_ready),
+        .window_done     (window_done),
+        .done_window     (done_window),
+        .done_users      (done_users),
+        .window_final    (window_final),
+        .final_slot      (final_slot)
     );
 
     // ==============================================================
@@ -428,54 +432,62 @@ module sic
     // ==============================================================
     for (genvar l = 0; l < LANES; l++) begin : u_lane
         sic_lane #(
+            .LANES (LANES),
             .INDEX (l)
         ) u_lane (
             .clk          (clk_core),
             .rst_n        (core_rst_n),
             .clear        (core_clear),
             .scan_en      (scan_en),
-            .load_common  (load_common[l]),
-            .load_delay   (load_delay[l]),
-            .load_tap     (load_tap[l]),
-            .load_kind    (load_kind),
-            .load_word    (load_word),
-            .load_code    (load_code),
-            .load_keep    (load_keep),
-            .load_first   (load_first),
-            .load_slot    (load_slot),
-            .pass_run     (pass_run),
-            .pass_cancel  (pass_cancel),
-            .pass_cycle   (pass_cycle),
+            .state_load   (state_load[l]),
+            .state_next   (state_next),
+            .job_start    (job_start),
+            .job_cancel   (job_cancel),
+            .job_first    (job_first),
+            .job_head     (job_head),
+            .job_tail     (job_tail),
+            .job_base     (job_base),
+            .job_limit    (job_limit),
+            .job_delay    (job_delay),
+            .job_phase    (job_phase),
+            .job_sf_sel   (job_sf_sel),
             .window_slot  (window_slot),
+            .weight_tap     (weight_tap),
+            .regen_products (regen_products),
+            .dec_data     (dec_data),
+            .dec_control  (dec_control),
             .idle         (lane_idle[l]),
-            .quiet        (lane_quiet[l]),
+            .state        (lane_state[l*STATE_W +: STATE_W]),
+            .capture      (lane_capture[l]),
             .rd_valid     (lane_rd_valid[l]),
+            .rd_bank      (lane_rd_bank[l*3 +: 3]),
             .rd_addr      (lane_rd_addr[l*ADDR_W +: ADDR_W]),
             .valid_2      (lane_valid_2[l]),
+            .bank_2       (lane_bank_2[l*3 +: 3]),
             .addr_2       (lane_addr_2[l*ADDR_W +: ADDR_W]),
             .valid_3      (lane_valid_3[l]),
+            .bank_3       (lane_bank_3[l*3 +: 3]),
             .addr_3       (lane_addr_3[l*ADDR_W +: ADDR_W]),
             .rd_data      (lane_rd_data[l*WORD_W +: WORD_W]),
             .fwd_near     (lane_fwd_near[l]),
             .near_data    (lane_near_data[l*WORD_W +: WORD_W]),
             .wr_valid     (lane_wr_valid[l]),
+            .wr_bank      (lane_wr_bank[l*3 +: 3]),
             .wr_addr      (lane_wr_addr[l*ADDR_W +: ADDR_W]),
             .wr_data      (lane_wr_data[l*WORD_W +: WORD_W]),
-            .dpdch_valid  (dpdch_valid[l]),
-            .dpdch_metric (dpdch_metric[l*METRIC_W +: METRIC_W]),
-            .dpdch_odd    (dpdch_odd[l]),
-            .dpdch_edge   (dpdch_edge[l]),
-            .dpdch_taken  (dpdch_taken[l]),
-            .dpcch_valid  (dpcch_valid[l]),
-            .dpcch_metric (dpcch_metric[l*METRIC_W +: METRIC_W]),
-            .dpcch_edge   (dpcch_edge[l]),
-            .dpcch_taken  (dpcch_taken[l]),
-            .slot         (lane_slot[l*LANE_W +: LANE_W]),
-            .offset       (lane_offset[l*3 +: 3]),
-            .dec_data     (dec_data[l]),
-            .dec_control  (dec_control[l]),
-            .run_a        (lane_run_a[l*UWORD_W +: UWORD_W]),
-            .run_b        (lane_run_b[l*UWORD_W +: UWORD_W])
+            .part_valid   (part_valid[l]),
+            .part_parity  (part_parity[l]),
+            .part_index   (part_index[l*INDEX_W +: INDEX_W]),
+            .part_value   (part_value[l*SUM_W +: SUM_W]),
+            .edge_valid   (edge_valid[l]),
+            .edge_parity  (edge_parity[l]),
+            .edge_head_d  (edge_head_d[l*SUM_W +: SUM_W]),
+            .edge_tail_d  (edge_tail_d[l*SUM_W +: SUM_W]),
+            .edge_head_c  (edge_head_c[l*SUM_W +: SUM_W]),
+            .edge_tail_c  (edge_tail_c[l*SUM_W +: SUM_W]),
+            .edge_index_d (edge_index_d[l*INDEX_W +: INDEX_W]),
+            .edge_index_c (edge_index_c[l*2 +: 2]),
+            .edge_flags   (edge_flags[l*6 +: 6])
         );
     end
 
@@ -485,17 +497,20 @@ module sic
         .clk            (clk_core),
         .rst_n          (core_rst_n),
         .clear          (core_clear),
-        .phase          (pass_cycle[2:0]),
         .lane_rd_valid  (lane_rd_valid),
+        .lane_rd_bank   (lane_rd_bank),
         .lane_rd_addr   (lane_rd_addr),
         .lane_valid_2   (lane_valid_2),
+        .lane_bank_2    (lane_bank_2),
         .lane_addr_2    (lane_addr_2),
         .lane_valid_3   (lane_valid_3),
+        .lane_bank_3    (lane_bank_3),
         .lane_addr_3    (lane_addr_3),
         .lane_rd_data   (lane_rd_data),
         .lane_fwd_near  (lane_fwd_near),
         .lane_near_data (lane_near_data),
         .lane_wr_valid  (lane_wr_valid),
+        .lane_wr_bank   (lane_wr_bank),
         .lane_wr_addr   (lane_wr_addr),
         .lane_wr_data   (lane_wr_data),
         .bank_a_ren     (bank_a_ren),
@@ -550,32 +565,34 @@ module sic
         .rst_n        (core_rst_n),
         .clear        (core_clear),
         .scan_en      (scan_en),
-        .slot_load    (slot_load),
-        .slot_index   (slot_index),
-        .slot_user    (slot_user),
-        .slot_fingers (slot_fingers),
-        .slot_sf_sel  (slot_sf_sel),
-        .slot_offset  (slot_offset),
-        .slot_first   (slot_first),
-        .finish       (finish),
-        .lanes_quiet  (lane_quiet),
+        .job_start    (job_start),
+        .job_cancel   (job_cancel),
+        .job_first    (job_first),
+        .job_head     (job_head),
+        .job_slot     (job_slot),
+        .job_user     (job_user),
+        .job_phase    (job_phase),
+        .job_sf_sel   (job_sf_sel),
         .pair         (pair),
         .busy         (comb_busy),
-        .decided      (comb_decided),
-        .pass_cycle   (pass_cycle[8:3]),
-        .dpdch_valid  (dpdch_valid),
-        .dpdch_metric (dpdch_metric),
-        .dpdch_odd    (dpdch_odd),
-        .dpdch_edge   (dpdch_edge),
-        .dpdch_taken  (dpdch_taken),
-        .dpcch_valid  (dpcch_valid),
-        .dpcch_metric (dpcch_metric),
-        .dpcch_edge   (dpcch_edge),
-        .dpcch_taken  (dpcch_taken),
-        .lane_slot    (lane_slot),
-        .lane_offset  (lane_offset),
+        .user_ready   (comb_user_ready),
+        .dec_slot     (job_slot),
+        .dec_ready    (dec_ready),
         .dec_data     (dec_data),
         .dec_control  (dec_control),
+        .part_valid   (part_valid),
+        .part_parity  (part_parity),
+        .part_index   (part_index),
+        .part_value   (part_value),
+        .edge_valid   (edge_valid),
+        .edge_parity  (edge_parity),
+        .edge_head_d  (edge_head_d),
+        .edge_tail_d  (edge_tail_d),
+        .edge_head_c  (edge_head_c),
+        .edge_tail_c  (edge_tail_c),
+        .edge_index_d (edge_index_d),
+        .edge_index_c (edge_index_c),
+        .edge_flags   (edge_flags),
         .store_en     (comb_store_en),
         .store_we     (comb_store_we),
         .store_mem    (comb_store_mem),

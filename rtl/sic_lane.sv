@@ -1,399 +1,294 @@
 // ------------------------------------------------------------------
-// sic_lane.sv   Despread and cancel lane
+// sic_lane.sv   Despread and cancel lane over one chip range
 // ------------------------------------------------------------------
 
 module sic_lane
     import sic_pkg::*;
 #(
+    parameter int LANES = sic_pkg::LANES,
     parameter int INDEX = 0
 ) (
-    input  logic                clk,
-    input  logic                rst_n,
-    input  logic                clear,
-    input  logic                scan_en,
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  clear,
+    input  logic                  scan_en,
 
-    // job load
-    input  logic                load_common,
-    input  logic                load_delay,
-    input  logic                load_tap,
-    input  logic [2:0]          load_kind,
-    input  logic [UWORD_W-1:0]  load_word,
-    input  logic                load_code,
-    input  logic                load_keep,
-    input  logic                load_first,
-    input  logic [LANE_W-1:0]   load_slot,
+    // code state of the next job
+    input  logic                  state_load,
+    input  logic [STATE_W-1:0]    state_next,
 
-    // pass control
-    input  logic                pass_run,
-    input  logic                pass_cancel,
-    input  logic [9:0]          pass_cycle,
-    input  logic [1:0]          window_slot,
-    output logic                idle,
-    output logic                quiet,
+    // job, taken by every lane on the same edge
+    input  logic                  job_start,
+    input  logic                  job_cancel,
+    input  logic                  job_first,
+    input  logic                  job_head,
+    input  logic                  job_tail,
+    input  logic [9:0]            job_base,
+    input  logic [9:0]            job_limit,
+    input  logic [6:0]            job_delay,
+    input  logic [7:0]            job_phase,
+    input  logic [2:0]            job_sf_sel,
+    input  logic [1:0]            window_slot,
+    input  logic [WORD_W-1:0]     weight_tap,
+    input  logic [8*PRE_W-1:0]    regen_products,
+    input  logic [63:0]           dec_data,
+    input  logic [1:0]            dec_control,
+    output logic                  idle,
+
+    // code state at the chip in issue
+    output logic [STATE_W-1:0]    state,
+    output logic                  capture,
 
     // residual access
-    output logic                rd_valid,
-    output logic [ADDR_W-1:0]   rd_addr,
-    output logic                valid_2,
-    output logic [ADDR_W-1:0]   addr_2,
-    output logic                valid_3,
-    output logic [ADDR_W-1:0]   addr_3,
-    input  logic [WORD_W-1:0]   rd_data,
-    input  logic                fwd_near,
-    input  logic [WORD_W-1:0]   near_data,
-    output logic                wr_valid,
-    output logic [ADDR_W-1:0]   wr_addr,
-    output logic [WORD_W-1:0]   wr_data,
+    output logic                  rd_valid,
+    output logic [2:0]            rd_bank,
+    output logic [ADDR_W-1:0]     rd_addr,
+    output logic                  valid_2,
+    output logic [2:0]            bank_2,
+    output logic [ADDR_W-1:0]     addr_2,
+    output logic                  valid_3,
+    output logic [2:0]            bank_3,
+    output logic [ADDR_W-1:0]     addr_3,
+    input  logic [WORD_W-1:0]     rd_data,
+    input  logic                  fwd_near,
+    input  logic [WORD_W-1:0]     near_data,
+    output logic                  wr_valid,
+    output logic [2:0]            wr_bank,
+    output logic [ADDR_W-1:0]     wr_addr,
+    output logic [WORD_W-1:0]     wr_data,
 
-    // metrics and decisions
-    output logic                dpdch_valid,
-    output logic [METRIC_W-1:0] dpdch_metric,
-    output logic                dpdch_odd,
-    output logic                dpdch_edge,
-    input  logic                dpdch_taken,
-    output logic                dpcch_valid,
-    output logic [METRIC_W-1:0] dpcch_metric,
-    output logic                dpcch_edge,
-    input  logic                dpcch_taken,
-    output logic [LANE_W-1:0]   slot,
-    output logic [2:0]          offset,
-    input  logic                dec_data,
-    input  logic                dec_control,
-
-    // running state for the next window
-    output logic [UWORD_W-1:0]  run_a,
-    output logic [UWORD_W-1:0]  run_b
+    // symbol parts of a user's last finger
+    output logic                  part_valid,
+    output logic                  part_parity,
+    output logic [INDEX_W-1:0]    part_index,
+    output logic [SUM_W-1:0]      part_value,
+    output logic                  edge_valid,
+    output logic                  edge_parity,
+    output logic [SUM_W-1:0]      edge_head_d,
+    output logic [SUM_W-1:0]      edge_tail_d,
+    output logic [SUM_W-1:0]      edge_head_c,
+    output logic [SUM_W-1:0]      edge_tail_c,
+    output logic [INDEX_W-1:0]    edge_index_d,
+    output logic [1:0]            edge_index_c,
+    output logic [5:0]            edge_flags
 );
+
+    localparam int RANGE      = range_chips(LANES);
+    localparam int START      = INDEX * RANGE;
+    localparam int LENGTH     = (INDEX == LANES - 1) ? last_chips(LANES) : RANGE;
+    localparam int PARTS      = range_symbols(LANES);
+    localparam int PART_W     = $clog2(PARTS);
+    localparam int T_W        = 7;
+    localparam int CHIP_M_W   = 20;    // weighted chip, both antennas
+    localparam int PART_SUM_W = 28;    // part of at most R chips and four fingers
 
     // ==============================================================
     // Declarations
     // ==============================================================
-    // job
-    logic                 active;
-    logic                 first;
-    logic [LANE_W-1:0]    user_slot;
-    logic [7:0]           phase;
-    logic [2:0]           sf_sel;
-    logic [GAIN_W-1:0]    beta_d;
-    logic [GAIN_W-1:0]    beta_c;
-    logic [6:0]           delay;
-    logic [TAP_W-1:0]     tap [4];
-    logic [CODE_W-1:0]    code_x;
-    logic [CODE_W-1:0]    code_y;
-    logic [STATE_W-1:0]   cancel_state;
-    logic                 job_clk;
-    logic                 job_enable;
+    // job held per parity, since chips of two jobs are in flight
+    logic                      job_id;
+    logic [1:0]                info_head;
+    logic [1:0]                info_tail;
+    logic [1:0]                info_aligned_d;
+    logic [1:0]                info_aligned_c;
+    logic [INDEX_W-1:0]        info_index_d [2];
+    logic [1:0]                info_index_c [2];
+    logic                      job_clk;
 
-    // start of a pass
-    logic signed [9:0]    start_shift;
-    logic [CHIP_W-1:0]    start_chip;
-    logic [2:0]           start_offset;
-    logic                 start;
+    // start of a job
+    logic signed [10:0]        start_rel;
+    logic [CHIP_W-1:0]         start_pointer;
+    logic [7:0]                start_position;
+    logic [7:0]                start_mask;
+    logic [8:0]                start_sf;
+    logic [8:0]                data_lead;
+    logic [8:0]                control_lead;
+    logic [9:0]                data_first;
+    logic [9:0]                control_first;
+    logic [INDEX_W-1:0]        start_index_d;
+    logic [1:0]                start_index_c;
+    logic [63:0]               start_dec_d;
+    logic [1:0]                start_dec_c;
 
     // issue
-    logic                 issuing;
-    logic [9:0]           chip;
-    logic [CHIP_W-1:0]    pointer;
-    logic [7:0]           position;
-    logic                 parity;
-    logic                 odd_symbol;
-    logic                 leading;
-    logic                 chip_last;
-    logic [7:0]           sf_mask;
-    logic                 data_end;
-    logic                 data_start;
-    logic                 control_end;
-    logic                 control_start;
-    logic                 masked;
-    logic                 c1;
-    logic                 c2;
-    logic                 s_i;
-    logic                 s_q;
-    logic                 code_d;
-    logic                 sign_a;
-    logic                 cancel_chip;
-    logic [CODE_W-1:0]    next_x;
-    logic [CODE_W-1:0]    next_y;
+    logic                      issuing;
+    logic                      cancel;
+    logic                      first;
+    logic [T_W-1:0]            chip;
+    logic [CHIP_W-1:0]         pointer;
+    logic [7:0]                position;
+    logic                      parity;
+    logic [7:0]                sf_mask;
+    logic [9:0]                limit;
+    logic [STATE_W-1:0]        code;
+    logic [STATE_W-1:0]        shadow;
+    logic [PARTS-1:0]          dec_d;
+    logic [1:0]                dec_c;
+    logic [PART_W-1:0]         part_d;
+    logic                      part_c;
+    logic                      data_boundary;
+    logic                      control_boundary;
+    logic                      chip_last;
+    logic                      cancel_chip;
+    logic [9:0]                range_chip;
+    logic                      c1;
+    logic                      c2;
+    logic                      s_i;
+    logic                      s_q;
+    logic                      code_d;
+    logic                      sign_a;
 
     // pipeline towards the data return, stages 0 to 3
-    logic [3:0]           read_valid;
-    logic [3:0]           write_valid;
-    logic [ADDR_W-1:0]    addr_pipe [4];
-    logic [3:0]           pipe_si;
-    logic [3:0]           pipe_sq;
-    logic [3:0]           pipe_cd;
-    logic [3:0]           pipe_data_end;
-    logic [3:0]           pipe_data_zero;
-    logic [3:0]           pipe_control_end;
-    logic [3:0]           pipe_control_zero;
-    logic [3:0]           pipe_last;
-    logic [3:0]           pipe_odd;
-    logic [2:0]           pipe_kappa;
-    logic [2:0]           pipe_sigma;
-    logic [2:0]           pipe_turn;
+    logic [3:0]                read_valid;
+    logic [3:0]                write_valid;
+    logic [ADDR_W-1:0]         addr_pipe [4];
+    logic [2:0]                bank_pipe [4];
+    logic [3:0]                pipe_job;
+    logic [3:0]                pipe_si;
+    logic [3:0]                pipe_sq;
+    logic [3:0]                pipe_cd;
+    logic [3:0]                pipe_d_end;
+    logic [3:0]                pipe_d_boundary;
+    logic [3:0]                pipe_d_zero;
+    logic [3:0]                pipe_c_end;
+    logic [3:0]                pipe_c_boundary;
+    logic [3:0]                pipe_c_zero;
+    logic [3:0]                pipe_last;
+    logic [PART_W-1:0]         pipe_part_d [4];
+    logic [3:0]                pipe_part_c;
+    logic [2:0]                pipe_kappa;
+    logic [2:0]                pipe_sigma;
+    logic [2:0]                pipe_turn;
 
-    // regeneration
-    logic signed [PRE_W-1:0]   pre [8];
+    // regeneration and subtract
     logic signed [REGEN_W-1:0] regen_q [4];
     logic [3:0]                regen_neg;
     logic signed [PRE_W-1:0]   regen_v [4];
     logic [3:0]                regen_s;
-
-    // subtract
-    logic [WORD_W-1:0]    base;
-
-    // despread
-    logic signed [9:0]    y_part [4];
-    logic signed [9:0]    y_reg [4];
-    logic                 y_valid;
-    logic                 y_cd;
-    logic                 y_data_end;
-    logic                 y_data_zero;
-    logic                 y_control_end;
-    logic                 y_control_zero;
-    logic                 y_last;
-    logic                 y_odd;
-    logic signed [CORR_W-1:0] sum_d [4];
-    logic signed [CORR_W-1:0] sum_c [4];
-    logic signed [CORR_W-1:0] sum_d_next [4];
-    logic signed [CORR_W-1:0] sum_c_next [4];
-    logic signed [CORR_W-1:0] snap_d [4];
-    logic signed [CORR_W-1:0] snap_c [4];
-    logic                 sum_clk;
-    logic                 snap_d_clk;
-    logic                 snap_c_clk;
-    logic                 take_d;
-    logic                 take_c;
-
-    // multiplier jobs
-    localparam logic [2:0] JOB_NONE         = 3'd0;
-    localparam logic [2:0] JOB_DATA         = 3'd1;
-    localparam logic [2:0] JOB_CONTROL      = 3'd2;
-    localparam logic [2:0] JOB_DATA_EDGE    = 3'd3;
-    localparam logic [2:0] JOB_CONTROL_EDGE = 3'd4;
-    localparam logic [2:0] JOB_PREPARE      = 3'd5;
-
-    logic                 pend_d;
-    logic                 pend_d_odd;
-    logic                 pend_c;
-    logic                 pend_de;
-    logic                 pend_de_odd;
-    logic                 pend_ce;
-    logic                 prep_due;
-    logic [3:0]           prep_index;
-    logic [3:0]           op_step;
-    logic                 op_negate;
-    logic [2:0]           job;
-    logic [2:0]           step;
-    logic                 job_odd;
-    logic                 job_last_step;
-    logic                 job_free;
-    logic                 is_data;
-    logic                 is_control;
-    logic                 take_de;
-    logic                 take_ce;
-
-    logic signed [TAP_W-1:0]  op_h;
-    logic signed [CORR_W-1:0] op_z;
-    logic signed [8:0]        tap_sum;
-    logic signed [8:0]        tap_diff;
-    logic signed [TAP_W-1:0]  m0_h;
-    logic signed [CORR_W-1:0] m0_z;
-    logic signed [22:0]       m1_low;
-    logic signed [21:0]       m1_high;
-    logic signed [PROD_W-1:0] m2_product;
-    logic [2:0]               m_job [3];
-    logic [3:0]               m_step [3];
-    logic [1:0]               m_flags [3];   // negate, odd
-    logic [2:0]               m_valid;
-    logic signed [METRIC_W-1:0] m_acc;
-    logic signed [METRIC_W-1:0] m_acc_next;
-    logic signed [PROD_W-1:0]   m_term;
+    logic [WORD_W-1:0]         base;
 
     // ==============================================================
     // Job registers
     // ==============================================================
-    // The job words change only while loading, so they sit behind one
-    // clock gate. The state swap at the end of a despread pass and the
-    // captures in it open the gate as well.
-    logic capture_this;
-    logic swap;
+    // A job starts on every lane at once. Its per-job values sit in the
+    // half of the parity pair that the job takes, so the chips of the
+    // job before, still in the pipeline, keep theirs.
+    assign start_rel      = 11'($signed(job_base)) + 11'sd0 + 11'(START);
+    assign start_pointer  = {window_slot, 9'd0} + CHIP_W'(start_rel) + CHIP_W'(job_delay);
+    assign start_position = 8'(start_rel) - job_phase;
+    assign start_mask     = 8'((9'd8 << job_sf_sel) - 9'd1);
+    assign start_sf       = 9'd8 << job_sf_sel;
 
-    assign job_enable = load_common | load_delay | load_tap | capture_this | swap | issuing;
+    // Symbol of the first chip: the first symbol decided in a window
+    // ends lead chips into it, lead being the symbol length when a
+    // symbol begins at chip 0.
+    assign data_lead      = ((job_phase & start_mask) == 8'd0) ? start_sf : {1'b0, job_phase & start_mask};
+    assign control_lead   = (job_phase == 8'd0) ? 9'd256 : {1'b0, job_phase};
+    assign data_first     = 10'(START) + 10'(start_sf) - 10'(data_lead);
+    assign control_first  = 10'(START) + 10'd256 - 10'(control_lead);
+    assign start_index_d  = INDEX_W'(data_first >> (3 + job_sf_sel));
+    assign start_index_c  = 2'(control_first >> 8);
+
+    // Decisions of the symbols the range touches, from a cancel step that
+    // starts on a symbol boundary
+    assign start_dec_d    = dec_data >> (START >> (3 + job_sf_sel));
+    assign start_dec_c    = (START >= 256) ? {1'b0, dec_control[1]} : dec_control;
 
     sic_clock_gate u_job_gate (
         .clk         (clk),
-        .enable      (job_enable),
+        .enable      (job_start | state_load),
         .test_enable (scan_en),
         .gclk        (job_clk)
     );
 
     always_ff @(posedge job_clk) begin
-        if (load_common) begin
-            case (load_kind)
-                LOAD_W01: begin
-                    beta_d <= load_word[51:48];
-                    beta_c <= load_word[55:52];
-                    if (!load_keep) begin
-                        sf_sel <= load_word[58:56];
-                    end
-                end
-                LOAD_RUN_A: begin
-                    code_x    <= load_word[CODE_W-1:0];
-                    code_y    <= load_word[STATE_W-1:CODE_W];
-                    user_slot <= load_slot;
-                    first     <= load_first;
-                    if (load_keep) begin
-                        phase  <= load_word[57:50];
-                        sf_sel <= load_word[60:58];
-                    end
-                end
-                LOAD_RUN_B: begin
-                    cancel_state <= load_word[STATE_W-1:0];
-                end
-                LOAD_W23: begin
-                    if (!load_keep) begin
-                        phase <= load_word[7:0];
-                    end
-                    if (load_code) begin
-                        code_x <= load_word[56:32];
-                    end
-                end
-                LOAD_W45: begin
-                    if (load_code) begin
-                        code_y <= load_word[CODE_W-1:0];
-                    end
-                end
-                default: begin
-                end
-            endcase
-        end else if (swap) begin
-            code_x       <= cancel_state[CODE_W-1:0];
-            code_y       <= cancel_state[STATE_W-1:CODE_W];
-            cancel_state <= {next_y, next_x};
-        end else if (issuing && (!pass_cancel || cancel_chip)) begin
-            code_x <= next_x;
-            code_y <= next_y;
-            if (capture_this) begin
-                cancel_state <= {code_y, code_x};
-            end
+        if (state_load) begin
+            shadow <= state_next;
         end
-        if (load_delay) begin
-            delay <= load_word[38:32];
-        end
-        if (load_tap) begin
-            for (int i = 0; i < 4; i++) begin
-                tap[i] <= load_word[8*i +: 8];
-            end
+        if (job_start) begin
+            info_head[~job_id]      <= job_head;
+            info_tail[~job_id]      <= job_tail;
+            info_aligned_d[~job_id] <= (start_position & start_mask) == 8'd0;
+            info_aligned_c[~job_id] <= start_position == 8'd0;
+            info_index_d[~job_id]   <= start_index_d;
+            info_index_c[~job_id]   <= start_index_c;
         end
     end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            active <= 1'b0;
-        end else if (clear) begin
-            active <= 1'b0;
-        end else if (load_common && load_kind == LOAD_IDLE) begin
-            active <= 1'b0;
-        end else if (load_common && load_kind == LOAD_RUN_A) begin
-            active <= 1'b1;
-        end
-    end
-
-    assign slot  = user_slot;
-    // After the cancel pass the code registers hold the state at the
-    // start of the next cancel pass: 512 chips on from this one, or 256
-    // in a first window that decides one DPCCH symbol.
-    assign run_a = {3'd0, sf_sel, phase, cancel_state};
-    assign run_b = {14'd0, code_y, code_x};
-
-    // ==============================================================
-    // Start of a pass
-    // ==============================================================
-    // A despread pass starts at user chip 512 w, a cancel pass at the
-    // first DPCCH boundary that the window decides.
-    always_comb begin
-        if (!pass_cancel || phase == 8'd0) begin
-            start_shift = 10'sd0;
-        end else if (first) begin
-            start_shift = $signed({2'b00, phase});
-        end else begin
-            start_shift = $signed({2'b00, phase}) - 10'sd256;
-        end
-    end
-
-    assign start_chip   = {window_slot, 9'd0} + CHIP_W'(delay) + CHIP_W'(start_shift);
-    assign start_offset = start_chip[2:0] - 3'(INDEX);
-    assign offset       = start_offset;
-    assign start        = pass_run & active & (pass_cycle == {7'd0, start_offset}) & ~issuing;
 
     // ==============================================================
     // Issue
     // ==============================================================
-    assign sf_mask       = 8'((9'd8 << sf_sel) - 9'd1);
-    assign data_end      = (position & sf_mask) == sf_mask;
-    assign data_start    = (position & sf_mask) == 8'd0;
-    assign control_end   = position == 8'd255;
-    assign control_start = position == 8'd0;
-    assign chip_last     = chip == 10'd511;
-    assign masked        = leading & ~control_start;
-    assign cancel_chip   = ~(first & (phase != 8'd0) & chip[8]);
+    assign data_boundary    = (position & sf_mask) == sf_mask;
+    assign control_boundary = position == 8'hff;
+    assign chip_last        = chip == T_W'(LENGTH - 1);
+    assign range_chip       = 10'(START) + 10'(chip);
+    assign cancel_chip      = range_chip < limit;
 
     // Scrambling code of the chip held in the state registers. An odd
     // chip takes c2 of the even chip before it, which is the state
     // shifted by one place.
-    assign c1  = code_x[0] ^ code_y[0];
-    assign c2  = parity ? (code_x[3] ^ code_x[6] ^ code_x[17] ^ code_y[3] ^ code_y[5] ^ code_y[16])
-                        : (code_x[4] ^ code_x[7] ^ code_x[18] ^ code_y[4] ^ code_y[6] ^ code_y[17]);
+    assign c1  = code[0] ^ code[CODE_W];
+    assign c2  = parity ? (code[3] ^ code[6] ^ code[17] ^ code[CODE_W+3] ^ code[CODE_W+5] ^ code[CODE_W+16])
+                        : (code[4] ^ code[7] ^ code[18] ^ code[CODE_W+4] ^ code[CODE_W+6] ^ code[CODE_W+17]);
     assign s_i = c1;
     assign s_q = c1 ^ parity ^ c2;
 
-    assign next_x = {code_x[0] ^ code_x[3], code_x[CODE_W-1:1]};
-    assign next_y = {code_y[0] ^ code_y[1] ^ code_y[2] ^ code_y[3], code_y[CODE_W-1:1]};
-
     assign code_d = position[1];
-    assign sign_a = dec_data ^ code_d;
+    assign sign_a = dec_d[0] ^ code_d;
 
-    assign capture_this = issuing & ~pass_cancel & first & control_start & ~chip[8];
-    assign swap         = issuing & ~pass_cancel & chip_last;
+    // The running code states of the next window: the despread state
+    // at its first DPCCH boundary in a first window, and the cancel
+    // state 256 chips into a first window's cancel range.
+    assign state   = code;
+    assign capture = issuing & (cancel ? (range_chip == 10'd256)
+                                       : (first & (position == 8'd0) & (range_chip < 10'd256)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issuing    <= 1'b0;
-            chip       <= '0;
-            leading    <= 1'b0;
-            odd_symbol <= 1'b0;
+            issuing <= 1'b0;
+            job_id  <= 1'b0;
         end else if (clear) begin
-            issuing    <= 1'b0;
-            chip       <= '0;
-            leading    <= 1'b0;
-            odd_symbol <= 1'b0;
-        end else if (start) begin
-            issuing    <= 1'b1;
-            chip       <= '0;
-            leading    <= ~pass_cancel & first & (phase != 8'd0);
-            odd_symbol <= 1'b0;
-        end else if (issuing) begin
-            issuing <= ~chip_last;
-            chip    <= chip + 10'd1;
-            if (control_start) begin
-                leading <= 1'b0;
-            end
-            if (data_end && !masked) begin
-                odd_symbol <= ~odd_symbol;
+            issuing <= 1'b0;
+            job_id  <= 1'b0;
+        end else begin
+            if (job_start) begin
+                issuing <= 1'b1;
+                job_id  <= ~job_id;
+            end else if (issuing && chip_last) begin
+                issuing <= 1'b0;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (start) begin
-            pointer  <= start_chip;
-            position <= pass_cancel ? 8'd0 : -phase;
-            parity   <= pass_cancel & phase[0];
+        if (job_start) begin
+            cancel   <= job_cancel;
+            first    <= job_first;
+            chip     <= '0;
+            pointer  <= start_pointer;
+            position <= start_position;
+            parity   <= start_rel[0];
+            sf_mask  <= start_mask;
+            limit    <= job_limit;
+            code     <= shadow;
+            dec_d    <= PARTS'(start_dec_d);
+            dec_c    <= start_dec_c;
+            part_d   <= '0;
+            part_c   <= 1'b0;
         end else if (issuing) begin
+            chip     <= chip + T_W'(1);
             pointer  <= pointer + CHIP_W'(1);
             position <= position + 8'd1;
             parity   <= ~parity;
+            code     <= advance(code, 1);
+            if (data_boundary) begin
+                dec_d  <= dec_d >> 1;
+                part_d <= part_d + PART_W'(1);
+            end
+            if (control_boundary) begin
+                dec_c  <= dec_c >> 1;
+                part_c <= 1'b1;
+            end
         end
     end
 
@@ -408,8 +303,8 @@ module sic_lane
             read_valid  <= '0;
             write_valid <= '0;
         end else begin
-            read_valid[0]  <= issuing & (~pass_cancel | cancel_chip);
-            write_valid[0] <= issuing & pass_cancel & cancel_chip;
+            read_valid[0]  <= issuing & (~cancel | cancel_chip);
+            write_valid[0] <= issuing & cancel & cancel_chip;
             for (int s = 1; s < 4; s++) begin
                 read_valid[s]  <= read_valid[s-1];
                 write_valid[s] <= write_valid[s-1];
@@ -418,30 +313,40 @@ module sic_lane
     end
 
     always_ff @(posedge clk) begin
-        addr_pipe[0]         <= pointer[CHIP_W-1:3];
-        pipe_si[0]           <= s_i;
-        pipe_sq[0]           <= s_q;
-        pipe_cd[0]           <= code_d;
-        pipe_data_end[0]     <= data_end & ~masked;
-        pipe_data_zero[0]    <= data_start | (chip == 10'd0);
-        pipe_control_end[0]  <= control_end & ~masked;
-        pipe_control_zero[0] <= control_start | (chip == 10'd0);
-        pipe_last[0]         <= chip_last;
-        pipe_odd[0]          <= odd_symbol;
-        pipe_kappa[0]        <= sign_a ^ dec_control;
-        pipe_sigma[0]        <= s_i ^ sign_a;
-        pipe_turn[0]         <= s_i ^ s_q;
+        addr_pipe[0]       <= pointer[CHIP_W-1:3];
+        bank_pipe[0]       <= pointer[2:0];
+        pipe_job[0]        <= job_id;
+        pipe_si[0]         <= s_i;
+        pipe_sq[0]         <= s_q;
+        pipe_cd[0]         <= code_d;
+        pipe_d_end[0]      <= data_boundary | chip_last;
+        pipe_d_boundary[0] <= data_boundary;
+        pipe_d_zero[0]     <= (chip == '0) | ((position & sf_mask) == 8'd0);
+        pipe_c_end[0]      <= control_boundary | chip_last;
+        pipe_c_boundary[0] <= control_boundary;
+        pipe_c_zero[0]     <= (chip == '0) | (position == 8'd0);
+        pipe_last[0]       <= chip_last;
+        pipe_part_d[0]     <= part_d;
+        pipe_part_c[0]     <= part_c;
+        pipe_kappa[0]      <= sign_a ^ dec_c[0];
+        pipe_sigma[0]      <= s_i ^ sign_a;
+        pipe_turn[0]       <= s_i ^ s_q;
         for (int s = 1; s < 4; s++) begin
-            addr_pipe[s]         <= addr_pipe[s-1];
-            pipe_si[s]           <= pipe_si[s-1];
-            pipe_sq[s]           <= pipe_sq[s-1];
-            pipe_cd[s]           <= pipe_cd[s-1];
-            pipe_data_end[s]     <= pipe_data_end[s-1];
-            pipe_data_zero[s]    <= pipe_data_zero[s-1];
-            pipe_control_end[s]  <= pipe_control_end[s-1];
-            pipe_control_zero[s] <= pipe_control_zero[s-1];
-            pipe_last[s]         <= pipe_last[s-1];
-            pipe_odd[s]          <= pipe_odd[s-1];
+            addr_pipe[s]       <= addr_pipe[s-1];
+            bank_pipe[s]       <= bank_pipe[s-1];
+            pipe_job[s]        <= pipe_job[s-1];
+            pipe_si[s]         <= pipe_si[s-1];
+            pipe_sq[s]         <= pipe_sq[s-1];
+            pipe_cd[s]         <= pipe_cd[s-1];
+            pipe_d_end[s]      <= pipe_d_end[s-1];
+            pipe_d_boundary[s] <= pipe_d_boundary[s-1];
+            pipe_d_zero[s]     <= pipe_d_zero[s-1];
+            pipe_c_end[s]      <= pipe_c_end[s-1];
+            pipe_c_boundary[s] <= pipe_c_boundary[s-1];
+            pipe_c_zero[s]     <= pipe_c_zero[s-1];
+            pipe_last[s]       <= pipe_last[s-1];
+            pipe_part_d[s]     <= pipe_part_d[s-1];
+            pipe_part_c[s]     <= pipe_part_c[s-1];
         end
         pipe_kappa[2:1] <= pipe_kappa[1:0];
         pipe_sigma[2:1] <= pipe_sigma[1:0];
@@ -449,10 +354,13 @@ module sic_lane
     end
 
     assign rd_valid = read_valid[0];
+    assign rd_bank  = bank_pipe[0];
     assign rd_addr  = addr_pipe[0];
     assign valid_2  = write_valid[2];
+    assign bank_2   = bank_pipe[2];
     assign addr_2   = addr_pipe[2];
     assign valid_3  = write_valid[3];
+    assign bank_3   = bank_pipe[3];
     assign addr_3   = addr_pipe[3];
 
     // ==============================================================
@@ -460,15 +368,15 @@ module sic_lane
     // ==============================================================
     // With t = sI sQ, k = a b and s = sI a, the chip is eI = s X and
     // eQ = s Y for t = +1, and eI = s Y, eQ = -s X for t = -1, where
-    // X = A2 - k B1 and Y = A1 + k B2 are sums kept for the pass. The
+    // X = A2 - k B1 and Y = A1 + k B2 are products of the job. The
     // rounding (s v + 16) >>> 5 equals s ((v + 15 + [s > 0]) >>> 5), so
     // the sign is kept apart and applied in the subtraction.
     always_comb begin
         for (int a = 0; a < 2; a++) begin
             logic signed [PRE_W-1:0] x;
             logic signed [PRE_W-1:0] y;
-            x              = pipe_kappa[2] ? pre[4*a+1] : pre[4*a+0];
-            y              = pipe_kappa[2] ? pre[4*a+3] : pre[4*a+2];
+            x              = $signed(regen_products[PRE_W*(4*a + (pipe_kappa[2] ? 1 : 0)) +: PRE_W]);
+            y              = $signed(regen_products[PRE_W*(4*a + (pipe_kappa[2] ? 3 : 2)) +: PRE_W]);
             regen_v[2*a]   = pipe_turn[2] ? y : x;
             regen_s[2*a]   = pipe_sigma[2];
             regen_v[2*a+1] = pipe_turn[2] ? x : y;
@@ -511,24 +419,34 @@ module sic_lane
 
     always_ff @(posedge clk) begin
         wr_addr <= addr_pipe[3];
+        wr_bank <= bank_pipe[3];
         for (int i = 0; i < 4; i++) begin
             wr_data[8*i +: 8] <= subtract(base[8*i +: 8], regen_q[i], regen_neg[i]);
         end
     end
 
     // ==============================================================
-    // Despread, stage 4
+    // Despread, stage 4: tap products
     // ==============================================================
-    always_comb begin
-        for (int a = 0; a < 2; a++) begin
-            logic signed [9:0] r_i;
-            logic signed [9:0] r_q;
-            r_i = 10'($signed(rd_data[16*a +: 8]));
-            r_q = 10'($signed(rd_data[16*a+8 +: 8]));
-            y_part[2*a]   = (pipe_si[3] ? -r_i : r_i) + (pipe_sq[3] ? -r_q : r_q);
-            y_part[2*a+1] = (pipe_si[3] ? -r_q : r_q) - (pipe_sq[3] ? -r_i : r_i);
-        end
-    end
+    // The tap weights every chip, which keeps the products at 8 by 8
+    // bits: with P = hI rI + hQ rQ and Q = hI rQ - hQ rI of an antenna,
+    // a chip adds cd (sI P + sQ Q) to mD and sI Q - sQ P to mC.
+    logic                      y_valid;
+    logic                      y_job;
+    logic                      y_si;
+    logic                      y_sq;
+    logic                      y_cd;
+    logic                      y_d_end;
+    logic                      y_d_boundary;
+    logic                      y_d_zero;
+    logic                      y_c_end;
+    logic                      y_c_boundary;
+    logic                      y_c_zero;
+    logic                      y_last;
+    logic [PART_W-1:0]         y_part_d;
+    logic                      y_part_c;
+    logic signed [15:0]        y_product [8];
+    logic                      y_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -538,370 +456,337 @@ module sic_lane
         end
     end
 
-    always_ff @(posedge clk) begin
-        y_reg          <= y_part;
-        y_cd           <= pipe_cd[3];
-        y_data_end     <= pipe_data_end[3];
-        y_data_zero    <= pipe_data_zero[3];
-        y_control_end  <= pipe_control_end[3];
-        y_control_zero <= pipe_control_zero[3];
-        y_last         <= pipe_last[3];
-        y_odd          <= pipe_odd[3];
+    sic_clock_gate u_y_gate (
+        .clk         (clk),
+        .enable      (read_valid[3] & ~write_valid[3]),
+        .test_enable (scan_en),
+        .gclk        (y_clk)
+    );
+
+    always_ff @(posedge y_clk) begin
+        for (int a = 0; a < 2; a++) begin
+            logic signed [7:0] r_i;
+            logic signed [7:0] r_q;
+            logic signed [7:0] h_i;
+            logic signed [7:0] h_q;
+            r_i = $signed(rd_data[16*a +: 8]);
+            r_q = $signed(rd_data[16*a+8 +: 8]);
+            h_i = $signed(weight_tap[16*a +: 8]);
+            h_q = $signed(weight_tap[16*a+8 +: 8]);
+            y_product[4*a+0] <= h_i * r_i;
+            y_product[4*a+1] <= h_q * r_q;
+            y_product[4*a+2] <= h_i * r_q;
+            y_product[4*a+3] <= h_q * r_i;
+        end
+        y_job        <= pipe_job[3];
+        y_si         <= pipe_si[3];
+        y_sq         <= pipe_sq[3];
+        y_cd         <= pipe_cd[3];
+        y_d_end      <= pipe_d_end[3];
+        y_d_boundary <= pipe_d_boundary[3];
+        y_d_zero     <= pipe_d_zero[3];
+        y_c_end      <= pipe_c_end[3];
+        y_c_boundary <= pipe_c_boundary[3];
+        y_c_zero     <= pipe_c_zero[3];
+        y_last       <= pipe_last[3];
+        y_part_d     <= pipe_part_d[3];
+        y_part_c     <= pipe_part_c[3];
     end
 
     // ==============================================================
-    // Despread, stage 5: symbol sums
+    // Despread, stage 5: P and Q of both antennas
     // ==============================================================
-    always_comb begin
-        for (int i = 0; i < 4; i++) begin
-            sum_d_next[i] = (y_data_zero ? CORR_W'(0) : sum_d[i]) + (y_cd ? -CORR_W'(y_reg[i]) : CORR_W'(y_reg[i]));
-            sum_c_next[i] = (y_control_zero ? CORR_W'(0) : sum_c[i]) + CORR_W'(y_reg[i]);
+    logic                        p_valid;
+    logic                        p_job;
+    logic                        p_si;
+    logic                        p_sq;
+    logic                        p_cd;
+    logic                        p_d_end;
+    logic                        p_d_boundary;
+    logic                        p_d_zero;
+    logic                        p_c_end;
+    logic                        p_c_boundary;
+    logic                        p_c_zero;
+    logic                        p_last;
+    logic [PART_W-1:0]           p_part_d;
+    logic                        p_part_c;
+    logic signed [CHIP_M_W-1:0]  p_sum;
+    logic signed [CHIP_M_W-1:0]  q_sum;
+    logic                        p_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            p_valid <= 1'b0;
+        end else begin
+            p_valid <= y_valid & ~clear;
         end
     end
 
-    assign take_d  = y_valid & y_data_end;
-    assign take_c  = y_valid & y_control_end;
-    assign take_de = y_valid & y_last & ~y_data_end;
-    assign take_ce = y_valid & y_last & ~y_control_end;
-
-    sic_clock_gate u_sum_gate (
+    sic_clock_gate u_p_gate (
         .clk         (clk),
         .enable      (y_valid),
         .test_enable (scan_en),
-        .gclk        (sum_clk)
+        .gclk        (p_clk)
     );
 
-    sic_clock_gate u_snap_d_gate (
-        .clk         (clk),
-        .enable      (take_d),
-        .test_enable (scan_en),
-        .gclk        (snap_d_clk)
-    );
-
-    sic_clock_gate u_snap_c_gate (
-        .clk         (clk),
-        .enable      (take_c),
-        .test_enable (scan_en),
-        .gclk        (snap_c_clk)
-    );
-
-    always_ff @(posedge sum_clk) begin
-        sum_d <= sum_d_next;
-        sum_c <= sum_c_next;
-    end
-
-    always_ff @(posedge snap_d_clk) begin
-        snap_d <= sum_d_next;
-    end
-
-    always_ff @(posedge snap_c_clk) begin
-        snap_c <= sum_c_next;
+    always_ff @(posedge p_clk) begin
+        p_sum        <= CHIP_M_W'(y_product[0]) + CHIP_M_W'(y_product[1])
+                      + CHIP_M_W'(y_product[4]) + CHIP_M_W'(y_product[5]);
+        q_sum        <= CHIP_M_W'(y_product[2]) - CHIP_M_W'(y_product[3])
+                      + CHIP_M_W'(y_product[6]) - CHIP_M_W'(y_product[7]);
+        p_job        <= y_job;
+        p_si         <= y_si;
+        p_sq         <= y_sq;
+        p_cd         <= y_cd;
+        p_d_end      <= y_d_end;
+        p_d_boundary <= y_d_boundary;
+        p_d_zero     <= y_d_zero;
+        p_c_end      <= y_c_end;
+        p_c_boundary <= y_c_boundary;
+        p_c_zero     <= y_c_zero;
+        p_last       <= y_last;
+        p_part_d     <= y_part_d;
+        p_part_c     <= y_part_c;
     end
 
     // ==============================================================
-    // Multiplier jobs
+    // Despread, stage 6: weighted chip
     // ==============================================================
-    // A DPDCH job and a DPCCH job take four products each, so both fit
-    // between two ends of an SF 8 symbol. The products of the cancel
-    // pass follow the last sums of a despread pass.
-    // Real symbol ends come at least SF chips apart and take their
-    // sums from the snapshots. The partial sums of the last chip stay in
-    // the running sums, so their jobs wait until the metric outputs are
-    // free, because they can follow a real end by one chip.
-    assign job_free  = (job == JOB_NONE) | job_last_step;
-    logic data_flight;
-    logic control_flight;
-    logic data_free;
-    logic control_free;
+    logic                        m_valid;
+    logic                        m_job;
+    logic                        m_d_end;
+    logic                        m_d_boundary;
+    logic                        m_d_zero;
+    logic                        m_c_end;
+    logic                        m_c_boundary;
+    logic                        m_c_zero;
+    logic                        m_last;
+    logic [PART_W-1:0]           m_part_d;
+    logic                        m_part_c;
+    logic signed [CHIP_M_W-1:0]  m_value_d;
+    logic signed [CHIP_M_W-1:0]  m_value_c;
+    logic                        m_negate_d;
+    logic                        m_negate_c;
+    logic signed [CHIP_M_W-1:0]  sum_a;
+    logic signed [CHIP_M_W-1:0]  sum_b;
+    logic                        m_clk;
 
-    always_comb begin
-        data_flight    = is_data;
-        control_flight = is_control;
-        for (int s = 0; s < 3; s++) begin
-            data_flight    = data_flight | (m_valid[s] & ((m_job[s] == JOB_DATA) | (m_job[s] == JOB_DATA_EDGE)));
-            control_flight = control_flight | (m_valid[s] & ((m_job[s] == JOB_CONTROL) | (m_job[s] == JOB_CONTROL_EDGE)));
-        end
-    end
-
-    assign data_free    = ~dpdch_valid & ~data_flight;
-    assign control_free = ~dpcch_valid & ~control_flight;
+    // With A = P + Q and B = P - Q, sI P + sQ Q is A, B, -B or -A and
+    // sI Q - sQ P is -B, A, -A or B for sI sQ = ++, +-, -+, --. The sign
+    // is applied in the accumulation.
+    assign sum_a = p_sum + q_sum;
+    assign sum_b = p_sum - q_sum;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pend_d   <= 1'b0;
-            pend_c   <= 1'b0;
-            pend_de  <= 1'b0;
-            pend_ce  <= 1'b0;
-            prep_due <= 1'b0;
-            prep_index <= '0;
-            job      <= JOB_NONE;
-            step     <= '0;
+            m_valid <= 1'b0;
+        end else begin
+            m_valid <= p_valid & ~clear;
+        end
+    end
+
+    sic_clock_gate u_m_gate (
+        .clk         (clk),
+        .enable      (p_valid),
+        .test_enable (scan_en),
+        .gclk        (m_clk)
+    );
+
+    always_ff @(posedge m_clk) begin
+        m_value_d    <= (p_si == p_sq) ? sum_a : sum_b;
+        m_negate_d   <= p_si ^ p_cd;
+        m_value_c    <= (p_si == p_sq) ? sum_b : sum_a;
+        m_negate_c   <= (p_si == p_sq) ? ~p_si : p_si;
+        m_job        <= p_job;
+        m_d_end      <= p_d_end;
+        m_d_boundary <= p_d_boundary;
+        m_d_zero     <= p_d_zero;
+        m_c_end      <= p_c_end;
+        m_c_boundary <= p_c_boundary;
+        m_c_zero     <= p_c_zero;
+        m_last       <= p_last;
+        m_part_d     <= p_part_d;
+        m_part_c     <= p_part_c;
+    end
+
+    // ==============================================================
+    // Despread, stage 7: sums of the symbol parts
+    // ==============================================================
+    logic signed [PART_SUM_W-1:0] acc_d;
+    logic signed [PART_SUM_W-1:0] acc_c;
+    logic signed [PART_SUM_W-1:0] acc_d_next;
+    logic signed [PART_SUM_W-1:0] acc_c_next;
+    logic                      w_d_valid;
+    logic                      w_c_valid;
+    logic signed [PART_SUM_W-1:0] w_md;
+    logic signed [PART_SUM_W-1:0] w_mc;
+    logic                      w_job;
+    logic                      w_d_boundary;
+    logic                      w_c_boundary;
+    logic                      w_last;
+    logic [PART_W-1:0]         w_part_d;
+    logic                      w_part_c;
+    logic                      acc_clk;
+
+    assign acc_d_next = (m_d_zero ? PART_SUM_W'(0) : acc_d) + (PART_SUM_W'(m_value_d) ^ {PART_SUM_W{m_negate_d}})
+                      + PART_SUM_W'(m_negate_d);
+    assign acc_c_next = (m_c_zero ? PART_SUM_W'(0) : acc_c) + (PART_SUM_W'(m_value_c) ^ {PART_SUM_W{m_negate_c}})
+                      + PART_SUM_W'(m_negate_c);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w_d_valid <= 1'b0;
+            w_c_valid <= 1'b0;
         end else if (clear) begin
-            pend_d   <= 1'b0;
-            pend_c   <= 1'b0;
-            pend_de  <= 1'b0;
-            pend_ce  <= 1'b0;
-            prep_due <= 1'b0;
-            prep_index <= '0;
-            job      <= JOB_NONE;
-            step     <= '0;
+            w_d_valid <= 1'b0;
+            w_c_valid <= 1'b0;
         end else begin
-            if (job_free) begin
-                step <= '0;
-                if (pend_d) begin
-                    job <= JOB_DATA;
-                end else if (pend_c) begin
-                    job <= JOB_CONTROL;
-                end else if (prep_due) begin
-                    job <= JOB_PREPARE;
-                end else if (pend_de && data_free) begin
-                    job <= JOB_DATA_EDGE;
-                end else if (pend_ce && control_free) begin
-                    job <= JOB_CONTROL_EDGE;
-                end else begin
-                    job <= JOB_NONE;
-                end
-            end else begin
-                step <= step + 3'd1;
-            end
-
-            if (take_d) begin
-                pend_d <= 1'b1;
-            end else if (job_free) begin
-                pend_d <= 1'b0;
-            end
-
-            if (take_c) begin
-                pend_c <= 1'b1;
-            end else if (job_free && !pend_d) begin
-                pend_c <= 1'b0;
-            end
-
-            if (take_de) begin
-                pend_de <= 1'b1;
-            end else if (job_free && !pend_d && !pend_c && !prep_due && data_free) begin
-                pend_de <= 1'b0;
-            end
-
-            if (take_ce) begin
-                pend_ce <= 1'b1;
-            end else if (job_free && !pend_d && !pend_c && !prep_due && !(pend_de && data_free) && control_free) begin
-                pend_ce <= 1'b0;
-            end
-
-            // The eight products of the cancel pass fill free cycles of
-            // the despread pass, one at a time, so that no symbol job
-            // waits for them.
-            if (start && !pass_cancel) begin
-                prep_due   <= 1'b1;
-                prep_index <= '0;
-            end else if (job_free && !pend_d && !pend_c && prep_due) begin
-                prep_index <= prep_index + 4'd1;
-                if (prep_index == 4'd15) begin
-                    prep_due <= 1'b0;
-                end
-            end
+            w_d_valid <= m_valid & m_d_end;
+            w_c_valid <= m_valid & m_c_end;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take_d) begin
-            pend_d_odd <= y_odd;
-        end
-        if (take_de) begin
-            pend_de_odd <= y_odd;
-        end
-        if (job_free) begin
-            job_odd <= pend_d ? pend_d_odd : pend_de_odd;
-        end
-    end
-
-    assign job_last_step = (job == JOB_PREPARE) | (step == 3'd3);
-
-    assign is_data    = (job == JOB_DATA) | (job == JOB_DATA_EDGE);
-    assign is_control = (job == JOB_CONTROL) | (job == JOB_CONTROL_EDGE);
-
-    // Operands. A product of the cancel pass takes its index from the
-    // last step of the job before, which it follows by one cycle. With
-    // hs = hI + hQ and hd = hI - hQ of an antenna, its entries are
-    // X = hd bd -+ hs bc and Y = hs bd +- hd bc, two products each.
-    logic [3:0] prep_current;
-    logic [1:0] prep_kind;
-
-    always_ff @(posedge clk) begin
-        if (job_free) begin
-            prep_current <= prep_index;
-        end
-    end
-
-    assign op_step   = (job == JOB_PREPARE) ? prep_current : {1'b0, step};
-    assign prep_kind = prep_current[2:1];
-    assign op_negate = (job == JOB_PREPARE) ? prep_current[0] & (prep_kind[0] == prep_kind[1])
-                                            : is_control & step[0];
-
-    always_comb begin
-        logic [1:0] a;
-        a        = prep_current[3] ? 2'd2 : 2'd0;
-        tap_sum  = 9'($signed(tap[a])) + 9'($signed(tap[a+1]));
-        tap_diff = 9'($signed(tap[a])) - 9'($signed(tap[a+1]));
-        case (job)
-            JOB_DATA: begin
-                op_h = $signed(tap[step[1:0]]);
-                op_z = snap_d[step[1:0]];
-            end
-            JOB_CONTROL: begin
-                op_h = $signed(tap[step[1:0]]);
-                op_z = snap_c[step[1:0] ^ 2'd1];
-            end
-            JOB_DATA_EDGE: begin
-                op_h = $signed(tap[step[1:0]]);
-                op_z = sum_d[step[1:0]];
-            end
-            JOB_CONTROL_EDGE: begin
-                op_h = $signed(tap[step[1:0]]);
-                op_z = sum_c[step[1:0] ^ 2'd1];
-            end
-            default: begin
-                op_h = $signed({4'd0, prep_current[0] ? beta_c : beta_d});
-                op_z = CORR_W'((prep_kind[1] ^ prep_current[0]) ? tap_sum : tap_diff);
-            end
-        endcase
-    end
-
-    // Stage M0: operands, M1: half products, M2: product, M3: sum
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            m_valid <= '0;
-        end else begin
-            m_valid <= {m_valid[1:0], (job != JOB_NONE) & ~clear};
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        m0_h       <= op_h;
-        m0_z       <= op_z;
-        m1_low     <= m0_z * $signed({1'b0, m0_h[3:0]});
-        m1_high    <= m0_z * $signed(m0_h[7:4]);
-        m2_product <= PROD_W'(m1_low) + (PROD_W'(m1_high) <<< 4);
-        m_job[0]   <= job;
-        m_step[0]  <= op_step;
-        m_flags[0] <= {op_negate, job_odd};
-        for (int s = 1; s < 3; s++) begin
-            m_job[s]   <= m_job[s-1];
-            m_step[s]  <= m_step[s-1];
-            m_flags[s] <= m_flags[s-1];
-        end
-    end
-
-    assign m_term     = m_flags[2][1] ? -m2_product : m2_product;
-    assign m_acc_next = ((m_step[2][1:0] == 2'd0) ? METRIC_W'(0) : m_acc) + METRIC_W'(m_term);
-
-    // The sum and the products of the pass change only with a product
-    // at the end of the multiplier.
-    logic result_clk;
-
-    sic_clock_gate u_result_gate (
+    sic_clock_gate u_acc_gate (
         .clk         (clk),
-        .enable      (m_valid[2]),
+        .enable      (m_valid),
         .test_enable (scan_en),
-        .gclk        (result_clk)
+        .gclk        (acc_clk)
     );
 
-    always_ff @(posedge result_clk) begin
-        m_acc <= m_acc_next;
-        if (m_job[2] == JOB_PREPARE) begin
-            if (m_step[2][0]) begin
-                pre[m_step[2][3:1]] <= pre[m_step[2][3:1]] + PRE_W'(m_term);
-            end else begin
-                pre[m_step[2][3:1]] <= PRE_W'(m_term);
-            end
+    always_ff @(posedge acc_clk) begin
+        acc_d <= acc_d_next;
+        acc_c <= acc_c_next;
+        if (m_d_end) begin
+            w_md <= acc_d_next;
         end
+        if (m_c_end) begin
+            w_mc <= acc_c_next;
+        end
+        w_job        <= m_job;
+        w_d_boundary <= m_d_boundary;
+        w_c_boundary <= m_c_boundary;
+        w_last       <= m_last;
+        w_part_d     <= m_part_d;
+        w_part_c     <= m_part_c;
     end
 
-    // Metric holds for the combiner
-    logic data_done;
-    logic control_done;
+    // ==============================================================
+    // Part registers over a user's fingers
+    // ==============================================================
+    // A user's fingers follow one another on the same range, so part k
+    // is the same symbol for each of them. The first finger starts the
+    // part, the last hands it on: a symbol within the range goes to the
+    // combiner at once, the parts at both range ends wait for its walk.
+    logic signed [PART_SUM_W-1:0] parts_d [PARTS];
+    logic signed [PART_SUM_W-1:0] parts_c [2];
+    logic signed [PART_SUM_W-1:0] value_d;
+    logic signed [PART_SUM_W-1:0] value_c;
+    logic signed [PART_SUM_W-1:0] head_d;
+    logic signed [PART_SUM_W-1:0] tail_d;
+    logic signed [PART_SUM_W-1:0] head_c;
+    logic signed [PART_SUM_W-1:0] tail_c;
+    logic signed [PART_SUM_W-1:0] part_sum;
+    logic                         head_end_d;
+    logic                         head_end_c;
+    logic                         done_d;
+    logic                         done_c;
+    logic                         part_clk;
 
-    assign data_done    = m_valid[2] & ((m_job[2] == JOB_DATA) | (m_job[2] == JOB_DATA_EDGE)) & (m_step[2][1:0] == 2'd3);
-    assign control_done = m_valid[2] & ((m_job[2] == JOB_CONTROL) | (m_job[2] == JOB_CONTROL_EDGE)) & (m_step[2][1:0] == 2'd3);
+    assign value_d = (info_head[w_job] ? PART_SUM_W'(0) : parts_d[w_part_d]) + w_md;
+    assign value_c = (info_head[w_job] ? PART_SUM_W'(0) : parts_c[w_part_c]) + w_mc;
+    assign done_d  = w_d_valid & info_tail[w_job];
+    assign done_c  = w_c_valid & info_tail[w_job];
+
+    sic_clock_gate u_part_gate (
+        .clk         (clk),
+        .enable      (w_d_valid | w_c_valid),
+        .test_enable (scan_en),
+        .gclk        (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+        if (w_d_valid) begin
+            parts_d[w_part_d] <= value_d;
+            if (w_part_d == '0) begin
+                head_end_d <= w_d_boundary;
+            end
+        end
+        if (w_c_valid) begin
+            parts_c[w_part_c] <= value_c;
+            if (!w_part_c) begin
+                head_end_c <= w_c_boundary;
+            end
+        end
+
+        // Range end of the last finger
+        if (done_d && w_last) begin
+            tail_d        <= value_d;
+            head_d        <= (w_part_d == '0) ? value_d : parts_d[0];
+            edge_index_d  <= info_index_d[w_job];
+            edge_parity   <= w_job;
+            edge_flags[0] <= ~info_aligned_d[w_job];
+            edge_flags[1] <= (w_part_d == '0) ? w_d_boundary : head_end_d;
+            edge_flags[2] <= ~w_d_boundary & ((w_part_d != '0) | info_aligned_d[w_job]);
+        end
+        if (done_c && w_last) begin
+            tail_c        <= value_c;
+            head_c        <= !w_part_c ? value_c : parts_c[0];
+            edge_index_c  <= info_index_c[w_job];
+            edge_flags[3] <= ~info_aligned_c[w_job];
+            edge_flags[4] <= !w_part_c ? w_c_boundary : head_end_c;
+            edge_flags[5] <= ~w_c_boundary & (w_part_c | info_aligned_c[w_job]);
+        end
+
+        // Symbols within the range
+        part_parity <= w_job;
+        part_index  <= info_index_d[w_job] + INDEX_W'(w_part_d);
+        part_sum    <= value_d;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dpdch_valid <= 1'b0;
-            dpcch_valid <= 1'b0;
+            part_valid <= 1'b0;
+            edge_valid <= 1'b0;
         end else if (clear) begin
-            dpdch_valid <= 1'b0;
-            dpcch_valid <= 1'b0;
+            part_valid <= 1'b0;
+            edge_valid <= 1'b0;
         end else begin
-            if (data_done) begin
-                dpdch_valid <= 1'b1;
-            end else if (dpdch_taken) begin
-                dpdch_valid <= 1'b0;
-            end
-            if (control_done) begin
-                dpcch_valid <= 1'b1;
-            end else if (dpcch_taken) begin
-                dpcch_valid <= 1'b0;
-            end
+            part_valid <= done_d & w_d_boundary & ((w_part_d != '0) | info_aligned_d[w_job]);
+            edge_valid <= done_d & w_last;
         end
     end
 
-    logic dpdch_clk;
-    logic dpcch_clk;
+    assign edge_head_d = SUM_W'(head_d);
+    assign edge_tail_d = SUM_W'(tail_d);
+    assign edge_head_c = SUM_W'(head_c);
+    assign edge_tail_c = SUM_W'(tail_c);
+    assign part_value  = SUM_W'(part_sum);
 
-    sic_clock_gate u_dpdch_gate (
-        .clk         (clk),
-        .enable      (data_done),
-        .test_enable (scan_en),
-        .gclk        (dpdch_clk)
-    );
-
-    sic_clock_gate u_dpcch_gate (
-        .clk         (clk),
-        .enable      (control_done),
-        .test_enable (scan_en),
-        .gclk        (dpcch_clk)
-    );
-
-    always_ff @(posedge dpdch_clk) begin
-        dpdch_metric <= m_acc_next;
-        dpdch_odd    <= m_flags[2][0];
-        dpdch_edge   <= m_job[2] == JOB_DATA_EDGE;
-    end
-
-    always_ff @(posedge dpcch_clk) begin
-        dpcch_metric <= m_acc_next;
-        dpcch_edge   <= m_job[2] == JOB_CONTROL_EDGE;
-    end
-
-    assign quiet = ~y_valid & ~pend_d & ~pend_c & ~pend_de & ~pend_ce & ~(is_data | is_control)
-                 & ~(|m_valid) & ~dpdch_valid & ~dpcch_valid;
-
-    assign idle = ~issuing & ~(|read_valid) & ~(|write_valid) & ~wr_valid & ~y_valid & ~pend_d & ~pend_c
-                & ~pend_de & ~pend_ce & ~prep_due & (job == JOB_NONE) & ~(|m_valid) & ~dpdch_valid & ~dpcch_valid;
+    assign idle = ~issuing & ~(|read_valid) & ~(|write_valid) & ~wr_valid & ~y_valid & ~p_valid & ~m_valid
+                & ~w_d_valid & ~w_c_valid & ~part_valid & ~edge_valid;
 
     // ==============================================================
     // Checks
     // ==============================================================
-    // Lanes stay on their rotation, so no two lanes meet on a bank.
-    a_rotation: assert property (@(posedge clk) disable iff (clear)
-        issuing |-> pointer[2:0] == 3'(INDEX) + pass_cycle[2:0] - 3'd1)
-        else $error("lane %0d: chip %0d off its bank rotation", INDEX, pointer);
+    a_job_end: assert property (@(posedge clk) disable iff (clear)
+        job_start |-> (!issuing || chip == T_W'(RANGE - 1)))
+        else $error("lane %0d: job started at chip %0d of the one before", INDEX, chip);
 
-    a_products: assert property (@(posedge clk) disable iff (clear)
-        (issuing && pass_cancel) |-> !prep_due)
-        else $error("lane %0d: cancel pass before the products of the pass", INDEX);
+    a_parts: assert property (@(posedge clk) disable iff (clear)
+        issuing |-> 32'(part_d) < PARTS)
+        else $error("lane %0d: more symbol parts than registers", INDEX);
 
-    a_sums: assert property (@(posedge clk) disable iff (clear)
-        !(take_d && job_free && pend_d))
-        else $error("lane %0d: DPDCH sums overwritten before their products were taken", INDEX);
+    a_dpcch_parts: assert property (@(posedge clk) disable iff (clear)
+        (issuing && part_c) |-> !control_boundary)
+        else $error("lane %0d: third DPCCH part in one range", INDEX);
 
-    a_dpdch_hold: assert property (@(posedge clk) disable iff (clear)
-        data_done |-> (!dpdch_valid || dpdch_taken))
-        else $error("lane %0d: DPDCH metric overwritten before the combiner took it", INDEX);
+    // The walk reads the range ends one lane a cycle after edge_valid
+    a_edge_hold: assert property (@(posedge clk) disable iff (clear)
+        edge_valid |-> ##1 !(done_d && w_last) [*(LANES + 3)])
+        else $error("lane %0d: range ends overwritten before the walk took them", INDEX);
 
-    a_dpcch_hold: assert property (@(posedge clk) disable iff (clear)
-        control_done |-> (!dpcch_valid || dpcch_taken))
-        else $error("lane %0d: DPCCH metric overwritten before the combiner took it", INDEX);
+    a_edge_taken: assert property (@(posedge clk) disable iff (clear)
+        (done_d && w_last) |-> (done_c && w_last))
+        else $error("lane %0d: DPDCH and DPCCH range ends apart", INDEX);
 
 endmodule

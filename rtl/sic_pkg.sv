@@ -37,6 +37,45 @@ package sic_pkg;
     localparam int PRE_W     = 14;    // regeneration sums of two products
     localparam int REGEN_W   = 9;     // regenerated chip part after rounding
     localparam int UWORD_W   = 64;    // user state word
+    localparam int INDEX_W   = 7;     // DPDCH symbol of a window
+    localparam int SLOT_W    = 3;     // user of a group
+
+    // ==============================================================
+    // Chip ranges
+    // ==============================================================
+    // Lane j takes chips j R to j R + R - 1 of a job's 512, the last
+    // lane the rest. R is odd, so the lanes always meet distinct banks.
+    function automatic int range_chips(input int lanes);
+        int chips;
+        chips = (WINDOW + lanes - 1) / lanes;
+        return (chips % 2 == 0) ? chips + 1 : chips;
+    endfunction
+
+    function automatic int last_chips(input int lanes);
+        return WINDOW - (lanes - 1) * range_chips(lanes);
+    endfunction
+
+    // DPDCH symbols that one range touches at SF 8
+    function automatic int range_symbols(input int lanes);
+        return (range_chips(lanes) - 1) / 8 + 2;
+    endfunction
+
+    // ==============================================================
+    // Scrambling code
+    // ==============================================================
+    // x in bits 24:0 and y in 49:25, advanced by a number of chips. For
+    // a fixed count this unrolls to a few levels of XOR.
+    function automatic logic [49:0] advance(input logic [49:0] state, input int chips);
+        logic [24:0] x;
+        logic [24:0] y;
+        x = state[24:0];
+        y = state[49:25];
+        for (int i = 0; i < chips; i++) begin
+            x = {x[0] ^ x[3], x[24:1]};
+            y = {y[0] ^ y[1] ^ y[2] ^ y[3], y[24:1]};
+        end
+        return {y, x};
+    endfunction
 
     // ==============================================================
     // User state layout
@@ -44,15 +83,6 @@ package sic_pkg;
     // Word k of user u sits at address {k, u}. Words 0 to 6 hold the
     // host record as pairs of packet words; word 7 holds running state.
     localparam int RUN_WORD  = 7;
-
-    // Load bus kinds, one user state word each
-    localparam logic [2:0] LOAD_W01   = 3'd0;   // header and gains
-    localparam logic [2:0] LOAD_RUN_A = 3'd1;   // D state, offset, sf_sel
-    localparam logic [2:0] LOAD_RUN_B = 3'd2;   // C state
-    localparam logic [2:0] LOAD_W23   = 3'd3;   // slot offset and x
-    localparam logic [2:0] LOAD_W45   = 3'd4;   // y and delay 0
-    localparam logic [2:0] LOAD_FINGER = 3'd5;  // tap f and delay f + 1
-    localparam logic [2:0] LOAD_IDLE  = 3'd7;   // lane left out of the group
 
     // ==============================================================
     // Status codes

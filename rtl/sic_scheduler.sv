@@ -1,12 +1,9 @@
 // ------------------------------------------------------------------
-// sic_scheduler.sv   Window, group and pass sequencing
+// sic_scheduler.sv   Window, group, job and step sequencing
 // ------------------------------------------------------------------
 
 module sic_scheduler
-    import sic_pkg::ADDR_W, sic_pkg::UWORD_W, sic_pkg::USERS, sic_pkg::USER_W, sic_pkg::WIN_W,
-           sic_pkg::LANE_W, sic_pkg::RUN_WORD, sic_pkg::LOAD_W01, sic_pkg::LOAD_RUN_A,
-           sic_pkg::LOAD_RUN_B, sic_pkg::LOAD_W23, sic_pkg::LOAD_W45, sic_pkg::LOAD_FINGER,
-           sic_pkg::LOAD_IDLE, sic_pkg::FINGERS;
+    import sic_pkg::*;
 #(
     parameter int LANES = sic_pkg::LANES
 ) (
@@ -34,38 +31,37 @@ module sic_scheduler
     input  logic [USERS-1:0]         user_fresh,
     input  logic [USERS-1:0]         user_known,
 
-    // lane loads
-    output logic [LANES-1:0]         load_common,
-    output logic [LANES-1:0]         load_delay,
-    output logic [LANES-1:0]         load_tap,
-    output logic [2:0]               load_kind,
-    output logic [UWORD_W-1:0]       load_word,
-    output logic                     load_code,
-    output logic                     load_keep,
-    output logic                     load_first,
-    output logic [LANE_W-1:0]        load_slot,
-    input  logic [LANES*UWORD_W-1:0] lane_run_a,
-    input  logic [LANES*UWORD_W-1:0] lane_run_b,
+    // jobs
+    output logic                     job_start,
+    output logic                     job_cancel,
+    output logic                     job_first,
+    output logic                     job_head,
+    output logic                     job_tail,
+    output logic [9:0]               job_base,
+    output logic [9:0]               job_limit,
+    output logic [6:0]               job_delay,
+    output logic [7:0]               job_phase,
+    output logic [2:0]               job_sf_sel,
+    output logic [WORD_W-1:0]        weight_tap,
+    output logic [8*PRE_W-1:0]       regen_products,
+    output logic [SLOT_W-1:0]        job_slot,
+    output logic [USER_W-1:0]        job_user,
+    output logic [1:0]               window_slot,
+    output logic [LANES-1:0]         state_load,
+    output logic [STATE_W-1:0]       state_next,
+    input  logic [LANES*STATE_W-1:0] lane_state,
+    input  logic [LANES-1:0]         lane_capture,
     input  logic [LANES-1:0]         lane_idle,
 
-    // passes
+    // steps
     output logic                     pass_run,
     output logic                     pass_cancel,
-    output logic [9:0]               pass_cycle,
-    output logic [1:0]               window_slot,
 
     // combiner
-    output logic                     slot_load,
-    output logic [LANE_W-1:0]        slot_index,
-    output logic [USER_W-1:0]        slot_user,
-    output logic [1:0]               slot_fingers,
-    output logic [2:0]               slot_sf_sel,
-    output logic [7:0]               slot_offset,
-    output logic                     slot_first,
-    output logic                     finish,
     output logic                     pair,
     input  logic                     comb_busy,
-    input  logic                     comb_decided,
+    input  logic                     comb_user_ready,
+    input  logic                     dec_ready,
 
     // finished windows
     output logic                     window_done,
@@ -75,20 +71,18 @@ module sic_scheduler
     output logic [1:0]               final_slot
 );
 
-    localparam int LANE_COUNT_W = 5;
-    localparam int POS_W        = 5;
-    localparam int FINGER_W     = $clog2(FINGERS + 1);
+    localparam int RANGE    = range_chips(LANES);
+    localparam int POS_W    = 5;
+    localparam int T_W      = 7;
+    localparam int JOBS_W   = 4;
+    localparam int LANE_W_S = $clog2(LANES + 1);
+    localparam int SLOTS    = 1 << SLOT_W;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [2:0] {
         S_IDLE,
         S_COMMIT,
         S_RANK,
-        S_GROUP,
-        S_LOAD,
-        S_START,
-        S_DESPREAD,
-        S_CANCEL,
-        S_NEXT,
+        S_RUN,
         S_END
     } state_t;
 
@@ -114,9 +108,11 @@ module sic_scheduler
     logic [USERS-1:0] enabled_now;
     logic             window_start;
     logic             window_end;
+    logic             writes_pending;
+    logic             run_over;
 
-    assign window_start = (state == S_IDLE) & (ready_count != 3'd0) & (pairs_free != 2'd0);
-    assign window_end   = (state == S_END) & ~comb_busy;
+    assign window_start = (state == S_IDLE) & (ready_count != 3'd0) & (pairs_free != 2'd0) & ~writes_pending;
+    assign window_end   = (state == S_END) & ~comb_busy & ~writes_pending;
 
     // No window after a gap reaches back into the last window processed
     // before it, so that window is final once every window made ready
@@ -234,19 +230,19 @@ module sic_scheduler
     logic [1:0]        rank_ret;
     logic [USER_W-1:0] rank_ret_user [2];
     logic [1:0]        rank_ret_mem;
-    logic               rank_on;
-    logic [15:0]        rank_power;
-    logic [1:0]         rank_fingers;
+    logic              rank_on;
+    logic [15:0]       rank_power;
+    logic [1:0]        rank_fingers;
     logic              rank_enable;
     logic              rank_done;
 
-    assign rank_issue  = (state == S_RANK) & (rank_user < USER_W'(USERS));
+    assign rank_issue   = (state == S_RANK) & (rank_user < USER_W'(USERS));
     // Header word: enable in bit 16, power in 47:32, fingers - 1 in 61:60
     assign rank_on      = us_rdata[rank_ret_mem[1]*UWORD_W + 16];
     assign rank_power   = us_rdata[rank_ret_mem[1]*UWORD_W + 32 +: 16];
     assign rank_fingers = us_rdata[rank_ret_mem[1]*UWORD_W + 60 +: 2];
     assign rank_enable  = rank_ret[1] & rank_on;
-    assign rank_done   = (state == S_RANK) & (rank_user == USER_W'(USERS)) & ~(|rank_ret);
+    assign rank_done    = (state == S_RANK) & (rank_user == USER_W'(USERS)) & ~(|rank_ret);
 
     always_comb begin
         for (int i = 0; i < USERS; i++) begin
@@ -318,25 +314,6 @@ module sic_scheduler
         end
     end
 
-    // ==============================================================
-    // Groups and loads
-    // ==============================================================
-    // A user's record is read word by word: header and gains, the two
-    // running words, slot offset and x, y, then one word per finger
-    // with its tap and the next finger's delay.
-    logic [POS_W-1:0]        position;
-    logic [LANE_COUNT_W-1:0] lanes_used;
-    logic [LANE_W:0]         group_slots;
-    logic [USER_W-1:0]       group_user [8];
-    logic [LANE_W-1:0]       group_base [8];
-    logic [USER_W-1:0]       cur_user;
-    logic [FINGER_W-1:0]     cur_nf;
-    logic [LANE_W-1:0]       cur_base;
-    logic [3:0]              item;
-    logic                    list_end;
-    logic                    item_last;
-    logic [FINGER_W-1:0]     next_nf;
-
     // The list and the per-user bits are read by 5-bit numbers, with
     // the entries beyond the last user empty.
     assign list_valid_all = 32'(list_valid);
@@ -352,200 +329,518 @@ module sic_scheduler
         end
     end
 
-    logic [POS_W-1:0] after_position;
+    // ==============================================================
+    // Job list
+    // ==============================================================
+    // A group takes users in list order until it holds L jobs. Its
+    // jobs are prepared in the order they run: every finger of every
+    // user for the despread step, then the same again for the cancel
+    // step, then the next group.
+    logic [POS_W-1:0]    prep_pos;
+    logic [1:0]          prep_finger;
+    logic                prep_cancel;
+    logic [SLOT_W-1:0]   prep_slot;
+    logic [POS_W-1:0]    group_pos;
+    logic [POS_W-1:0]    group_last;
+    logic [JOBS_W-1:0]   group_jobs;
+    logic                group_lead;
+    logic                prep_more;
+    logic [USER_W-1:0]   prep_user;
+    logic [1:0]          prep_nf;
+    logic                user_done;
+    logic [JOBS_W-1:0]   jobs_after;
+    logic                list_after;
+    logic                prep_next;
 
-    assign after_position = position + POS_W'(1);
-    assign list_end       = ~list_valid_all[position];
-    assign next_nf        = FINGER_W'(list_nf_all[position]) + FINGER_W'(1);
-    assign item_last = item == 4'(4) + 4'(cur_nf);
+    assign prep_user  = list_user_all[prep_pos];
+    assign prep_nf    = list_nf_all[prep_pos];
+    assign user_done  = prep_finger == prep_nf;
+    assign jobs_after = group_jobs + JOBS_W'(prep_nf) + JOBS_W'(1);
+    assign list_after = list_valid_all[prep_pos + POS_W'(1)];
 
-    // The next user joins the group if its fingers fit the lanes left.
-    logic       fits_after;
-    logic [FINGER_W-1:0] after_nf;
-    logic       after_end;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prep_more <= 1'b0;
+        end else if (clear) begin
+            prep_more <= 1'b0;
+        end else if (rank_done) begin
+            prep_more <= list_valid_all[0];
+        end else if (prep_next && prep_cancel && user_done && prep_pos == group_last && !list_after) begin
+            prep_more <= 1'b0;
+        end
+    end
 
-    assign after_end  = ~list_valid_all[after_position];
-    assign after_nf   = FINGER_W'(list_nf_all[after_position]) + FINGER_W'(1);
-    assign fits_after = ~after_end
-                      & (LANE_COUNT_W'(lanes_used) + LANE_COUNT_W'(cur_nf) + LANE_COUNT_W'(after_nf)
-                         <= LANE_COUNT_W'(LANES));
+    always_ff @(posedge clk) begin
+        if (rank_done) begin
+            prep_pos    <= '0;
+            prep_finger <= '0;
+            prep_cancel <= 1'b0;
+            prep_slot   <= '0;
+            group_pos   <= '0;
+            group_jobs  <= '0;
+            group_lead  <= 1'b1;
+        end else if (prep_next) begin
+            group_lead <= 1'b0;
+            if (!user_done) begin
+                prep_finger <= prep_finger + 2'd1;
+            end else if (!prep_cancel) begin
+                prep_finger <= '0;
+                group_jobs  <= jobs_after;
+                if (jobs_after >= JOBS_W'(LANES) || !list_after) begin
+                    prep_cancel <= 1'b1;
+                    group_last  <= prep_pos;
+                    prep_pos    <= group_pos;
+                    prep_slot   <= '0;
+                end else begin
+                    prep_pos  <= prep_pos + POS_W'(1);
+                    prep_slot <= prep_slot + SLOT_W'(1);
+                end
+            end else begin
+                prep_finger <= '0;
+                if (prep_pos == group_last) begin
+                    prep_cancel <= 1'b0;
+                    prep_pos    <= prep_pos + POS_W'(1);
+                    group_pos   <= prep_pos + POS_W'(1);
+                    group_jobs  <= '0;
+                    group_lead  <= 1'b1;
+                    prep_slot   <= '0;
+                end else begin
+                    prep_pos  <= prep_pos + POS_W'(1);
+                    prep_slot <= prep_slot + SLOT_W'(1);
+                end
+            end
+        end
+    end
 
-    // Read issue: item 0 W0, 1 RUN_A, 2 RUN_B, 3 W1, 4 W2, 5 + f W(3 + f)
-    logic       read_valid;
-    logic [1:0] read_mem;
-    logic [2:0] read_word;
-    logic       user_mem;
+    // ==============================================================
+    // Job preparation
+    // ==============================================================
+    // The next job is prepared while the present one runs: its record
+    // words are read (header, running words, slot offset and x, y and
+    // delay 0, then the finger's delay and tap), and the code state at
+    // each lane's first chip is formed by a jump of R chips a cycle.
+    typedef enum logic [2:0] {
+        P_IDLE,
+        P_READ,
+        P_WAIT,
+        P_JUMP,
+        P_READY
+    } prep_t;
 
-    assign user_mem   = sel_all[cur_user];
-    assign read_valid = state == S_LOAD;
+    prep_t               prep;
+    logic [2:0]          item;
+    logic                item_last;
+    logic                read_go;
+    logic [1:0]          read_mem;
+    logic [2:0]          read_word;
+    logic                user_mem;
+    logic [1:0]          ret_valid;
+    logic [2:0]          ret_item [2];
+    logic [1:0]          ret_mem  [2];
+    logic [UWORD_W-1:0]  ret_word;
+    logic [UWORD_W-1:0]  ret_run_a;
+    logic [UWORD_W-1:0]  ret_run_b;
+    logic                head_first;
+    logic [GAIN_W-1:0]   beta_d;
+    logic [GAIN_W-1:0]   beta_c;
+    logic [2:0]          head_sf;
+    logic [STATE_W-1:0]  run_state_a;
+    logic [STATE_W-1:0]  run_state_b;
+    logic [7:0]          run_phase;
+    logic [2:0]          run_sf;
+    logic [7:0]          record_phase;
+    logic [CODE_W-1:0]   record_x;
+    logic [CODE_W-1:0]   record_y;
+    logic [STATE_W-1:0]  jump;
+    logic [WORD_W-1:0]   job_tap;
+    logic [LANE_W_S-1:0] jump_lane;
+    logic [SLOTS-1:0]    captured;
+    logic                capture_wait;
+    logic                pend_a_valid;
+    logic                pend_b_valid;
 
+    assign user_mem  = sel_all[prep_user];
+    assign item_last = item == 3'd5;
+
+    // Items: 0 header, 1 both running words, 2 slot offset and x,
+    // 3 y and delay 0, 4 delay of the finger, 5 tap of the finger.
     always_comb begin
         case (item)
-            4'd0:    begin read_mem = 2'(user_mem); read_word = 3'd0; end
-            4'd1:    begin read_mem = 2'd0;         read_word = 3'(RUN_WORD); end
-            4'd2:    begin read_mem = 2'd1;         read_word = 3'(RUN_WORD); end
-            4'd3:    begin read_mem = 2'(user_mem); read_word = 3'd1; end
-            default: begin read_mem = 2'(user_mem); read_word = 3'(item - 4'd2); end
+            3'd0:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd0; end
+            3'd1:    begin read_mem = 2'b11;                    read_word = 3'(RUN_WORD); end
+            3'd2:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd1; end
+            3'd3:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2; end
+            3'd4:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2 + 3'(prep_finger); end
+            default: begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd3 + 3'(prep_finger); end
         endcase
     end
 
-    // Return pipeline, two cycles behind the read
-    logic [1:0]        ret_valid;
-    logic [3:0]        ret_item  [2];
-    logic [1:0]        ret_mem   [2];
-    logic [LANE_W-1:0] ret_base  [2];
-    logic [FINGER_W-1:0] ret_nf  [2];
-    logic [LANE_W-1:0] ret_slot  [2];
-    logic [USER_W-1:0] ret_user  [2];
-    logic              ret_last  [2];
-    logic [UWORD_W-1:0] ret_word;
+    // A cancel job of a user in its first window reads the state that
+    // its despread captured, so it waits for that write.
+    assign capture_wait = prep_cancel & (~captured[prep_slot] | pend_b_valid);
 
-    assign ret_word = us_rdata[ret_mem[1][0]*UWORD_W +: UWORD_W];
+    // Writes of running states come first, a read waits for its memory.
+    assign read_go = (prep == P_READ) & ~capture_wait
+                   & ~(read_mem[0] & pend_a_valid) & ~(read_mem[1] & pend_b_valid);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ret_valid <= '0;
         end else begin
-            ret_valid <= {ret_valid[0], read_valid & ~clear};
+            ret_valid <= {ret_valid[0], read_go & ~clear};
         end
     end
 
     always_ff @(posedge clk) begin
         ret_item[0] <= item;
+        ret_item[1] <= ret_item[0];
         ret_mem[0]  <= read_mem;
-        ret_base[0] <= cur_base;
-        ret_nf[0]   <= cur_nf;
-        ret_slot[0] <= group_slots[LANE_W-1:0];
-        ret_user[0] <= cur_user;
-        ret_last[0] <= item_last;
-        for (int s = 1; s < 2; s++) begin
-            ret_item[s] <= ret_item[s-1];
-            ret_mem[s]  <= ret_mem[s-1];
-            ret_base[s] <= ret_base[s-1];
-            ret_nf[s]   <= ret_nf[s-1];
-            ret_slot[s] <= ret_slot[s-1];
-            ret_user[s] <= ret_user[s-1];
-            ret_last[s] <= ret_last[s-1];
-        end
+        ret_mem[1]  <= ret_mem[0];
     end
 
-    // Flags of the user whose words return. A fresh record that loads
-    // its code, or that enables a user who was off, opens a new epoch
-    // with the code, offset and spreading factor of the packet.
-    logic       flag_first;
-    logic       head_first;
-    logic [2:0] user_sf;
-    logic [7:0] user_phase;
+    assign ret_word  = ret_mem[1][1] ? us_rdata[UWORD_W +: UWORD_W] : us_rdata[0 +: UWORD_W];
+    assign ret_run_a = us_rdata[0 +: UWORD_W];
+    assign ret_run_b = us_rdata[UWORD_W +: UWORD_W];
 
-    assign head_first = fresh_all[ret_user[1]] & (ret_word[17] | ~prev_all[ret_user[1]]);
-
+    // Returned words. A fresh record that loads its code, or that
+    // enables a user who was off, opens a new epoch with the code,
+    // offset and spreading factor of the packet.
     always_ff @(posedge clk) begin
         if (ret_valid[1]) begin
             case (ret_item[1])
-                4'd0: begin
-                    flag_first <= head_first;
-                    user_sf    <= ret_word[58:56];
+                3'd0: begin
+                    head_first <= fresh_all[job_user] & (ret_word[17] | ~prev_all[job_user]);
+                    beta_d     <= ret_word[51:48];
+                    beta_c     <= ret_word[55:52];
+                    head_sf    <= ret_word[58:56];
                 end
-                4'd1: begin
-                    if (!flag_first) begin
-                        user_phase <= ret_word[57:50];
-                        user_sf    <= ret_word[60:58];
-                    end
+                3'd1: begin
+                    run_state_a <= ret_run_a[STATE_W-1:0];
+                    run_phase   <= ret_run_a[57:50];
+                    run_sf      <= ret_run_a[60:58];
+                    run_state_b <= ret_run_b[STATE_W-1:0];
                 end
-                4'd3: begin
-                    if (flag_first) begin
-                        user_phase <= ret_word[7:0];
-                    end
+                3'd2: begin
+                    record_phase <= ret_word[7:0];
+                    record_x     <= ret_word[56:32];
+                end
+                3'd3: begin
+                    record_y <= ret_word[CODE_W-1:0];
+                end
+                3'd4: begin
+                    job_delay <= ret_word[38:32];
                 end
                 default: begin
+                    job_tap <= ret_word[WORD_W-1:0];
                 end
             endcase
         end
     end
 
-    // Lane strobes
-    logic [LANES-1:0] user_lanes;
-    logic             idle_strobe;
+    // Job fields from the returned words
+    logic [STATE_W-1:0] start_state;
 
-    assign idle_strobe = state == S_GROUP;
+    assign job_first   = head_first;
+    assign job_phase   = head_first ? record_phase : run_phase;
+    assign job_sf_sel  = head_first ? head_sf : run_sf;
+    assign start_state = prep_cancel ? run_state_b : (head_first ? {record_y, record_x} : run_state_a);
+
+    // A cancel step starts at the first undecided DPCCH boundary, which
+    // lies in the window before except at offset 0. A first window
+    // cancels from its first boundary, one symbol at offsets above 0.
+    always_comb begin
+        if (!prep_cancel || job_phase == 8'd0) begin
+            job_base = 10'd0;
+        end else if (head_first) begin
+            job_base = {2'b00, job_phase};
+        end else begin
+            job_base = {2'b00, job_phase} - 10'd256;
+        end
+    end
+
+    assign job_limit = (head_first && job_phase != 8'd0) ? 10'd256 : 10'd512;
+
+    assign state_next = jump;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            user_lanes[l] = (3'(l) >= ret_base[1]) & (4'(l) < 4'(ret_base[1]) + 4'(ret_nf[1]));
+            state_load[l] = (prep == P_JUMP) & (jump_lane == LANE_W_S'(l));
         end
     end
 
-    always_comb begin
-        load_common = '0;
-        load_delay  = '0;
-        load_tap    = '0;
-        load_kind   = LOAD_IDLE;
-        if (idle_strobe) begin
-            load_common = '1;
-        end else if (ret_valid[1]) begin
-            case (ret_item[1])
-                4'd0: begin
-                    load_common = user_lanes;
-                    load_kind   = LOAD_W01;
+    // Prepared job, taken at job_start
+    logic job_ready;
+
+    assign job_ready = prep == P_READY;
+    assign prep_next = job_start;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prep      <= P_IDLE;
+            item      <= '0;
+            jump_lane <= '0;
+        end else if (clear) begin
+            prep      <= P_IDLE;
+            item      <= '0;
+            jump_lane <= '0;
+        end else begin
+            case (prep)
+                P_IDLE: begin
+                    if (state == S_RUN && prep_more) begin
+                        prep <= P_READ;
+                        item <= '0;
+                    end
                 end
-                4'd1: begin
-                    load_common = user_lanes;
-                    load_kind   = LOAD_RUN_A;
+                P_READ: begin
+                    if (read_go) begin
+                        item <= item + 3'd1;
+                        if (item_last) begin
+                            prep <= P_WAIT;
+                        end
+                    end
                 end
-                4'd2: begin
-                    load_common = user_lanes;
-                    load_kind   = LOAD_RUN_B;
+                P_WAIT: begin
+                    if (!(|ret_valid)) begin
+                        prep      <= P_JUMP;
+                        jump_lane <= '0;
+                    end
                 end
-                4'd3: begin
-                    load_common = user_lanes;
-                    load_kind   = LOAD_W23;
+                P_JUMP: begin
+                    jump_lane <= jump_lane + LANE_W_S'(1);
+                    if (jump_lane == LANE_W_S'(LANES - 1)) begin
+                        prep <= P_READY;
+                    end
                 end
-                4'd4: begin
-                    load_common = user_lanes;
-                    load_kind   = LOAD_W45;
-                    for (int l = 0; l < LANES; l++) begin
-                        load_delay[l] = 3'(l) == ret_base[1];
+                P_READY: begin
+                    if (job_start) begin
+                        prep <= P_IDLE;
                     end
                 end
                 default: begin
-                    load_kind = LOAD_FINGER;
-                    for (int l = 0; l < LANES; l++) begin
-                        load_tap[l]   = 4'(l) == 4'(ret_base[1]) + ret_item[1] - 4'd5;
-                        load_delay[l] = (4'(l) == 4'(ret_base[1]) + ret_item[1] - 4'd4) & user_lanes[l];
-                    end
+                    prep <= P_IDLE;
                 end
             endcase
         end
     end
 
-    assign load_word  = ret_word;
-    assign load_first = (ret_item[1] == 4'd0) ? head_first : flag_first;
-    assign load_keep  = ~load_first;
-    assign load_code  = flag_first;
-    assign load_slot  = ret_slot[1];
+    always_ff @(posedge clk) begin
+        if (prep == P_WAIT) begin
+            jump <= start_state;
+        end else if (prep == P_JUMP) begin
+            jump <= advance(jump, RANGE);
+        end
+    end
 
-    // Combiner slot, once the user's last word is in
-    assign slot_load    = ret_valid[1] & ret_last[1];
-    assign slot_index   = ret_slot[1];
-    assign slot_user    = ret_user[1];
-    assign slot_fingers = 2'(ret_nf[1] - FINGER_W'(1));
-    assign slot_sf_sel  = user_sf;
-    assign slot_offset  = user_phase;
-    assign slot_first   = flag_first;
+    // Fields that stay with the prepared job
+    always_ff @(posedge clk) begin
+        if (prep == P_IDLE && state == S_RUN && prep_more) begin
+            job_cancel <= prep_cancel;
+            job_head   <= prep_finger == 2'd0;
+            job_tail   <= user_done;
+            job_slot   <= prep_slot;
+            job_user   <= prep_user;
+        end
+    end
 
     // ==============================================================
-    // Write-back of the running state
+    // Steps
     // ==============================================================
-    // The lanes hold the next code states of their users once the cancel
-    // pass is over, one user a cycle goes back to both memories.
-    logic [LANE_W:0]   write_slot;
-    logic              write_busy;
-    logic [UWORD_W-1:0] write_run_a;
-    logic [UWORD_W-1:0] write_run_b;
+    // Jobs of a step follow one another without a gap. The despread of
+    // the next group waits until the last cancel write has landed.
+    logic             running;
+    logic [T_W-1:0]   job_cycle;
+    logic [2:0]       quiet_cycles;
+    logic             job_lead;
+    logic             job_end;
+    logic             lanes_free;
 
-    assign write_busy  = (state == S_NEXT) & (write_slot != group_slots);
-    assign write_run_a = lane_run_a[group_base[write_slot[LANE_W-1:0]]*UWORD_W +: UWORD_W];
-    assign write_run_b = lane_run_b[group_base[write_slot[LANE_W-1:0]]*UWORD_W +: UWORD_W];
+    always_ff @(posedge clk) begin
+        if (prep == P_IDLE && state == S_RUN && prep_more) begin
+            job_lead <= group_lead;
+        end
+    end
+
+    assign job_end    = running & (job_cycle == T_W'(RANGE - 1));
+    assign lanes_free = ~running | job_end;
+    assign job_start  = job_ready & lanes_free & (state == S_RUN)
+                      & (job_cancel ? dec_ready : ((~job_lead | (~running & quiet_cycles >= 3'd4))
+                                                   & (~job_head | comb_user_ready)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running      <= 1'b0;
+            job_cycle    <= '0;
+            quiet_cycles <= '0;
+            pass_cancel  <= 1'b0;
+        end else if (clear) begin
+            running      <= 1'b0;
+            job_cycle    <= '0;
+            quiet_cycles <= '0;
+            pass_cancel  <= 1'b0;
+        end else begin
+            if (job_start) begin
+                running     <= 1'b1;
+                job_cycle   <= '0;
+                pass_cancel <= job_cancel;
+            end else if (job_end) begin
+                running <= 1'b0;
+            end else if (running) begin
+                job_cycle <= job_cycle + T_W'(1);
+            end
+            if (running) begin
+                quiet_cycles <= '0;
+            end else if (quiet_cycles != 3'd7) begin
+                quiet_cycles <= quiet_cycles + 3'd1;
+            end
+        end
+    end
+
+    assign pass_run = running;
+
+    // ==============================================================
+    // Running code states
+    // ==============================================================
+    // The last lane ends each job R - LAST chips early, holding the state
+    // 512 chips on. After a user's last despread job that is the state
+    // at the next window; after its last cancel job the state at the
+    // next cancel step, except in a first window with an offset, which
+    // cancels one symbol and takes the state captured 256 chips in.
+    // The despread of a first window captures the state at its first
+    // DPCCH boundary as the cancel state of this window.
+    logic                run_cancel;
+    logic                run_first;
+    logic                run_head;
+    logic                run_tail;
+    logic [USER_W-1:0]   run_user;
+    logic [SLOT_W-1:0]   run_slot;
+    logic [7:0]          run_job_phase;
+    logic [2:0]          run_job_sf;
+    logic [STATE_W-1:0]  captured_state;
+    logic [STATE_W-1:0]  cancel_state;
+    logic [STATE_W-1:0]  last_state;
+    logic [USER_W-1:0]   pend_a_user;
+    logic [USER_W-1:0]   pend_b_user;
+    logic [UWORD_W-1:0]  pend_a_data;
+    logic [UWORD_W-1:0]  pend_b_data;
+
+    always_comb begin
+        captured_state = '0;
+        for (int l = 0; l < LANES; l++) begin
+            captured_state = captured_state | (lane_capture[l] ? lane_state[l*STATE_W +: STATE_W] : '0);
+        end
+    end
+
+    assign last_state = lane_state[(LANES-1)*STATE_W +: STATE_W];
+
+    always_ff @(posedge clk) begin
+        if (job_start) begin
+            run_cancel    <= job_cancel;
+            run_first     <= job_first;
+            run_head      <= job_head;
+            run_tail      <= job_tail;
+            run_user      <= job_user;
+            run_slot      <= job_slot;
+            run_job_phase <= job_phase;
+            run_job_sf    <= job_sf_sel;
+        end
+        if (running && run_cancel && (|lane_capture)) begin
+            cancel_state <= captured_state;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pend_a_valid <= 1'b0;
+            pend_b_valid <= 1'b0;
+            captured     <= '0;
+        end else if (clear) begin
+            pend_a_valid <= 1'b0;
+            pend_b_valid <= 1'b0;
+            captured     <= '0;
+        end else begin
+            pend_a_valid <= job_end & ~run_cancel & run_tail;
+            pend_b_valid <= (job_end & run_cancel & run_tail)
+                          | (running & ~run_cancel & run_first & run_head & (|lane_capture));
+            if (job_start && !job_cancel && job_lead) begin
+                captured <= '0;
+            end else if (job_end && !run_cancel && run_head) begin
+                captured[run_slot] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (job_end && !run_cancel && run_tail) begin
+            pend_a_user <= run_user;
+            pend_a_data <= {3'd0, run_job_sf, run_job_phase, last_state};
+        end
+        if (job_end && run_cancel && run_tail) begin
+            pend_b_user <= run_user;
+            pend_b_data <= {14'd0, (run_first && run_job_phase != 8'd0) ? cancel_state : last_state};
+        end else if (running && !run_cancel && run_first && run_head && (|lane_capture)) begin
+            pend_b_user <= run_user;
+            pend_b_data <= {14'd0, captured_state};
+        end
+    end
+
+    assign writes_pending = pend_a_valid | pend_b_valid;
+
+    // ==============================================================
+    // Tap and products beside the chips
+    // ==============================================================
+    // The lanes weight a chip with the tap four edges after its issue
+    // and regenerate it three edges after, so both follow the job there
+    // and no lane keeps its own copy.
+    logic [3:0]         start_pipe;
+    logic [WORD_W-1:0]  run_tap;
+    logic [GAIN_W-1:0]  run_beta_d;
+    logic [GAIN_W-1:0]  run_beta_c;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_pipe <= '0;
+        end else if (clear) begin
+            start_pipe <= '0;
+        end else begin
+            start_pipe <= {start_pipe[2:0], job_start};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (job_start) begin
+            run_tap    <= job_tap;
+            run_beta_d <= beta_d;
+            run_beta_c <= beta_c;
+        end
+        if (start_pipe[3]) begin
+            weight_tap <= run_tap;
+        end
+    end
+
+    // Regeneration products. With hs = hI + hQ and hd = hI - hQ of an
+    // antenna, the entries are hd bd -+ hs bc and hs bd +- hd bc.
+    always_ff @(posedge clk) begin
+        if (start_pipe[2]) begin
+            for (int a = 0; a < 2; a++) begin
+                logic signed [8:0]       hs;
+                logic signed [8:0]       hd;
+                logic signed [PRE_W-1:0] hd_bd;
+                logic signed [PRE_W-1:0] hs_bc;
+                logic signed [PRE_W-1:0] hs_bd;
+                logic signed [PRE_W-1:0] hd_bc;
+                hs    = 9'($signed(run_tap[16*a +: 8])) + 9'($signed(run_tap[16*a+8 +: 8]));
+                hd    = 9'($signed(run_tap[16*a +: 8])) - 9'($signed(run_tap[16*a+8 +: 8]));
+                hd_bd = PRE_W'(hd) * $signed({1'b0, run_beta_d});
+                hs_bc = PRE_W'(hs) * $signed({1'b0, run_beta_c});
+                hs_bd = PRE_W'(hs) * $signed({1'b0, run_beta_d});
+                hd_bc = PRE_W'(hd) * $signed({1'b0, run_beta_c});
+                regen_products[PRE_W*(4*a+0) +: PRE_W] <= hd_bd - hs_bc;
+                regen_products[PRE_W*(4*a+1) +: PRE_W] <= hd_bd + hs_bc;
+                regen_products[PRE_W*(4*a+2) +: PRE_W] <= hs_bd + hd_bc;
+                regen_products[PRE_W*(4*a+3) +: PRE_W] <= hs_bd - hd_bc;
+            end
+        end
+    end
 
     // ==============================================================
     // User state ports
@@ -555,65 +850,44 @@ module sic_scheduler
         us_we    = '0;
         us_addr  = '0;
         us_wdata = '0;
-        case (state)
-            S_RANK: begin
-                us_en[sel_all[rank_user]] = rank_issue;
-                us_addr = {2{3'd0, rank_user}};
+        if (state == S_RANK) begin
+            us_en[sel_all[rank_user]] = rank_issue;
+            us_addr = {2{3'd0, rank_user}};
+        end else begin
+            if (pend_a_valid) begin
+                us_en[0]               = 1'b1;
+                us_we[0]               = 1'b1;
+                us_addr[0 +: ADDR_W]   = {3'(RUN_WORD), pend_a_user};
+                us_wdata[0 +: UWORD_W] = pend_a_data;
+            end else if (read_go && read_mem[0]) begin
+                us_en[0]             = 1'b1;
+                us_addr[0 +: ADDR_W] = {read_word, prep_user};
             end
-            S_LOAD: begin
-                us_en[read_mem[0]] = 1'b1;
-                us_addr = {2{read_word, cur_user}};
+            if (pend_b_valid) begin
+                us_en[1]                     = 1'b1;
+                us_we[1]                     = 1'b1;
+                us_addr[ADDR_W +: ADDR_W]    = {3'(RUN_WORD), pend_b_user};
+                us_wdata[UWORD_W +: UWORD_W] = pend_b_data;
+            end else if (read_go && read_mem[1]) begin
+                us_en[1]                  = 1'b1;
+                us_addr[ADDR_W +: ADDR_W] = {read_word, prep_user};
             end
-            S_NEXT: begin
-                us_en    = {2{write_busy}};
-                us_we    = 2'b11;
-                us_addr  = {2{3'(RUN_WORD), group_user[write_slot[LANE_W-1:0]]}};
-                us_wdata = {write_run_b, write_run_a};
-            end
-            default: begin
-            end
-        endcase
+        end
     end
 
     // ==============================================================
     // Sequence
     // ==============================================================
-    logic             lanes_done;
-    logic             group_first;
-
-    assign lanes_done = &lane_idle;
+    // The window ends once no job is left, the last cancel write has
+    // landed and the combiner has written the last user out.
+    assign run_over = ~prep_more & (prep == P_IDLE) & ~running & (quiet_cycles >= 3'd6) & (&lane_idle);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state                <= S_IDLE;
-            position             <= '0;
-            lanes_used           <= '0;
-            group_slots          <= '0;
-            item                 <= '0;
-            pass_run             <= 1'b0;
-            pass_cancel          <= 1'b0;
-            pass_cycle           <= '0;
-            write_slot           <= '0;
-            finish               <= 1'b0;
-            group_first          <= 1'b0;
+            state <= S_IDLE;
         end else if (clear) begin
-            state                <= S_IDLE;
-            position             <= '0;
-            lanes_used           <= '0;
-            group_slots          <= '0;
-            item                 <= '0;
-            pass_run             <= 1'b0;
-            pass_cancel          <= 1'b0;
-            pass_cycle           <= '0;
-            write_slot           <= '0;
-            finish               <= 1'b0;
-            group_first          <= 1'b0;
+            state <= S_IDLE;
         end else begin
-            finish      <= 1'b0;
-            if (slot_load && slot_first) begin
-                group_first <= 1'b1;
-            end
-            pass_cycle  <= pass_cycle + 10'd1;
             case (state)
                 S_IDLE: begin
                     if (window_start) begin
@@ -621,83 +895,20 @@ module sic_scheduler
                     end
                 end
                 S_COMMIT: begin
-                    state    <= S_RANK;
-                    position <= '0;
+                    state <= S_RANK;
                 end
                 S_RANK: begin
                     if (rank_done) begin
-                        state <= S_GROUP;
+                        state <= S_RUN;
                     end
                 end
-                S_GROUP: begin
-                    lanes_used  <= '0;
-                    group_slots <= '0;
-                    group_first <= 1'b0;
-                    if (list_end) begin
+                S_RUN: begin
+                    if (run_over) begin
                         state <= S_END;
-                    end else begin
-                        state    <= S_LOAD;
-                        item     <= '0;
-                        cur_user <= list_user_all[position];
-                        cur_nf   <= next_nf;
-                        cur_base <= '0;
-                    end
-                end
-                S_LOAD: begin
-                    if (item_last) begin
-                        item        <= '0;
-                        position    <= position + POS_W'(1);
-                        lanes_used  <= lanes_used + LANE_COUNT_W'(cur_nf);
-                        group_slots <= group_slots + (LANE_W + 1)'(1);
-                        group_user[group_slots[LANE_W-1:0]] <= cur_user;
-                        group_base[group_slots[LANE_W-1:0]] <= cur_base;
-                        if (fits_after) begin
-                            cur_user <= list_user_all[after_position];
-                            cur_nf   <= after_nf;
-                            cur_base <= cur_base + LANE_W'(cur_nf);
-                        end else begin
-                            state <= S_START;
-                        end
-                    end else begin
-                        item <= item + 4'd1;
-                    end
-                end
-                S_START: begin
-                    if (!(|ret_valid) && !slot_load && !comb_busy) begin
-                        state       <= S_DESPREAD;
-                        pass_run    <= 1'b1;
-                        pass_cancel <= 1'b0;
-                        pass_cycle  <= '0;
-                    end
-                end
-                S_DESPREAD: begin
-                    // Every lane has issued its last chip by cycle 520. The
-                    // decisions of a steady window come long before the
-                    // cancel pass reads them, those of a first window may not.
-                    if (pass_cycle >= 10'd520 && (comb_decided || !group_first)) begin
-                        finish      <= 1'b1;
-                        pass_cancel <= 1'b1;
-                        pass_cycle  <= '0;
-                        write_slot  <= '0;
-                        state       <= S_CANCEL;
-                    end
-                end
-                S_CANCEL: begin
-                    if (pass_cycle > 10'd16 && lanes_done) begin
-                        pass_run    <= 1'b0;
-                        pass_cancel <= 1'b0;
-                        state       <= S_NEXT;
-                    end
-                end
-                S_NEXT: begin
-                    if (write_busy) begin
-                        write_slot <= write_slot + (LANE_W + 1)'(1);
-                    end else if (!comb_busy) begin
-                        state <= S_GROUP;
                     end
                 end
                 S_END: begin
-                    if (!comb_busy) begin
+                    if (window_end) begin
                         state <= S_IDLE;
                     end
                 end
@@ -707,5 +918,24 @@ module sic_scheduler
             endcase
         end
     end
+
+    // ==============================================================
+    // Checks
+    // ==============================================================
+    a_capture: assert property (@(posedge clk) disable iff (clear) $onehot0(lane_capture))
+        else $error("scheduler: lanes %b capture a code state in one cycle", lane_capture);
+
+    // Jobs of a step follow one another, so they subtract in list order
+    a_back_to_back: assert property (@(posedge clk) disable iff (clear)
+        job_start |-> (!running || job_end))
+        else $error("scheduler: job started while the one before runs");
+
+    a_decisions: assert property (@(posedge clk) disable iff (clear)
+        (job_start && job_cancel) |-> dec_ready)
+        else $error("scheduler: cancel job of slot %0d before its decisions", job_slot);
+
+    a_pending: assert property (@(posedge clk) disable iff (clear)
+        !(pend_b_valid && running && !run_cancel && run_first && run_head && (|lane_capture)))
+        else $error("scheduler: running state write of user %0d overtaken", pend_b_user);
 
 endmodule

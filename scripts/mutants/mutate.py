@@ -64,8 +64,8 @@ MUTANTS = {
 
     # The core clear no longer empties write_valid, which shifts on.
     108: ("rtl/sic_lane.sv", [
-        (407, "end else if (clear) begin", KEEP),
-        (409, "write_valid <= '0;", ["            write_valid[0] <= issuing & pass_cancel & cancel_chip;",
+        (302, "end else if (clear) begin", KEEP),
+        (304, "write_valid <= '0;", ["            write_valid[0] <= issuing & cancel & cancel_chip;",
                                      "            for (int s = 1; s < 4; s++) begin",
                                      "                write_valid[s] <= write_valid[s-1];",
                                      "            end"]),
