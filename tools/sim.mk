@@ -113,10 +113,11 @@ THROUGHPUT_FAST     := fingers_16x2 fingers_13x1 fingers_8x1 fingers_7x4 fingers
 THROUGHPUT_PARALLEL := 3
 THROUGHPUT_PROBE    := tests/throughput/sic_throughput_probe.sv
 
-# Below one group of jobs the fixed cost of a window alone exceeds 10%
-# of 1,024 U F / L, so these cases are listed with their figures and do
-# not fail the check.
-THROUGHPUT_LISTED   := fingers_3x1
+# A case below one group of jobs, where the fixed cost of a window alone
+# can exceed 10% of 1,024 U F / L, may be listed here: it is reported
+# with its figure and does not fail the check. None is listed, since
+# 3 x 1 meets its bound.
+THROUGHPUT_LISTED   :=
 
 .PHONY: check-throughput $(addprefix throughput-,$(THROUGHPUT_CASES))
 
