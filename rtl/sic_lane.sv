@@ -781,9 +781,11 @@ module sic_lane
         else $error("lane %0d: third DPCCH part in one range", INDEX);
 
     // The walk reads the range ends one lane a cycle after edge_valid
-    a_edge_hold: assert property (@(posedge clk) disable iff (clear)
-        edge_valid |-> ##1 !(done_d && w_last) [*(LANES + 3)])
-        else $error("lane %0d: range ends overwritten before the walk took them", INDEX);
+    for (genvar k = 1; k <= LANES + 3; k++) begin : g_edge_hold
+        a_edge_hold: assert property (@(posedge clk) disable iff (clear)
+            $past(edge_valid, k) |-> !(done_d && w_last))
+            else $error("lane %0d: range ends overwritten before the walk took them", INDEX);
+    end
 
     a_edge_taken: assert property (@(posedge clk) disable iff (clear)
         (done_d && w_last) |-> (done_c && w_last))
