@@ -326,6 +326,26 @@ ports, and residual-stream reads wait while the lanes hold the read ports, so at
 window period. When samples arrive faster than the block takes them, in_ready limits the input
 rate, and the window period on the output streams is the larger of the processing time and that input time.
 
+The processing cycles of every window after the first, measured inside the block with samples offered at the full
+rate (run 011), are given below against the requirement.
+
+==================  ======  ======  ==================  ===============  ==================
+Users x fingers     Jobs    Groups  Processing cycles   1,024 U F / L    Requirement (+10%)
+==================  ======  ======  ==================  ===============  ==================
+20 x 4              80      10      10,450              10,240           11,264
+20 x 3              60      7       7,835               7,680            8,448
+19 x 3              57      7       7,465               7,296            8,025
+16 x 3              48      6       6,290               6,144            6,758
+16 x 2              32      4       4,180               4,096            4,505
+11 x 3              33      4       4,310               4,224            4,646
+13 x 1              13      2       1,700               1,664            1,830
+8 x 1               8       1       1,045               1,024            1,126
+7 x 4               28      4       3,680               3,584            3,942
+20 x 1              20      3       2,615               2,560            2,816
+16 of 1 to 4        40      5       5,245               5,120            5,632
+3 x 1               3       1       395                 384              422
+==================  ======  ======  ==================  ===============  ==================
+
 7 Test access port and memory test
 ==================================
 
