@@ -392,9 +392,10 @@ module sic_combiner
     logic              walk_keep_d;
     logic              walk_keep_c;
     logic [6:0]        walk_place;
-    logic [7:0]        bytes   [2][64];
-    logic [15:0]       soft_c  [2];
+    logic [7:0]        buffer_byte   [2][4];
+    logic [15:0]       buffer_soft_c [2];
     logic              buffer_clk [2];
+    logic [4:0]        out_item;
 
     assign stream_context = context_of[stream_parity];
     assign stream_soft    = soft_symbol(stream_value, 5'd11 + 5'(stream_context.sf_sel));
@@ -407,7 +408,12 @@ module sic_combiner
     assign walk_keep_c    = walk_emit_c & (walk_index_c >= 2'(walk_context.control_first));
     assign walk_place     = walk_index_d - walk_context.data_first;
 
+    // Each buffer holds its own array behind its own clock gate, and the
+    // word being written out is read from both.
     for (genvar k = 0; k < 2; k++) begin : g_buffer
+        logic [7:0]  bytes [64];
+        logic [15:0] soft_c;
+
         sic_clock_gate u_buffer_gate (
             .clk         (clk),
             .enable      ((stream_keep & (stream_context.buffer == 1'(k)))
@@ -420,22 +426,27 @@ module sic_combiner
 
         always_ff @(posedge buffer_clk[k]) begin
             if (new_user && user_buffer == 1'(1 - k)) begin
-                soft_c[k] <= '0;
+                soft_c <= '0;
             end
             if (stream_keep && stream_context.buffer == 1'(k)) begin
-                bytes[k][stream_place[5:0]] <= stream_soft;
+                bytes[stream_place[5:0]] <= stream_soft;
             end
             if (walk_keep_d && walk_context.buffer == 1'(k)) begin
-                bytes[k][walk_place[5:0]] <= walk_soft_d;
+                bytes[walk_place[5:0]] <= walk_soft_d;
             end
             if (walk_keep_c && walk_context.buffer == 1'(k)) begin
                 if (walk_index_c == 2'(walk_context.control_first)) begin
-                    soft_c[k][7:0]  <= walk_soft_c;
+                    soft_c[7:0]  <= walk_soft_c;
                 end else begin
-                    soft_c[k][15:8] <= walk_soft_c;
+                    soft_c[15:8] <= walk_soft_c;
                 end
             end
         end
+
+        for (genvar i = 0; i < 4; i++) begin : g_byte
+            assign buffer_byte[k][i] = bytes[{out_item[3:0], 2'(i)}];
+        end
+        assign buffer_soft_c[k] = soft_c;
     end
 
     always_ff @(posedge clk) begin
@@ -492,7 +503,6 @@ module sic_combiner
     // store, one buffer after the other.
     logic [1:0]              out_pending;
     logic                    out_buffer;
-    logic [4:0]              out_item;
     logic [USER_W-1:0]       out_user   [2];
     logic [SLOT_W-1:0]       out_slot   [2];
     logic [6:0]              out_count  [2];
@@ -562,14 +572,14 @@ module sic_combiner
         out_addr  = {REGION_A, out_user[out_buffer]};
         out_data  = '0;
         for (int i = 0; i < 4; i++) begin
-            word[8*i +: 8] = (7'({out_item[3:0], 2'(i)}) < count) ? bytes[out_buffer][{out_item[3:0], 2'(i)}] : 8'd0;
+            word[8*i +: 8] = (7'({out_item[3:0], 2'(i)}) < count) ? buffer_byte[out_buffer][i] : 8'd0;
         end
         if (out_item < out_words) begin
             out_mem  = {pair, out_item[3]};
             out_addr = {out_user[out_buffer], out_item[2:0]};
             out_data = word;
         end else if (out_item == out_words) begin
-            out_data = {6'd0, out_count_c[out_buffer], 1'b0, count, soft_c[out_buffer]};
+            out_data = {6'd0, out_count_c[out_buffer], 1'b0, count, buffer_soft_c[out_buffer]};
         end else if (out_item == out_words + 5'd1) begin
             out_addr = {REGION_B, out_user[out_buffer]};
             out_data = out_sum_d[out_buffer];

@@ -48,7 +48,10 @@ package sic_pkg;
     function automatic int range_chips(input int lanes);
         int chips;
         chips = (WINDOW + lanes - 1) / lanes;
-        return (chips % 2 == 0) ? chips + 1 : chips;
+        if (chips % 2 == 0) begin
+            chips = chips + 1;
+        end
+        return chips;
     endfunction
 
     function automatic int last_chips(input int lanes);
