@@ -19,24 +19,13 @@ SEARCH = 60
 # A replacement of None deletes the line, KEEP only checks it.
 KEEP = "keep"
 MUTANTS = {
-    # c1_valid loses its asynchronous reset and is clocked as a plain
-    # flip-flop, as Yosys makes of an $adff without its reset.
-    8: ("rtl/sic_combiner.sv", [
-        (237, "c1_valid <= 1'b0;", None),
-        (240, "c1_valid <= |dpcch_taken & ~clear;", None),
-        (242, "end", ["    end",
-                      "",
-                      "    always_ff @(posedge clk) begin",
-                      "        c1_valid <= |dpcch_taken & ~clear;",
-                      "    end"]),
-    ]),
-
     # read_count loses its asynchronous reset; clear and counting stay.
-    10: ("rtl/sic_residual_out.sv", [
-        (94, "read_count  <= '0;", None),
-        (98, "read_count  <= '0;", None),
-        (102, "read_count  <= read_count + 3'(read_wrap) - 3'(sent);", None),
-        (107, "end", ["    end",
+    9: ("rtl/sic_residual_out.sv", [
+        (93, "always_ff @(posedge clk or negedge rst_n) begin", KEEP),
+        (96, "read_count  <= '0;", None),
+        (100, "read_count  <= '0;", None),
+        (104, "read_count  <= read_count + 3'(read_wrap) - 3'(sent);", None),
+        (109, "end", ["    end",
                       "",
                       "    always_ff @(posedge clk) begin",
                       "        if (clear) begin",
@@ -47,23 +36,31 @@ MUTANTS = {
                       "    end"]),
     ]),
 
-    # The start condition reads as 1 for pass_cancel alone.
-    90: ("rtl/sic_scheduler.sv", [
-        (630, "S_START: begin", ["                S_START: begin",
-                                 "                    pass_cancel <= 1'b0;"]),
-        (631, "if (!(|ret_valid) && !slot_load && !comb_busy) begin", KEEP),
-        (634, "pass_cancel <= 1'b0;", None),
+    # Bit 0 of the next sf_mask is 1 at every edge, whether a job starts
+    # or the mask holds.
+    21: ("rtl/sic_lane.sv", [
+        (264, "if (job_start) begin", KEEP),
+        (271, "sf_mask  <= start_mask;", KEEP),
+        (292, "end", ["        end",
+                      "        sf_mask[0] <= 1'b1;"]),
+        (293, "end", KEEP),
     ]),
 
     # history_valid[3] is read inverted.
-    95: ("rtl/sic_residual_bank.sv", [
+    93: ("rtl/sic_residual_bank.sv", [
         (124, "history_hit[i] = history_valid[i] & (history_addr[i] == read_addr_2);",
          ["            history_hit[i] = (history_valid[i] ^ (i == HISTORY - 1)) "
           "& (history_addr[i] == read_addr_2);"]),
     ]),
 
+    # Symbols before data_first are kept too.
+    103: ("rtl/sic_combiner.sv", [
+        (402, "assign stream_keep    = stream_valid & (stream_index >= stream_context.data_first);",
+         ["    assign stream_keep    = stream_valid;"]),
+    ]),
+
     # The core clear no longer empties write_valid, which shifts on.
-    108: ("rtl/sic_lane.sv", [
+    107: ("rtl/sic_lane.sv", [
         (302, "end else if (clear) begin", KEEP),
         (304, "write_valid <= '0;", ["            write_valid[0] <= issuing & cancel & cancel_chip;",
                                      "            for (int s = 1; s < 4; s++) begin",
@@ -74,16 +71,13 @@ MUTANTS = {
 
 # Wrong changes of the same registers, which the checks must notice.
 MUTANTS.update({
-    # c1_valid set by the reset
-    180: ("rtl/sic_combiner.sv", [
-        (235, "if (!rst_n) begin", KEEP),
-        (237, "c1_valid <= 1'b0;", ["            c1_valid <= 1'b1;"]),
-    ]),
-
-    # pass_cancel set by the reset
-    190: ("rtl/sic_scheduler.sv", [
-        (552, "if (!rst_n) begin", KEEP),
-        (559, "pass_cancel          <= 1'b0;", ["            pass_cancel          <= 1'b1;"]),
+    # Bit 3 of the next sf_mask is 1 at every edge, which SF 8 sees.
+    221: ("rtl/sic_lane.sv", [
+        (264, "if (job_start) begin", KEEP),
+        (271, "sf_mask  <= start_mask;", KEEP),
+        (292, "end", ["        end",
+                      "        sf_mask[3] <= 1'b1;"]),
+        (293, "end", KEEP),
     ]),
 })
 

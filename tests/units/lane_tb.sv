@@ -3,13 +3,14 @@
 // ------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module lane_tb;
+module lane_tb #(
+  parameter int INDEX = 3
+);
 
   import sic_pkg::*;
 
   localparam real PERIOD = 7.5;
   localparam int  LANES  = 8;
-  localparam int  INDEX  = 3;
   localparam int  RANGE  = range_chips(LANES);
   localparam int  START  = INDEX * RANGE;
   localparam int  LENGTH = (INDEX == LANES - 1) ? last_chips(LANES) : RANGE;
@@ -539,6 +540,58 @@ module lane_tb;
   endtask
 
   // ================================================================
+  // Core reset during a despread job
+  // ================================================================
+  // A lane in reset is idle and offers no access or part from the
+  // moment the reset is asserted. It is sampled every quarter period,
+  // so the time between the assertion and the next edge is covered.
+  initial begin
+    #(PERIOD / 8);
+    forever begin
+      if (!rst_n && (idle !== 1'b1 || rd_valid !== 1'b0 || valid_2 !== 1'b0 || valid_3 !== 1'b0
+                     || wr_valid !== 1'b0 || part_valid !== 1'b0 || edge_valid !== 1'b0 || capture !== 1'b0)) begin
+        $error("lane: idle %b rd_valid %b valid_2 %b valid_3 %b wr_valid %b parts %b %b in reset at %0t",
+               idle, rd_valid, valid_2, valid_3, wr_valid, part_valid, edge_valid, $time);
+        errors++;
+      end
+      #(PERIOD / 4);
+    end
+  end
+
+  // The core clear is high through the reset and two edges after it,
+  // as the block drives it.
+  task automatic reset_check();
+    load_state({$urandom, $urandom});
+    job_cancel = 1'b0;
+    job_first  = 1'b0;
+    job_base   = '0;
+    job_limit  = 10'd512;
+    job_head   = 1'b1;
+    job_tail   = 1'b1;
+    start_job();
+    repeat (12) @(negedge clk);
+    if (idle) begin
+      $error("lane: the despread job is not running");
+      errors++;
+    end
+
+    @(posedge clk);
+    #(PERIOD / 4);
+    rst_n = 1'b0;
+    clear = 1'b1;
+    repeat (2) @(posedge clk);
+    #(PERIOD / 4) rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    clear = 1'b0;
+
+    repeat (DRAIN) @(negedge clk);
+    if (!idle) begin
+      $error("lane: not idle %0d cycles after a reset", DRAIN);
+      errors++;
+    end
+  endtask
+
+  // ================================================================
   // Sequence
   // ================================================================
   initial begin
@@ -593,6 +646,9 @@ module lane_tb;
     // A clear of six edges, then one of a single edge
     clear_check(6);
     clear_check(1);
+
+    // A core reset a quarter period after an edge
+    reset_check();
 
     if (errors == 0) begin
       $display("BENCH PASS");
