@@ -21,11 +21,13 @@ MUTANT_BANK_RAM := $(MUTANT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_
                    $(MUTANT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                    rtl/sic_sram_2p_256x32.sv
 
-# number: bench top, bench file, unit, other sources
-MUTANT_TESTS    := 10 95 108
-MUTANT_10       := residual_out_tb  tests/units/residual_out_tb.sv  rtl/sic_residual_out.sv
-MUTANT_95       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
-MUTANT_108      := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv
+# number: bench top, bench file, unit, other sources and parameters
+# (the lane's index as in the block)
+MUTANT_TESTS    := 9 93 103 107
+MUTANT_9        := residual_out_tb  tests/units/residual_out_tb.sv  rtl/sic_residual_out.sv
+MUTANT_93       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
+MUTANT_103      := combiner_tb      tests/units/combiner_tb.sv      rtl/sic_combiner.sv
+MUTANT_107      := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv -GINDEX=4
 
 # A run passes on exit 0 with BENCH PASS as its last line, and catches
 # the mutant on a non-zero exit with BENCH FAIL as its last line, so
@@ -62,21 +64,20 @@ endef
 # ------------------------------------------------------------------
 # Miter proofs
 # ------------------------------------------------------------------
-# number: module, constraints; the second list holds wrong changes of
-# the same registers, which the proofs must find.
-MUTANT_PROOFS   := 8 90
-MUTANT_BAD      := 180 190
-PROOF_8         := sic_combiner  formal/m8_constraints.sv
-PROOF_180       := sic_combiner  formal/m8_constraints.sv
-PROOF_90        := sic_scheduler formal/m90_constraints.sv
-PROOF_190       := sic_scheduler formal/m90_constraints.sv
+# number: module, constraints, induction depth, parameters; the second
+# list holds wrong changes of the same registers, which the proofs must
+# find.
+MUTANT_PROOFS   := 21
+MUTANT_BAD      := 221
+PROOF_21        := sic_lane formal/m21_constraints.sv  2  INDEX=4
+PROOF_221       := sic_lane formal/m21_constraints.sv  2  INDEX=4
 
 # mutant_proof(number, expected exit): 0 for a proof, 1 for a change
 # that must be found. Exit 2 is no answer, never a pass.
 define mutant_proof
 mkdir -p $(MUTANT_DIR)/formal; \
-status=0; scripts/mutants/prove.sh $(1) $(PROOF_$(1)) $(MUTANT_DIR)/formal/m$(1) $(MUTANT_PROOF_S) \
-  > $(MUTANT_DIR)/formal/m$(1).out 2>&1 || status=$$?; \
+status=0; scripts/mutants/prove.sh $(1) $(wordlist 1,2,$(PROOF_$(1))) $(MUTANT_DIR)/formal/m$(1) $(MUTANT_PROOF_S) \
+  $(wordlist 3,99,$(PROOF_$(1))) > $(MUTANT_DIR)/formal/m$(1).out 2>&1 || status=$$?; \
 case $$status:$(2) in \
   0:0) printf '%-8s %-12s %s\n' "$(1)" "equivalent" "miter proved by k-induction (formal/miter.sby, $(word 2,$(PROOF_$(1))))" ;; \
   1:1) printf '%-8s %-12s %s\n' "$(1)" "found" "the miter fails, as it must, see $(MUTANT_DIR)/formal/m$(1)/sby.log" ;; \
@@ -104,6 +105,6 @@ mutant-bad-inputs:
 	@failed=0; \
 	 printf '%-8s %-12s %s\n' "input" "result" "check"; \
 	 $(foreach number,$(MUTANT_TESTS),$(call mutant_test,$(number)); \
-	   { grep -m 1 -e 'residual' -e 'lane:' $(MUTANT_DIR)/sim/$(number)_mutant.log || true; } | sed 's/^/         /';) \
+	   { grep -m 1 -e 'residual' -e 'lane:' -e 'combiner:' $(MUTANT_DIR)/sim/$(number)_mutant.log || true; } | sed 's/^/         /';) \
 	 $(foreach number,$(MUTANT_BAD),$(call mutant_proof,$(number),1);) \
 	 exit $$((failed > 0))
