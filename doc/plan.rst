@@ -250,6 +250,10 @@ where the supply buses run, so a 4:3 die of W x 0.75 W holds a core of about (W 
 core area of 5.714 mm2 gives W = 2,938 um, rounded up to 2,940 um. The outline is 2,940 x 2,205 um (die area
 6,482,700 um2), where the routed design comes to 52.0% utilization. It is wider than the macro rows need.
 
+The chip-range schedule, built after the freeze for the throughput requirement, routes 2.241 mm2 of standard cells
+in the same outline (run 011), which is 59.4% utilization. The outline is locked in the specification's limits, so
+the requirement of 52% is not met by this RTL; a die 3,129 um wide would meet it.
+
 The macros form four rows of two banks and one symbol memory, two along the north core edge and two along the south,
 with their pins facing a central band that holds the lanes and the crossbar, as drawn below. The north rows are R0
 (pins south) and the south rows MX (pins north). The user-state pair stands at the west end of the central band, face
