@@ -3,12 +3,15 @@
 # check_throughput.py   Window processing cycles against the bound
 # ------------------------------------------------------------------
 # Run by 'make check-throughput' on the logs of the throughput runs:
-#   check_throughput.py --logs DIR --summary SUMMARY [--listed CASE]... [--report FILE] CASE...
+#   check_throughput.py --logs DIR --summary SUMMARY [--listed CASE]... [--chip-rate CASE]...
+#                       [--report FILE] CASE...
 #
 # Every window after the first is held to 1,024 U F / L cycles plus
 # 10%, taken from the model's ideal cycles in the summary. A case named
 # with --listed has its misses reported without failing the check, and
-# must be below one group of jobs.
+# must be below one group of jobs. A case named with --chip-rate also
+# ran with samples at the chip rate (CASE.chip.log), where the input
+# must never be held off.
 
 import argparse
 import re
@@ -19,6 +22,7 @@ LANES = 8
 
 PROBE = re.compile(r"PROBE window (\d+) start (\d+) end (\d+) cycles (\d+)")
 PERIOD = re.compile(r"throughput test=\S+: window (\d+) after (\d+) core cycles")
+HELD = re.compile(r"PROBE input held (\d+) clk_fe cycles, longest (\d+)")
 
 
 # ------------------------------------------------------------------
@@ -54,7 +58,11 @@ def read_log(path, errors):
 
     probes, periods, usable = [], {}, True
     for line in lines:
-        if line.startswith("PROBE"):
+        if line.startswith("PROBE input"):
+            if not HELD.fullmatch(line):
+                errors.append(f"{path}: probe line not understood: '{line}'")
+                usable = False
+        elif line.startswith("PROBE"):
             match = PROBE.fullmatch(line)
             if not match:
                 errors.append(f"{path}: probe line not understood: '{line}'")
@@ -120,6 +128,26 @@ def check_case(name, model, log, listed, errors, misses, rows):
         rows.append((name, index, jobs, ideal, bound, cycles, period, verdict))
 
 
+def check_chip_rate(name, path, errors, notes):
+    """The input of a run at the chip rate is never held off."""
+    if not path.is_file():
+        errors.append(f"{path}: log is missing")
+        return
+    lines = [line.strip() for line in path.read_text(errors="replace").splitlines() if line.strip()]
+    if not lines or lines[-1] != "BENCH PASS":
+        errors.append(f"{path}: the run did not end with BENCH PASS")
+        return
+    counts = [HELD.fullmatch(line) for line in lines if line.startswith("PROBE input")]
+    if not counts or not all(counts):
+        errors.append(f"{path}: no readable input count of the probe")
+        return
+    held, longest = (int(value) for value in counts[-1].groups())
+    if held:
+        errors.append(f"{name} at the chip rate: input held off for {held} clk_fe cycles, longest {longest}")
+    else:
+        notes.append(f"{name} at the chip rate: input never held off ({len(counts)} windows)")
+
+
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -130,6 +158,8 @@ def main():
     parser.add_argument("--summary", type=Path, required=True, help="the model's summary of the cases")
     parser.add_argument("--listed", action="append", default=[],
                         help="case below one group of jobs whose misses are reported, not failed")
+    parser.add_argument("--chip-rate", action="append", default=[],
+                        help="case also run with samples at the chip rate, whose input must never wait")
     parser.add_argument("--report", type=Path, help="file that receives the table")
     parser.add_argument("cases", nargs="+")
     options = parser.parse_args()
@@ -148,6 +178,9 @@ def main():
         log = read_log(options.logs / f"{name}.log", errors)
         if log is not None:
             check_case(name, summary[name], log, set(options.listed), errors, misses, rows)
+    notes = []
+    for name in options.chip_rate:
+        check_chip_rate(name, options.logs / f"{name}.chip.log", errors, notes)
 
     header = ("case", "window", "jobs", "ideal", "bound", "processing", "period", "verdict")
     widths = [16, 6, 5, 7, 7, 10, 7, 0]
@@ -158,6 +191,7 @@ def main():
         lines.append("  ".join(f"{value:<{width}}" if index == 0 else f"{value:>{width}}" if width else str(value)
                                for index, (value, width) in enumerate(zip(row, widths))).rstrip())
     lines.append("")
+    lines += notes
     lines += [f"LISTED {text}" for text in misses]
     lines += [f"FAIL {text}" for text in errors]
     lines.append(f"{'FAIL' if errors else 'PASS'} throughput: {len(rows)} windows of {len(options.cases)} cases, "

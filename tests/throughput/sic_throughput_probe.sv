@@ -10,7 +10,14 @@ module sic_throughput_probe #(
     input logic             pass_run,
     input logic [LANES-1:0] wr_valid,
     input logic             window_done,
-    input logic [WIN_W-1:0] done_window
+    input logic [WIN_W-1:0] done_window,
+
+    // input port
+    input logic             clk_fe,
+    input logic             rst_fe_n,
+    input logic             rst_core_n,
+    input logic             in_valid,
+    input logic             in_ready
 );
 
     longint cycle;
@@ -63,6 +70,41 @@ module sic_throughput_probe #(
         run_before = pass_run;
     end
 
+    // Input held off: clk_fe edges at which a word waits with in_ready
+    // low, counted from the first word taken, outside the resets.
+    longint held;
+    longint stretch;
+    longint longest;
+    logic   taken;
+
+    initial begin
+        held    = 0;
+        stretch = 0;
+        longest = 0;
+        taken   = 1'b0;
+    end
+
+    always @(posedge clk_fe) begin
+        if (rst_fe_n !== 1'b1 || rst_core_n !== 1'b1) begin
+            stretch = 0;
+        end else if (in_valid === 1'b1 && in_ready === 1'b1) begin
+            taken   = 1'b1;
+            stretch = 0;
+        end else if (taken && in_valid === 1'b1) begin
+            held    = held + 1;
+            stretch = stretch + 1;
+            if (stretch > longest)
+                longest = stretch;
+        end
+    end
+
+    // The count so far goes out with every window, ahead of the bench's
+    // last line.
+    always @(posedge clk) begin
+        if (window_done === 1'b1)
+            $display("PROBE input held %0d clk_fe cycles, longest %0d", held, longest);
+    end
+
 endmodule
 
 // Attached to the block's own nets from the scheduler and the lanes,
@@ -75,5 +117,10 @@ bind sic sic_throughput_probe #(
     .pass_run    (pass_run),
     .wr_valid    (lane_wr_valid),
     .window_done (window_done),
-    .done_window (done_window)
+    .done_window (done_window),
+    .clk_fe      (clk_fe),
+    .rst_fe_n    (rst_fe_n),
+    .rst_core_n  (rst_core_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready)
 );
