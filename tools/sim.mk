@@ -119,7 +119,14 @@ THROUGHPUT_PROBE    := tests/throughput/sic_throughput_probe.sv
 # 3 x 1 meets its bound.
 THROUGHPUT_LISTED   :=
 
-.PHONY: check-throughput $(addprefix throughput-,$(THROUGHPUT_CASES))
+# Three cases run again with one sample a chip period (3.84 Mchip/s),
+# through the workload test, which holds no window period, since at
+# exactly the chip rate a window lasts 17,778 cycles of 7.5 ns. The
+# input must then never be held off.
+THROUGHPUT_CHIP      := fingers_20x4 fingers_mixed fingers_13x1
+THROUGHPUT_CHIP_NS   := 260.417
+
+.PHONY: check-throughput $(addprefix throughput-,$(THROUGHPUT_CASES)) $(addprefix throughput-chip-,$(THROUGHPUT_CHIP))
 
 # Every run is made and the logs are judged afterwards, so a failed or
 # missing run fails the check through the script as well.
@@ -128,9 +135,10 @@ check-throughput: $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) scripts/check_thro
 	@rm -f $(THROUGHPUT_DIR)/*.log $(THROUGHPUT_DIR)/*.time $(THROUGHPUT_DIR)/report.txt
 	@status=0; \
 	 $(MAKE) --no-print-directory -k -j $(THROUGHPUT_PARALLEL) $(addprefix throughput-,$(THROUGHPUT_CASES)) \
-	   || status=1; \
+	   $(addprefix throughput-chip-,$(THROUGHPUT_CHIP)) || status=1; \
 	 python3 scripts/check_throughput.py --logs $(THROUGHPUT_DIR) --summary tests/cases/summary.txt \
-	   $(addprefix --listed ,$(THROUGHPUT_LISTED)) --report $(THROUGHPUT_DIR)/report.txt $(THROUGHPUT_CASES) \
+	   $(addprefix --listed ,$(THROUGHPUT_LISTED)) $(addprefix --chip-rate ,$(THROUGHPUT_CHIP)) \
+	   --report $(THROUGHPUT_DIR)/report.txt $(THROUGHPUT_CASES) \
 	   || status=1; \
 	 exit $$status
 
@@ -139,3 +147,9 @@ throughput-%: SIM_TIMEOUT := 300
 $(addprefix throughput-,$(THROUGHPUT_CASES)): throughput-%:
 	@$(call sim_run,$*,sic_tb,$(SIM_MODELS) $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) \
 	   +test=fingers_20x3 +case=$* $(if $(filter $*,$(THROUGHPUT_FAST)),+fe_period_ns=$(SIM_PERIOD)))
+
+throughput-chip-%: SIM_DIR     := $(THROUGHPUT_DIR)
+throughput-chip-%: SIM_TIMEOUT := 300
+$(addprefix throughput-chip-,$(THROUGHPUT_CHIP)): throughput-chip-%:
+	@$(call sim_run,$*.chip,sic_tb,$(SIM_MODELS) $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) \
+	   +test=workload +case=$* +fe_period_ns=$(THROUGHPUT_CHIP_NS))
