@@ -309,7 +309,7 @@ subtractions, storage, bank conflicts and the lane counts 6 and 7. The findings 
      - In a cancel step each bank's write port is free once a job; in-order samples may get one write a job.
      - gap
      - Plan section 5 derives the worst case: 11 of 20.6 samples in the longest step, within the 16-word buffer
-     - not run at the real chip rate; the bench offers samples faster
+     - ``make check-throughput``: 20 x 4, the mixed set and 13 x 1 with one sample a chip period hold the input off for 0 cycles
    * - 38
      - Which buffer is the input buffer
      - The asynchronous FIFO and the sample buffer are both 16 words.
