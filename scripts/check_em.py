@@ -249,8 +249,13 @@ if not nets:
     sys.exit(f"FAIL {source} has no supply net")
 
 # Sign-off's power of each instance, from the run that wrote the ir folder.
+# An antenna diode can show a few picowatts below zero, from the negative
+# internal power of its Liberty tables; such a value counts as zero. A
+# larger negative value stops the check.
 volts = float(setting("PDN_VOLTAGE"))
+NEGATIVE_FLOOR = 1e-9
 watts = {}
+negatives = []
 power_path = os.path.join(folder, os.pardir, "power", "instances.tsv")
 if not os.path.isfile(power_path):
     sys.exit(f"FAIL {power_path} is missing: the rails cannot be bounded")
@@ -264,11 +269,16 @@ with open(power_path, newline="") as stream:
             value = float(row[header.index("total_w")])
         except (ValueError, IndexError):
             sys.exit(f"FAIL {power_path}:{number} could not be read")
-        if not math.isfinite(value) or value < 0:
-            sys.exit(f"FAIL {power_path}:{number} holds a power that is not a number or below zero")
+        if not math.isfinite(value) or value < -NEGATIVE_FLOOR:
+            sys.exit(f"FAIL {power_path}:{number} holds a power that is not a number or below -1 nW")
+        if value < 0:
+            negatives.append(value)
+            value = 0.0
         watts[row[header.index("instance")].replace("\\", "")] = value
 if not watts:
     sys.exit(f"FAIL {power_path} lists no instance")
+if negatives:
+    print(f"note: {len(negatives)} instance powers below zero taken as zero, the lowest {min(negatives):.3g} W")
 
 for net in nets:
     name = net.getName()
