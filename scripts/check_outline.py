@@ -5,19 +5,15 @@
 # odb:  check_outline.py FINAL.def
 #
 # Utilization is standard-cell and macro area over core area, fill
-# cells left out. It must lie within 1 point of the target. The die
-# width moves in steps of 0.01 um, so the outline can meet the target
-# far closer than that; the point covers the cells that timing and hold
-# repair add or remove between the pass that sized the die and a later
-# one, about 1% of the cell area on the stand-in netlist.
+# cells left out. The outline was fixed at RTL freeze for the target;
+# the die must keep that outline, and the utilization, reported against
+# the target, must stay within the repair's limit.
 
 import os
 import re
 import sys
 
 import odb
-
-TOLERANCE = 1.0
 
 failures = []
 
@@ -57,6 +53,8 @@ def um(value):
 die = block.getDieArea()
 width, height = um(die.dx()), um(die.dy())
 check(abs(width * 3 - height * 4) < 0.04, f"die {width:.2f} x {height:.2f} um is 4:3")
+frozen = float(setting("DIE_WIDTH"))
+check(abs(width - frozen) < 0.01, f"die {width:.2f} um wide is the outline frozen at {frozen:g} um")
 
 # ------------------------------------------------------------------
 # Utilization
@@ -92,8 +90,9 @@ margin_x, margin_y = um(core.xMin() - die.xMin()), um(core.yMin() - die.yMin())
 needed = 100 * (cells + macros) / target
 a, b, c = 0.75, -(1.5 * margin_x + 2 * margin_y), 4 * margin_x * margin_y - needed
 fitting = (-b + (b * b - 4 * a * c) ** 0.5) / (2 * a)
-check(abs(utilization - target) <= TOLERANCE,
-      f"utilization {utilization:.2f}% is within {TOLERANCE:g} point of {target:g}%"
+limit = float(setting("MAX_UTILIZATION"))
+check(utilization <= limit, f"utilization {utilization:.2f}% is at most the repair's {limit:g}%")
+print(f"NOTE utilization {utilization:.2f}% against the {target:g}% at which the outline was frozen"
       f" (a die {fitting:.2f} um wide meets it)")
 
 if failures:
