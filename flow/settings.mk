@@ -38,7 +38,8 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 # The die is a 4:3 rectangle, so its width sets the whole outline. The
 # margins hold the supply buses (north, south) and rings (west, east).
 # The first routed pass held 1.817 mm2 of cells and 1.154 mm2 of
-# macros, which fill 52% of the core of a die 2,938 um wide.
+# macros, which fill 52% of the core of a die 2,938 um wide. The die
+# was frozen there; the checks report utilization against the target.
 export DIE_WIDTH          = 2940
 export DIE_HEIGHT        := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) * 3 / 4 }')
 export UTILIZATION_TARGET = 52
