@@ -2,10 +2,9 @@
 sic integration notes
 ==========================================
 
-Figures in these notes come from the release layout 009c (commit 0b16d56, release 1.0) and its whole sign-off run,
-described in run records 009 and 007, unless a section names another source. Layout 010 of release 1.1 (commit
-818bdd7), rebuilt from a clean checkout, has the same final DEF byte for byte, so the figures hold for it; only its
-timing models differ (section 2, run record 010).
+Figures in these notes come from layout 011b (commit 2f355a6) of the chip-range schedule and its whole sign-off
+run, described in run record 011, unless a section names another source. Layout 011b is not a release: release 1.1
+(commit 818bdd7) holds the notes that go with its layout 010.
 
 1 Block
 =======
@@ -42,9 +41,9 @@ IR and current         build/signoff/sic/ir/                       static drop a
 The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but
 not in their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the
 routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of
-a gate that one signal reaches twice one by one, as sign-off's timing does. On layout 010 the largest difference
-over the 455 arcs of a corner is 4.35 ps, a clock-to-output arc at the slow corner, and the setup and hold arcs
-agree within 2.8 ps (run record 010). The reset inputs appear
+a gate that one signal reaches twice one by one, as sign-off's timing does. On layout 011b the largest difference
+over the 455 arcs of a corner is 10.77 ps, a clock-to-output arc of sym_data[10] at the slow corner, against a
+tolerance of 66 ps there, and the setup and hold arcs agree within 1.4 ps (run record 011). The reset inputs appear
 in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the
 chip's to keep.
 
@@ -55,7 +54,7 @@ chip's to keep.
 -------------
 
 The abstract gives every pin as a PIN entry with its DIRECTION and one RECT on its LAYER, in um from the lower left
-corner of the die. The table below groups the pins of the 009c abstract by bus, with the centre of each pin along
+corner of the die. The table below groups the pins of the 011b abstract by bus, with the centre of each pin along
 its edge (x on the south and north edges, y on the west and east edges). Signal pins are 0.20 x 0.72 um on Metal2
 at the south edge and 0.72 x 0.20 um on Metal3 at the west and east edges. Supply pins are 20 x 10 um on
 TopMetal1. The budget is the external delay of section 3.2 in func mode.
@@ -140,16 +139,16 @@ shift  1          1        \-            all three at 40 ns (25 MHz)
 ========
 
 The chip balances its clk_core to the block's pin with the insertion delays below, from the project's clock tree
-check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 009c. They cover
-all 15,572 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
+check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 011b. They cover
+all 17,849 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
 the 5% on-chip variation of the constraints, and the latest arrival is the latest late one.
 
 ========  =====================  =====================  ==============  ========
 Corner    Earliest midpoint      Latest midpoint        Latest arrival  Skew
 ========  =====================  =====================  ==============  ========
-slow      1.882 ns               2.275 ns               2.390 ns        0.393 ns
-typ       1.182 ns               1.440 ns               1.512 ns        0.258 ns
-fast      0.790 ns               0.988 ns               1.037 ns        0.198 ns
+slow      2.066 ns               2.565 ns               2.693 ns        0.499 ns
+typ       1.316 ns               1.641 ns               1.723 ns        0.325 ns
+fast      0.890 ns               1.112 ns               1.168 ns        0.222 ns
 ========  =====================  =====================  ==============  ========
 
 The block plan (section 6) bounds them at 3.0 ns of insertion delay and 0.6 ns of skew at every corner. The
@@ -188,20 +187,17 @@ later than that after the reset.
 --------
 
 Every flop is on one of ten scan chains. Chain n runs from scan_in[n] to scan_out[n] and holds the flops of one
-clock only. The lengths below come from the flow's scan report of layout 009c (reports/scan_chains.rpt), which
+clock only. The lengths below come from the flow's scan report of layout 011b (reports/scan_chains.rpt), which
 scripts/scan_chains.py turns into the lengths of the scan shift testbench.
 
-=========  ========  =======================
-Chain      Clock     Flops
-=========  ========  =======================
-0, 1       clk_core  1,944 each
-2          clk_core  1,943
-3 to 5     clk_core  1,944 each
-6          clk_core  1,943
-7          clk_core  1,944
-8          clk_fe    592
-9          tck       81
-=========  ========  =======================
+=============  ========  =======================
+Chain          Clock     Flops
+=============  ========  =======================
+0, 2, 4, 5, 7  clk_core  2,228 each
+1, 3, 6        clk_core  2,229 each
+8              clk_fe    592
+9              tck       81
+=============  ========  =======================
 
 The 16,223 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
 shift enable of every scan flop and the test enable of every clock gate. test_mode bypasses the reset
@@ -253,15 +249,15 @@ in the TopMetal1 strap of one tap pin, from sign-off's solver currents.
 ==============================  =====================  ========================
 Figure                          At the workload        At 1.25 times
 ==============================  =====================  ========================
-Power                           147.27 mW              184.1 mW
-Current per rail                122.7 mA               153.4 mA
-Largest current of one pin      31.0 mA (VSS, south)   38.8 mA
-Static drop, VDD                1.02% (12.2 mV)        1.27% (15.3 mV)
-Static drop, VSS                0.95% (11.4 mV)        1.19% (14.3 mV)
+Power                           156.91 mW              196.1 mW
+Current per rail                130.8 mA               163.4 mA
+Largest current of one pin      36.6 mA (VSS, south)   45.7 mA
+Static drop, VDD                1.10% (13.1 mV)        1.37% (16.4 mV)
+Static drop, VSS                0.96% (11.5 mV)        1.20% (14.4 mV)
 ==============================  =====================  ========================
 
 The limit is 2% per rail at 1.25 times the workload power, measured from the pins. Current densities in the
-block's grid stay under 46% of 70% of the technology's DC limits at 1.25 times. Run record 007 gives the drop
+block's grid stay under 53% of 70% of the technology's DC limits at 1.25 times. Run record 011 gives the drop
 maps and the figures per layer.
 
 8 Metal fill and density
@@ -304,7 +300,7 @@ Figure                                 Model
 =====================================  ===========================================================================
 Setup and hold at the memory pins      Liberty timing arcs at slow_1p08V_125C, typ_1p20V_25C and
                                        fast_1p32V_m55C
-Memory power, 35.22 mW of 147.27 mW    Liberty internal power per access on the clock pins, and cell leakage
+Memory power, 37.96 mW of 156.91 mW    Liberty internal power per access on the clock pins, and cell leakage
 IR drop and current at the memories    the same power, drawn at the macro's supply pins
 Gate-level and BIST simulation         the kit's behavioural Verilog
 DRC and LVS                            none: the memories are the kit's black boxes
@@ -326,7 +322,7 @@ The models leave out the following:
 11 Not checked
 ==============
 
-The following were not checked for layouts 009c and 010:
+The following were not checked for layout 011b:
 
 - Metal, active and poly density (section 8).
 - The insertion delays of clk_fe and tck (section 4).

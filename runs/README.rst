@@ -24,6 +24,8 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 009b  e1cb7cb   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 009c  0b16d56   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 010   818bdd7   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
+011a  33720b3   timing ECO        +0.054 *  0       +0.309 / +0.106   0         0      2,940 x 2,205 um
+011b  2f355a6   timing ECO        +0.057 *  0       +0.241 / +0.067   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -44,3 +46,5 @@ Records:
   project's own checks and the release run
 - 010-views-release.rst: the cause of the views check's miss at sym_ready, the fix in the timing models, and the
   whole sign-off run, own checks and release run of layout 010 (release 1.1)
+- 011-chip-range-schedule.rst: the throughput measurement, three schedules weighed, the review of the changed
+  plan, the chip-range RTL, its mutant answers, layout 011 and its whole sign-off run
