@@ -291,7 +291,7 @@ the south tap pins at x 710 and 760 um.
   estimate alone.
 - Utilization 59.4% against the 52% at which the outline was frozen (section 8 and the README).
 - CI (.ci/run in a fresh clone with an empty HOME) failed on commit ee8b1ae at ``make equiv``: the equivalence
-  checker ended INCONCLUSIVE (exit 2) on the synthesized netlist against the RTL after 13 minutes, with 14,865
+  checker ended without an answer (exit 2) on the synthesized netlist against the RTL after 13 minutes, with 14,865
   registers of the RTL unpaired and no trace. Run again by hand with the three resets named and held for four
   cycles, it ran out of its budget at 1,291 s with the same diagnosis. On release 1.1 the same proof passed in about
   a minute. Everything in CI before that step passed: the bench, coverage and mutants through sign-off, the flow
