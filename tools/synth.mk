@@ -46,6 +46,13 @@ FORCE:
 # The checker refuses paths through links and inputs in its own folder, so
 # each job runs in the real build folder with its inputs one level down.
 # The scan outputs are taken off every design, since stitching rewires them.
+# The reference holds x where the RTL leaves a value free: the lanes read
+# parts_d (10 entries) with a 4-bit index, and case defaults become x
+# (findings "x MemRead" and "x Const"). Synthesis may give any value there,
+# so the first job takes each such x as a don't-care (golden_x: dont_care),
+# as the reference's help asks; with golden_x: free it ends with no answer.
+# The lanes' assertion a_parts holds the part index below 10 at issue, and
+# the pipeline carries it unchanged to the read; every bench run checks it.
 EQUIV_DIR      := build/eq
 EQUIV_NETLIST  ?= $(SYNTH_DIR)/sic.v
 EQUIV_THREADS  ?= 4
@@ -57,7 +64,7 @@ space          := $(empty) $(empty)
 EQUIV_LIBERTY  := [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBERTY))))]
 
 RTL_INPUTS     := input_paths:\n  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']
-RTL_CLAIM      := mode: replace\ngolden_x: free\ncoarse_cells: true\nhints: ['in/stages']
+RTL_CLAIM      := mode: replace\ngolden_x: dont_care\ncoarse_cells: true\nhints: ['in/stages']
 LAYOUT_INPUTS  := input_paths: ['in/golden.v', 'in/net.v']
 LAYOUT_CLAIM   := registers: paired
 
