@@ -25,6 +25,11 @@ VIEWER       := openroad
 VIEWER_FLAGS := -exit -no_splash -no_init -threads $(THREADS)
 VIEWER_ENV   := QT_QPA_PLATFORM=offscreen
 
+# Sign-off's static timing engine, which the views check runs beside
+# the router's own.
+TIMING_ENGINE       := openroad
+TIMING_ENGINE_FLAGS := -exit -no_splash -no_init -threads $(THREADS)
+
 # Checks that read a layout through odb in Python.
 ODB_PYTHON   := openroad -python -exit -no_splash -no_init
 
