@@ -299,6 +299,7 @@ VIEWS_CHECK_DIR ?= $(REPORTS_DIR)/views
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS_DIR) --design $(DESIGN) \
 	  --session "$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/port_timing.tcl" --work $(VIEWS_CHECK_DIR) \
+	  --engine-session "$(TIMING_ENGINE) $(TIMING_ENGINE_FLAGS) $(FLOW_DIR)/port_timing_engine.tcl" \
 	  --power-config signoff/sic.toml $(VIEW_FILES)
 
 clean-pnr:

@@ -3,7 +3,18 @@
 # ------------------------------------------------------------------
 
 set corner $::env(CHECK_CORNER)
-read_db $::env(CHECK_DB)
+if {[info exists ::env(CHECK_DEF)]} {
+  # Sign-off's timing engine reads the routed DEF, since it cannot read
+  # the router's database.
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(CHECK_DB)
+}
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
@@ -11,9 +22,12 @@ source $::env(RC_TCL)
 read_spef $::env(CHECK_SPEF)
 
 # Inputs of a gate that carry one signal are timed one by one, as in
-# the session that writes the model.
-source $::env(PNR_HOOKS)
-inputs_one_by_one
+# the session that writes the model. Sign-off's engine always times
+# them so and has no such setting.
+if {![info exists ::env(CHECK_DEF)]} {
+  source $::env(PNR_HOOKS)
+  inputs_one_by_one
+}
 
 # ------------------------------------------------------------------
 # Constraints as the timing model reads them
@@ -65,6 +79,9 @@ source $::env(CHECK_POINTS)
 # report_required and report_arrival give one group per clock edge:
 # (clock ^) r early:late f early:late, in ns. A missing side is ---.
 proc clock_groups {text} {
+  # Sign-off's engine gives a port that no clock constrains, such as
+  # scan_en under case analysis, one group without a clock, all zero.
+  regsub {^\s*r 0\.0+:0\.0+ f 0\.0+:0\.0+\s*$} $text "" text
   set pattern {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)}
   set found {}
   foreach {- clock mark rise_early rise_late fall_early fall_late} [regexp -all -inline $pattern $text] {

@@ -588,7 +588,7 @@ def model_arcs(path, specified_load=False):
 # ------------------------------------------------------------------
 # Block timing
 # ------------------------------------------------------------------
-def block_timing(corner, results, work, session, transitions, loads, label):
+def block_timing(corner, results, work, session, transitions, loads, label, from_def=False):
     points = os.path.join(work, f"points_{label}.tcl")
     report = os.path.join(work, f"port_timing_{label}.txt")
     with open(points, "w") as file:
@@ -597,10 +597,14 @@ def block_timing(corner, results, work, session, transitions, loads, label):
             file.write(f"set_input_transition {value} [get_ports {{{name}}}]\n")
         for name, (total, own) in sorted(loads.items()):
             file.write(f"set_load {max(0.0, total - own):.6f} [get_ports {{{name}}}]\n")
+    layout = "final.def" if from_def else "final.odb"
     environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DB=os.path.join(results, "final.odb"),
                        CHECK_SPEF=os.path.join(results, f"final_{corner}.spef"), CHECK_POINTS=points,
                        CHECK_REPORT=report)
-    for name in ("final.odb", f"final_{corner}.spef"):
+    environment.pop("CHECK_DEF", None)
+    if from_def:
+        environment["CHECK_DEF"] = os.path.join(results, "final.def")
+    for name in (layout, f"final_{corner}.spef"):
         if not os.path.isfile(os.path.join(results, name)):
             fault(f"{corner}: {os.path.join(results, name)} is missing, so the block is not timed")
             return None
@@ -673,6 +677,8 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--session", required=True, help="command that runs the port timing session")
+    parser.add_argument("--engine-session", required=True,
+                        help="command that runs the same session in sign-off's timing engine, from the DEF")
     parser.add_argument("--work", required=True, help="folder for the session's points, reports and logs")
     parser.add_argument("--power-config", required=True, help="sign-off configuration with the power sources")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
@@ -716,6 +722,11 @@ def main():
                                 specified_loads, f"{corner}_specified_load")
         if measured is not None:
             compare(corner, specified, measured, ("clock-to-output",), f" at {TARGET_LOAD * 1000:.0f} fF")
+        # The same arcs in sign-off's timing engine, which reads the DEF
+        measured = block_timing(corner, options.results, options.work, options.engine_session, transitions, loads,
+                                f"{corner}_engine", from_def=True)
+        if measured is not None:
+            compare(corner, arcs, measured, ("setup", "hold", "clock-to-output"), " (sign-off's engine)")
 
     if faults:
         print(f"{len(faults)} view checks failed")
