@@ -43,7 +43,9 @@ not in their clock-to-output arcs, so the chip applies its own derates to those 
 routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of
 a gate that one signal reaches twice one by one, as sign-off's timing does. On layout 011b the largest difference
 over the 455 arcs of a corner is 10.77 ps, a clock-to-output arc of sym_data[10] at the slow corner, against a
-tolerance of 66 ps there, and the setup and hold arcs agree within 1.4 ps (run record 011). The reset inputs appear
+tolerance of 66 ps there, and the setup and hold arcs agree within 1.4 ps (run record 011). The same comparison in
+sign-off's timing engine, which reads the routed DEF, gives at most 12.01 ps (sym_data[20], slow corner) and 1.22 ps
+for setup and hold (run record 012). The reset inputs appear
 in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the
 chip's to keep.
 

@@ -48,3 +48,5 @@ Records:
   whole sign-off run, own checks and release run of layout 010 (release 1.1)
 - 011-chip-range-schedule.rst: the throughput measurement, three schedules weighed, the review of the changed
   plan, the chip-range RTL, its mutant answers, layout 011 and its whole sign-off run
+- 012-release-1.2.rst: the equivalence claim that decides the chip-range RTL, the timing models held to sign-off's
+  timing engine, and release 1.2

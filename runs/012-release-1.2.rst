@@ -1,0 +1,72 @@
+==============================================================
+012 Equivalence of the chip-range RTL, and the release run 1.2
+==============================================================
+
+Record 011 left the chip-range RTL signed off on layout 011b in a working build folder, with CI failing at its
+proof of the synthesized netlist against the RTL. This pass found why that proof had no answer, changed its claim
+(commit 7f1e1b9), held the timing models to sign-off's timing engine as well as the router's, and made release 1.2
+from a clean checkout.
+
+1 Equivalence
+=============
+
+The reference that synthesis writes for the proof holds x wherever the RTL leaves a value free. Its findings name
+two kinds, ``x MemRead`` and ``x Const``, and one warning:
+
+::
+
+    warning rtl/sic_lane.sv:695: this read of parts_d can pass the end of [0:9]: simulation gives x there,
+    the netlist any value, another synthesis another one
+
+Each lane keeps its symbol parts in 10 registers, read with a 4-bit index. Under the claim that CI used, an x of
+the reference was free, so the netlist had to agree whatever the x held. Synthesis chose one value at indexes 10 to
+15, and the checker's search found no relation between the registers (14,865 unpaired, no trace) and ended with
+exit 2. Taking an x of the reference as a don't-care, which the help of the reference writer asks for where its
+findings name x, the same job proves in under a minute:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+    (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state
+    serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off ...
+
+The pass says less than a proof with the x free, because the netlist is not compared at part indexes 10 to 15.
+The lanes' assertion ``a_parts`` holds the index below 10 whenever a part is issued, and the pipeline carries that
+index unchanged to the read, so no bench run reaches those indexes. A proof of that bound was not made. The second
+job, the placed netlist against the synthesized one register by register, was already proved and is unchanged.
+Both jobs together took 46 s on the netlists of 011b's flow.
+
+CI (.ci/run in a fresh clone with an empty HOME) then passed on commit 7f1e1b9 in about 20 minutes: sign-off's
+design, bench, coverage and mutant checks, synthesis, the placed flow and its checks, both equivalence jobs, the
+early sign-off run on the placed DEF and the model's tests.
+
+2 Timing models in sign-off's engine
+====================================
+
+The views check compared each corner's timing model with the block's timing in the router's own engine. Sign-off
+times the block in another engine, so the check now runs the same port timing session a second time in that
+engine, which reads the routed DEF, and holds every setup, hold and clock-to-output arc of the three models to it
+at the same tolerance of 10 ps plus 1% (commit a847d9a). On layout 011b:
+
+======  =====================  ====================  =====================================
+Corner  Setup, worst           Hold, worst           Clock-to-output, worst
+======  =====================  ====================  =====================================
+slow    +1.22 ps (in_data[7])  +0.88 ps (res_ready)  +12.01 ps (sym_data[20], limit 68 ps)
+typ     -0.96 ps (rst_core_n)  +0.70 ps (res_ready)  +4.78 ps (res_data[21])
+fast    -0.38 ps (rst_core_n)  +0.32 ps (res_ready)  +3.26 ps (res_data[8])
+======  =====================  ====================  =====================================
+
+Given as its main script, the engine stopped at the
+constraints' first port bound with a Tcl list error, so the session is sourced from a small wrapper script. A run
+in which the engine's session failed made the check fail at every corner, as it must.
+
+3 Release 1.2
+=============
+
+The release is commit def5e46, whose RTL (commit 2f355a6), constraints and flow are those of layout 011b. The
+commits after it change the equivalence claim, the views check and documents only. A clean clone of that commit,
+with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt synthesis and every layout
+stage, ran the whole sign-off run and then the project's own checks. The run with the release bars followed on its
+layout.
+
+The results are not in yet: this record is completed when the runs end.
