@@ -153,3 +153,66 @@ throughput-chip-%: SIM_TIMEOUT := 300
 $(addprefix throughput-chip-,$(THROUGHPUT_CHIP)): throughput-chip-%:
 	@$(call sim_run,$*.chip,sic_tb,$(SIM_MODELS) $(SIM_RTL) tb/sic_tb.sv $(THROUGHPUT_PROBE) \
 	   +test=workload +case=$* +fe_period_ns=$(THROUGHPUT_CHIP_NS))
+
+# ------------------------------------------------------------------
+# Lane counts 6 and 7
+# ------------------------------------------------------------------
+# The bench gives its instance no LANES and takes no top parameter that
+# would reach it, so the override file sets it by defparam as a second
+# top, and every run must print the lane count it was elaborated with.
+# The cases are written again on every check, so that no stale or edited
+# case is run. Each case runs through the test whose pacing it needs.
+LANES_DIR      := build/lanes
+LANES_COUNTS   := 6 7
+LANES_OVERRIDE := tests/lanes/sic_lanes.sv
+LANES_PARALLEL := 2
+LANES_TESTS    := workload fingers_20x3 mixed offsets forward reconfig framing rst_core rst_fe
+
+LANES_CASES_workload     := workload
+LANES_CASES_fingers_20x3 := fingers_20x3 fingers_16x2 fingers_mixed fingers_13x1 fingers_20x1 first_edge
+LANES_CASES_mixed        := mixed
+LANES_CASES_offsets      := offsets edge_decisions
+LANES_CASES_forward      := forward hazard_sweep
+LANES_CASES_reconfig     := reconfig reenable retune
+LANES_CASES_framing      := framing framing_loaded
+LANES_CASES_rst_core     := rst_core
+LANES_CASES_rst_fe       := rst_fe
+
+LANES_CASES    := $(foreach test,$(LANES_TESTS),$(LANES_CASES_$(test)))
+LANES_RUNS     := $(foreach count,$(LANES_COUNTS),$(addprefix lanes-$(count)-,$(LANES_CASES)))
+
+.PHONY: check-lanes $(addprefix lanes-cases-,$(LANES_COUNTS)) $(LANES_RUNS)
+
+check-lanes: $(SIM_RTL) tb/sic_tb.sv $(LANES_OVERRIDE) model/gen_cases.py model/sic_model.py model/channel.py
+	@rm -rf $(LANES_DIR)
+	@status=0; \
+	 $(MAKE) --no-print-directory -k -j $(LANES_PARALLEL) $(LANES_RUNS) || status=1; \
+	 for count in $(LANES_COUNTS); do \
+	   for name in $(LANES_CASES); do \
+	     if [ -f $(LANES_DIR)/$$count/$$name.passed ]; then result=passed; else result=FAILED; status=1; fi; \
+	     seconds=$$(cut -d' ' -f2 $(LANES_DIR)/$$count/$$name.time 2>/dev/null || echo "-"); \
+	     echo "lanes $$count $$name $$result ($$seconds s)"; \
+	   done; \
+	 done; \
+	 exit $$status
+
+$(addprefix lanes-cases-,$(LANES_COUNTS)): lanes-cases-%:
+	@mkdir -p $(LANES_DIR)/$*
+	@echo "cases at $* lanes"
+	@python3 model/gen_cases.py --lanes $* --out $(LANES_DIR)/$* > $(LANES_DIR)/$*/cases.log 2>&1 \
+	   || { tail -n 20 $(LANES_DIR)/$*/cases.log; echo "cases at $* lanes FAILED"; false; }
+
+# lanes_rule(count, test, case)
+define lanes_rule
+lanes-$(1)-$(3): lanes-cases-$(1)
+	@rm -f $(LANES_DIR)/$(1)/$(3).passed
+	@$$(call sim_run,$(1)/$(3),sic_tb,$(SIM_MODELS) $(SIM_RTL) tb/sic_tb.sv $(LANES_OVERRIDE) --top sic_lanes \
+	   +define+SIC_LANES=$(1) +test=$(2) +case=$(3) +cases=$(LANES_DIR)/$(1))
+	@if grep -qx 'lanes $(1)' $(LANES_DIR)/$(1)/$(3).log; then touch $(LANES_DIR)/$(1)/$(3).passed; \
+	 else echo "sim $(1)/$(3): the block was not elaborated with LANES $(1)"; false; fi
+endef
+
+lanes-%: SIM_DIR     := $(LANES_DIR)
+lanes-%: SIM_TIMEOUT := 300
+$(foreach count,$(LANES_COUNTS),$(foreach test,$(LANES_TESTS),$(foreach case,$(LANES_CASES_$(test)), \
+  $(eval $(call lanes_rule,$(count),$(test),$(case))))))
