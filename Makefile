@@ -243,11 +243,13 @@ ci-place: $(RESULTS_DIR)/7_scan_stitch.odb
 $(RESULTS_DIR)/placed.v: $(RESULTS_DIR)/7_scan_stitch.odb
 	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/write_netlist.tcl
 
-# Continuous integration: the bench, mutants and coverage; the flow
-# through global placement with its checks; the placed netlist proved
-# equal to the RTL; the early sign-off on the placed DEF; the model.
+# Continuous integration: the bench, mutants and coverage; the bench at
+# 6 and 7 lanes; the flow through global placement with its checks; the
+# placed netlist proved equal to the RTL; the early sign-off on the
+# placed DEF; the model.
 ci:
 	$(MAKE) signoff-ci
+	$(MAKE) check-lanes
 	$(MAKE) ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/placed.v
 	$(MAKE) early EARLY_DEF=$(RESULTS_DIR)/placed.def
@@ -261,7 +263,7 @@ SIGNOFF_FLAGS ?=
 signoff: route
 	status=0; \
 	signoff run signoff/sic.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-route check-em check-views sim-checks mutant-answers check-throughput || status=1; \
+	$(MAKE) -k check-route check-em check-views sim-checks mutant-answers check-throughput check-lanes || status=1; \
 	exit $$status
 
 # clk_core insertion delay and skew on the extracted wires.
