@@ -54,7 +54,7 @@ The findings of the first review are listed below with their failing case, sever
      - At 6 lanes, cycle 10, banks 0 and 1 are written back by lanes 2 and 3 while an ingest write is granted there.
      - high
      - Port B granted only in banks that no lane write-back claims in that cycle
-     - assertion of one port B requester per bank per cycle; the cases were also run once at LANES 6 and 7 during development, which no committed target repeats
+     - assertion of one port B requester per bank per cycle; ``make check-lanes`` runs 19 cases at LANES 6 and 7 against the model at the same lane count (run record 012)
    * - 6
      - Symbol memory shared without arbitration
      - The combiner reads the straddle sums of window n-1 from the pair that the symbol output is sending.

@@ -4,8 +4,8 @@
 
 Record 011 left the chip-range RTL signed off on layout 011b in a working build folder, with CI failing at its
 proof of the synthesized netlist against the RTL. This pass found why that proof had no answer, changed its claim
-(commit 7f1e1b9), held the timing models to sign-off's timing engine as well as the router's, and made release 1.2
-from a clean checkout.
+(commit 7f1e1b9), held the timing models to sign-off's timing engine as well as the router's, made the runs at 6
+and 7 lanes a committed check, and made release 1.2 from a clean checkout.
 
 1 Equivalence
 =============
@@ -60,7 +60,30 @@ Given as its main script, the engine stopped at the
 constraints' first port bound with a Tcl list error, so the session is sourced from a small wrapper script. A run
 in which the engine's session failed made the check fail at every corner, as it must.
 
-3 Release 1.2
+3 Lane counts 6 and 7
+=====================
+
+The lane count was run at 6 and 7 during development only. ``make check-lanes`` now writes the cases with the model
+at each count (a lane-count option of the case writer, whose default output is unchanged) and runs 19 of them
+through the bench on the RTL elaborated at that count. The bench gives its block no LANES, so a second top sets it
+by defparam, and a run passes only if its log shows the lane count asked for and ends with BENCH PASS. The workload
+run confirms that the count reaches the hardware:
+
+=====  ========================  =========================
+Lanes  window_cycles (workload)  Run
+=====  ========================  =========================
+6      14,015                    make check-lanes, 163c7bf
+7      12,096                    make check-lanes, 163c7bf
+8      10,497                    sign-off's bench, 011b
+=====  ========================  =========================
+
+All 38 runs passed in 71 s on commit 163c7bf. The check failed on bad inputs, as it must: the 7-lane RTL against
+cases written for 6 lanes failed 7 of 9 runs on soft-symbol mismatches, the 6-lane RTL against 7-lane cases failed
+3, a deleted case file stopped its run, and an override file without its defparam failed on the lane count in the
+log. CI and ``make signoff`` now run it. Four cases give the same outputs at every lane count, so they check the RTL
+at that count but could not show a wrong count.
+
+4 Release 1.2
 =============
 
 The release is commit def5e46, whose RTL (commit 2f355a6), constraints and flow are those of layout 011b. The
