@@ -244,12 +244,13 @@ $(RESULTS_DIR)/placed.v: $(RESULTS_DIR)/7_scan_stitch.odb
 	NETLIST_SOURCE=$< NETLIST_TARGET=$@ $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/write_netlist.tcl
 
 # Continuous integration: the bench, mutants and coverage; the bench at
-# 6 and 7 lanes; the flow through global placement with its checks; the
+# 6 and 7 lanes; the proof of the lanes' part index; the flow through global placement with its checks; the
 # placed netlist proved equal to the RTL; the early sign-off on the
 # placed DEF; the model.
 ci:
 	$(MAKE) signoff-ci
 	$(MAKE) check-lanes
+	$(MAKE) prove-parts
 	$(MAKE) ci-place
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS_DIR)/placed.v
 	$(MAKE) early EARLY_DEF=$(RESULTS_DIR)/placed.def
@@ -303,6 +304,46 @@ check-views:
 	  --session "$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/port_timing.tcl" --work $(VIEWS_CHECK_DIR) \
 	  --engine-session "$(TIMING_ENGINE) $(TIMING_ENGINE_FLAGS) $(FLOW_DIR)/port_timing_engine.tcl" \
 	  --power-config signoff/sic.toml $(VIEW_FILES)
+
+# Proof that each lane reads its symbol-part registers in range whenever
+# a part is loaded (scripts/prove_parts.sh), at 6, 7 and 8 lanes: the
+# reads past the end are the x that the equivalence proof takes as a
+# don't-care. Every lane is proved; the target fails unless all are.
+PARTS_DIR   ?= build/parts
+PARTS_LANES ?= 6 7 8
+PARTS_JOBS  ?= 4
+.PHONY: prove-parts prove-parts-bad
+prove-parts:
+	@rm -rf $(PARTS_DIR); mkdir -p $(PARTS_DIR); \
+	 for lanes in $(PARTS_LANES); do for index in $$(seq 0 $$((lanes - 1))); do \
+	   echo "$$lanes $$index"; done; done > $(PARTS_DIR)/lanes.txt; \
+	 xargs -P $(PARTS_JOBS) -L 1 sh -c 'scripts/prove_parts.sh $$0 $$1 $(PARTS_DIR)/l$$0-$$1 600 \
+	   > $(PARTS_DIR)/l$$0-$$1.out 2>&1; echo $$? > $(PARTS_DIR)/l$$0-$$1.rc' < $(PARTS_DIR)/lanes.txt; \
+	 proved=0; total=0; \
+	 while read -r lanes index; do \
+	   total=$$((total + 1)); tail -n 1 $(PARTS_DIR)/l$$lanes-$$index.out; \
+	   if [ "$$(cat $(PARTS_DIR)/l$$lanes-$$index.rc 2>/dev/null)" = 0 ]; then proved=$$((proved + 1)); fi; \
+	 done < $(PARTS_DIR)/lanes.txt; \
+	 echo "prove-parts: $$proved of $$total lanes proved"; \
+	 [ $$total -gt 0 ] && [ $$proved -eq $$total ]
+
+# The proof on two wrong copies of the lane, each of which must fail with
+# a trace: symbols of 4 chips, and an index raised by 2 in the pipeline.
+prove-parts-bad:
+	@rm -rf $(PARTS_DIR)-bad; mkdir -p $(PARTS_DIR)-bad; \
+	 sed "s/(9'd8 << job_sf_sel) - 9'd1/(9'd4 << job_sf_sel) - 9'd1/" rtl/sic_lane.sv > $(PARTS_DIR)-bad/sf4.sv; \
+	 sed "s/y_part_d     <= pipe_part_d\[3\];/y_part_d     <= pipe_part_d[3] + 4'd2;/" rtl/sic_lane.sv \
+	   > $(PARTS_DIR)-bad/index.sv; \
+	 failed=0; \
+	 for bad in sf4:40 index:80; do \
+	   name=$${bad%:*}; depth=$${bad#*:}; \
+	   if cmp -s rtl/sic_lane.sv $(PARTS_DIR)-bad/$$name.sv; then echo "$$name: the change did not apply"; failed=1; continue; fi; \
+	   status=0; scripts/prove_parts.sh 8 3 $(PARTS_DIR)-bad/$$name 900 $$depth $(PARTS_DIR)-bad/$$name.sv \
+	     > $(PARTS_DIR)-bad/$$name.out 2>&1 || status=$$?; \
+	   if [ $$status -eq 1 ]; then echo "$$name: fails, as it must: $$(tail -n 1 $(PARTS_DIR)-bad/$$name.out)"; \
+	   else echo "$$name: NOT FAILED (exit $$status): $$(tail -n 1 $(PARTS_DIR)-bad/$$name.out)"; failed=1; fi; \
+	 done; \
+	 exit $$failed
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)
