@@ -32,9 +32,24 @@ findings name x, the same job proves in under a minute:
 
 The pass says less than a proof with the x free, because the netlist is not compared at part indexes 10 to 15.
 The lanes' assertion ``a_parts`` holds the index below 10 whenever a part is issued, and the pipeline carries that
-index unchanged to the read, so no bench run reaches those indexes. A proof of that bound was not made. The second
-job, the placed netlist against the synthesized one register by register, was already proved and is unchanged.
-Both jobs together took 46 s on the netlists of 011b's flow.
+index unchanged to the read, so no bench run reaches those indexes. The second job, the placed netlist against the
+synthesized one register by register, was already proved and is unchanged. Both jobs together took 46 s on the
+netlists of 011b's flow.
+
+``make prove-parts`` (commit 1b1c308) now proves that bound. Each lane is flattened with its clock gates as
+enables and scan_en held low, and k-induction shows that whenever a register loads from the part read (the part
+registers, the range ends and the part output, which load only with a valid despread sum), the index is below the
+number of part registers in the netlist. Helper properties carry the bound from the issue counter, where a symbol
+boundary falls at most once in 8 chips of a range of at most 65, down the pipeline. All 21 lanes at 6, 7 and 8
+lanes were proved in 34 s at 4 jobs. ``make prove-parts-bad`` shows the proof failing with a trace on two wrong
+copies of the lane: symbols of 4 chips (a helper property fails at step 2) and an index raised by 2 in the
+pipeline (step 64). The proof is of functional mode only: with scan_en high every register can load any value,
+which the equivalence proof also leaves out by holding scan_en low. CI runs it.
+
+The reference written for CI's run on commit f40dac1 holds 31 constants of x. Eight are the lanes' reads of the
+part registers. The other 23 are the no-match inputs of multiplexers that the reference writer builds from
+if/else chains, which it reports as ``x Const``; none of them was proved unobservable one by one, so the don't-care
+claim rests for them on the bench and on sign-off's rtl check of the final netlist.
 
 CI (.ci/run in a fresh clone with an empty HOME) then passed on commit 7f1e1b9 in about 20 minutes: sign-off's
 design, bench, coverage and mutant checks, synthesis, the placed flow and its checks, both equivalence jobs, the
