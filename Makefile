@@ -305,6 +305,23 @@ check-views:
 	  --engine-session "$(TIMING_ENGINE) $(TIMING_ENGINE_FLAGS) $(FLOW_DIR)/port_timing_engine.tcl" \
 	  --power-config signoff/sic.toml $(VIEW_FILES)
 
+# Layer densities of the routed block before any fill: the kit's density
+# deck on the block alone, and the block's own figures per layer and per
+# 800 um window (scripts/density.py). The block holds no fill, so the
+# deck's minimum rules are expected to fire; the report is for the chip's
+# fill. The deck ends non-zero when a rule fires, so its run is judged by
+# its log, which density.py reads. About half an hour at 2 threads.
+DENSITY_DIR     ?= build/density
+DENSITY_THREADS ?= 2
+KIT_DENSITY_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: density
+density: $(RESULTS_DIR)/final.gds
+	rm -rf $(DENSITY_DIR); mkdir -p $(DENSITY_DIR)
+	$(LAYOUT_PYTHON) $(KIT_DENSITY_DRC) --path=$< --topcell=$(DESIGN) --run_dir=$(DENSITY_DIR)/kit \
+	  --density_only --density_thr=$(DENSITY_THREADS) > $(DENSITY_DIR)/kit.log 2>&1 || true
+	$(LAYOUT_PYTHON) scripts/density.py $< $(DESIGN) $(DENSITY_DIR)/density.rpt $(DENSITY_DIR)/kit
+	cat $(DENSITY_DIR)/density.rpt
+
 # Proof that each lane reads its symbol-part registers in range whenever
 # a part is loaded (scripts/prove_parts.sh), at 6, 7 and 8 lanes: the
 # reads past the end are the x that the equivalence proof takes as a
