@@ -270,18 +270,30 @@ active fill. The kit's density rules are met at chip level, so the chip's fill m
 on the layers below, at the kit's spacing from the block's shapes. TopMetal2 over the block is free for the chip's
 grid and fill.
 
-===========================  ====================  ===========================================
-Layers                       Rules                 Density
-===========================  ====================  ===========================================
-Activ                        AFil.g, AFil.g1       35% to 55% over the chip
-Activ                        AFil.g2, AFil.g3      25% to 65% in any 800 x 800 um window
-GatPoly                      GFil.g                at least 15% over the chip
-Metal1 to Metal5             Mn.j, Mn.k            35% to 60% over the chip
-TopMetal1, TopMetal2         TM1.c/d, TM2.c/d      25% to 70% over the chip
-===========================  ====================  ===========================================
+``make density`` runs the kit's density deck on the block's GDS alone and measures each layer itself, over the
+whole block and in 35 windows of 800 x 800 um stepped by 400 um (the memories' shapes included). The table gives
+the figures of the release 1.2 layout (run record 012, section 5). Window figures of the deck's rules and of the
+script may differ slightly at the edges, where the two place their last windows differently.
 
-Sign-off's DRC of the block ran without the density rules (its report notes that density was not checked), so the
-block's own densities are not known. Fill also adds capacitance that none of the block's timing views contain.
+=========  ===================  ====================  =====  =============  =========================
+Layer      Kit rules            Limits: chip; window  Block  Block windows  Rules that fire (windows)
+=========  ===================  ====================  =====  =============  =========================
+Activ      AFil.g, g1, g2, g3   35-55%; 25-65%        29.6%  26.7-36.1%     AFil.g
+GatPoly    GFil.g               at least 15%          18.3%  15.6-24.0%     none
+Metal1     M1.j, k, M1Fil.h, k  35-60%; 25-75%        25.0%  23.6-29.1%     M1.j, M1Fil.h (12)
+Metal2     M2.j, k, M2Fil.h, k  35-60%; 25-75%        13.2%  8.0-17.8%      M2.j, M2Fil.h (35)
+Metal3     M3.j, k, M3Fil.h, k  35-60%; 25-75%        16.9%  12.2-23.3%     M3.j, M3Fil.h (35)
+Metal4     M4.j, k, M4Fil.h, k  35-60%; 25-75%        15.2%  9.0-20.6%      M4.j, M4Fil.h (35)
+Metal5     M5.j, k, M5Fil.h, k  35-60%; 25-75%        18.6%  10.5-26.2%     M5.j, M5Fil.h (33)
+TopMetal1  TM1.c, d             25-70%                17.6%  14.3-27.5%     TM1.c
+TopMetal2  TM2.c, d             25-70%                0      0              TM2.c
+=========  ===================  ====================  =====  =============  =========================
+
+No maximum rule fires, and the densest window of any layer with a window rule stays at least 28 points under its
+maximum, so fill can raise every layer to the minimums without crowding a window. The minimum rules that fire are
+the fill that the chip owes over the block: to reach the chip minimums, Activ needs about 5 points more over the
+block, Metal1 10, Metal2 to Metal5 16 to 22, TopMetal1 7 and TopMetal2 25. Sign-off's DRC of the block ran without the density rules, and fill adds capacitance that none
+of the block's timing views contain.
 
 9 Antennas
 ==========
@@ -326,7 +338,7 @@ The models leave out the following:
 
 The following were not checked for layout 011b:
 
-- Metal, active and poly density (section 8).
+- Density with the chip's fill (section 8): the block's own densities were measured, its fill was not.
 - The insertion delays of clk_fe and tck (section 4).
 - Dynamic drop. The drop figures are static, and the activity comes from a run without cell delays, so glitch
   power is left out.

@@ -108,3 +108,34 @@ stage, ran the whole sign-off run and then the project's own checks. The run wit
 layout.
 
 The results are not in yet: this record is completed when the runs end.
+
+5 Layer density before fill
+===========================
+
+The integration notes gave the kit's density rules but no density of the block. ``make density`` (commit b747004)
+runs the kit's density deck, density rules only, on the routed GDS, and ``scripts/density.py``, which measures each
+layer that the rules count over the whole block and in 35 windows of 800 x 800 um stepped by 400 um, and lists
+every rule that the deck's log shows executed with the markers it wrote. Both ran on the GDS of the release
+layout, with the commands that the target holds: the deck took 27 minutes at 2 threads, the script 4.
+
+The deck executed 37 rules and wrote markers for 13, all of them minimum rules: AFil.g, M1.j to M5.j, M1Fil.h to
+M5Fil.h (12, 35, 35, 35 and 33 windows), TM1.c and TM2.c. No maximum rule fired, and GFil.g, AFil.g2 and the
+slit rules passed. The script's figures (global; lowest and highest window):
+
+::
+
+    layer       global %  window min %  window max %
+    Activ          29.59         26.73         36.13
+    GatPoly        18.32         15.59         23.97
+    Metal1         24.97         23.59         29.13
+    Metal2         13.23          8.03         17.78
+    Metal3         16.86         12.18         23.25
+    Metal4         15.18          9.00         20.58
+    Metal5         18.56         10.53         26.23
+    TopMetal1      17.62         14.28         27.52
+    TopMetal2       0.00          0.00          0.00
+
+The block holds no fill, so the minimum rules are the chip's to meet over it; the integration notes (section 8)
+give the table. The script's parser stopped, as it must, on a deck log without its completion line, on a marker of
+a rule that the log does not show executed, and on a run folder without its marker database.
+
