@@ -98,6 +98,20 @@ cases written for 6 lanes failed 7 of 9 runs on soft-symbol mismatches, the 6-la
 log. CI and ``make signoff`` now run it. Four cases give the same outputs at every lane count, so they check the RTL
 at that count but could not show a wrong count.
 
+Synthesis at 6 and 7 lanes (``make synth LANES=6 SYNTH_DIR=build/syn6 SYNTH_THREADS=4``, and the same at 7) on
+commit d1b7939, whose RTL is that of 011b, gave the cells below; the 8-lane figure is the release build's. Neither
+count was laid out.
+
+=====  =======  =========  ==================================  =====================
+Lanes  Cells    Registers  Estimated slack of the synthesis    Run
+=====  =======  =========  ==================================  =====================
+6      102,110  16,261     clock missed by 0.21 ns             synthesis, d1b7939
+7      109,910  17,409     clock missed by 0.21 ns             synthesis, d1b7939
+8      117,472  18,500     clock missed by 0.21 ns             release build, f40dac1
+=====  =======  =========  ==================================  =====================
+
+At every count the estimate's latest path is the same reset path of the TAP, which the layout of 8 lanes closes.
+
 4 Release 1.2
 =============
 
