@@ -3,8 +3,9 @@ sic integration notes
 ==========================================
 
 Figures in these notes come from layout 011b (commit 2f355a6) of the chip-range schedule and its whole sign-off
-run, described in run record 011, unless a section names another source. Layout 011b is not a release: release 1.1
-(commit 818bdd7) holds the notes that go with its layout 010.
+run, described in run record 011, unless a section names another source. They hold for release 1.2 (commit
+f40dac1): its layout 012, rebuilt from a clean checkout, gave the same flow and sign-off figures, and the same
+views check (run record 012, section 4).
 
 1 Block
 =======
@@ -336,7 +337,7 @@ The models leave out the following:
 11 Not checked
 ==============
 
-The following were not checked for layout 011b:
+The following were not checked for layouts 011b and 012:
 
 - Density with the chip's fill (section 8): the block's own densities were measured, its fill was not.
 - The insertion delays of clk_fe and tck (section 4).

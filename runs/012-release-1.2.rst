@@ -53,7 +53,8 @@ claim rests for them on the bench and on sign-off's rtl check of the final netli
 
 CI (.ci/run in a fresh clone with an empty HOME) then passed on commit 7f1e1b9 in about 20 minutes: sign-off's
 design, bench, coverage and mutant checks, synthesis, the placed flow and its checks, both equivalence jobs, the
-early sign-off run on the placed DEF and the model's tests.
+early sign-off run on the placed DEF and the model's tests. It passed again on commit f40dac1, the release, in
+about 28 minutes, with the runs at 6 and 7 lanes added.
 
 2 Timing models in sign-off's engine
 ====================================
@@ -115,13 +116,53 @@ At every count the estimate's latest path is the same reset path of the TAP, whi
 4 Release 1.2
 =============
 
-The release is commit def5e46, whose RTL (commit 2f355a6), constraints and flow are those of layout 011b. The
-commits after it change the equivalence claim, the views check and documents only. A clean clone of that commit,
-with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--record``, which rebuilt synthesis and every layout
-stage, ran the whole sign-off run and then the project's own checks. The run with the release bars followed on its
-layout.
+The release is commit f40dac1. Its RTL (commit 2f355a6), constraints and flow are those of layout 011b; the
+commits between them change the equivalence claim, the views check, the lane-count check, documents and records.
+A clone of that commit in a folder of its own, with an empty build folder, ran
+``make signoff SIGNOFF_FLAGS=--record``. It rebuilt synthesis and every layout stage in 13 minutes at 8 threads
+(13:11 to 13:24 UTC), ran the whole sign-off run (13:24 to 15:05) and then the project's own checks, and ended
+with exit status 0. Its layout is run 012.
 
-The results are not in yet: this record is completed when the runs end.
+The flow's own timing after the timing ECO stage equals that of 011b: setup +0.057 ns at the slow corner with 1.12
+times the extracted capacitance, no negative slack, hold +0.241 ns slow and +0.067 ns fast, no overflow and no
+router violation. The picture of the final layout equals 011b's byte for byte, so runs/sic-routed.png is unchanged.
+The final DEF of 011b was no longer on the machine, so the two DEFs were not compared.
+
+The whole sign-off run gave SIGNOFF PASS: 28 checks passed, and lock, frozen, rebuilt, levels, faults and record
+had nothing to judge. The clean checkout had no source of the locked limits beside it, so the lock check compared
+nothing; ``signoff run signoff/sic.toml --only lock`` in the working checkout, whose signoff/ and tb/ equal the
+release's, passed 3 of 3. Every figure equals 011b's: setup +0.169 ns and hold +0.079 ns over all modes and
+corners, power 156.91 mW, static drop 1.10% on VDD and 0.96% on VSS against 1.6%, 117,458 cells, window cycles
+10,497, window_load 1.025, die area 6,482,700 um2, DRC clean on every deck including the extra ones (the drc check
+took 6,045 s), LVS 12 of 12. runs/signoff.csv as the run wrote it is byte for byte the file of 011b's run. The
+run's lines are in 012-signoff-excerpt.txt.
+
+The project's own checks ran on the same build folder:
+
+================  ======  ======================================================================================
+Check             Result  Figure
+================  ======  ======================================================================================
+check-clock-tree  pass    clk_core insertion 2.693 ns slow, 1.723 typ, 1.168 fast; skew 0.499 / 0.325 / 0.222 ns
+check-outline     pass    2,940 x 2,205 um, 4:3, frozen width; utilization 59.39% (52% at freeze)
+check-em          pass    at most 52.6% of the 70% bar (VDD Metal5); Metal1 rails 40.9%
+check-views       pass    section 2; both engines, every corner, largest 12.01 ps (sym_data[20], bound 68 ps)
+scan-shift        pass    10 chains, 18,500 flops
+reset-x           pass    RTL, synthesized and final netlists
+netlist-bist      pass    TAP and memory BIST runs on the final netlist
+mutant-answers    pass    9, 93, 103 and 107 killed by their unit benches; 21 proved equivalent
+check-throughput  pass    36 windows of 12 cases, 0 failures, 0 listed misses
+check-lanes       pass    38 of 38 runs, 19 cases at 6 lanes and 19 at 7
+================  ======  ======================================================================================
+
+``signoff run signoff/sic.toml --release --out build/signoff-release -j 6`` then ran on the same layout, with the
+release bars, beside the project's own checks for their first half hour (15:05 to 15:53 UTC). It gave SIGNOFF
+PASS: 29 checks passed, and lock, frozen, rebuilt, levels and faults had nothing to judge. It leaves out the kit's
+extra DRC rules on a block of over 10,000 cells, which the whole run passed on this layout. Record passed with 20
+of 20 figures within its tolerance of runs/signoff.csv, and the pending list it read was empty. Its lines are in
+012-release-excerpt.txt.
+
+Release 1.2 is therefore commit f40dac1: its clean checkout's ``make signoff`` gave SIGNOFF PASS with every own
+check passing, and the release run on its layout gave SIGNOFF PASS. Release 1.1 (commit 818bdd7) is superseded.
 
 5 Layer density before fill
 ===========================

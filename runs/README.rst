@@ -26,6 +26,7 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 010   818bdd7   timing ECO        +0.283 *  0       +0.285 / +0.109   0         0      2,940 x 2,205 um
 011a  33720b3   timing ECO        +0.054 *  0       +0.309 / +0.106   0         0      2,940 x 2,205 um
 011b  2f355a6   timing ECO        +0.057 *  0       +0.241 / +0.067   0         0      2,940 x 2,205 um
+012   f40dac1   timing ECO        +0.057 *  0       +0.241 / +0.067   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -48,5 +49,6 @@ Records:
   whole sign-off run, own checks and release run of layout 010 (release 1.1)
 - 011-chip-range-schedule.rst: the throughput measurement, three schedules weighed, the review of the changed
   plan, the chip-range RTL, its mutant answers, layout 011 and its whole sign-off run
-- 012-release-1.2.rst: the equivalence claim that decides the chip-range RTL, the timing models held to sign-off's
-  timing engine, and release 1.2
+- 012-release-1.2.rst: the equivalence claim that decides the chip-range RTL and the proof of the lanes' part
+  index, the timing models held to sign-off's timing engine, the lane counts 6 and 7, release 1.2 (layout 012, its
+  whole sign-off run, own checks and release run) and the layer densities before fill
