@@ -283,12 +283,12 @@ the south tap pins at x 710 and 760 um.
 ==============
 
 - Release 1.2 was not made: the whole run above ran in a working build folder, and neither a clean checkout's
-  ``make signoff`` nor the run with the release bars was made on it.
+  ``make signoff`` nor the run with the release bars was made on it. Run record 012 makes both.
 - A mistyped command rebuilt the early layout stages of 011b's build folder with another die width while the
   sign-off run was in its DRC decks; the final database, DEF and GDS that the run reads were not touched. The own
   checks were run again on a fresh build of the same commit, whose final DEF equals 011b's byte for byte.
 - The LANES parameter at 6 and 7, and the estimate's overheads for schedule A, rest on development runs and the
-  estimate alone.
+  estimate alone. Run record 012 (section 3) later runs 6 and 7 lanes through the bench and synthesis.
 - Utilization 59.4% against the 52% at which the outline was frozen (section 8 and the README).
 - CI (.ci/run in a fresh clone with an empty HOME) failed on commit ee8b1ae at ``make equiv``: the equivalence
   checker ended without an answer (exit 2) on the synthesized netlist against the RTL after 13 minutes, with 14,865

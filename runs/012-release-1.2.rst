@@ -54,7 +54,8 @@ claim rests for them on the bench and on sign-off's rtl check of the final netli
 CI (.ci/run in a fresh clone with an empty HOME) then passed on commit 7f1e1b9 in about 20 minutes: sign-off's
 design, bench, coverage and mutant checks, synthesis, the placed flow and its checks, both equivalence jobs, the
 early sign-off run on the placed DEF and the model's tests. It passed again on commit f40dac1, the release, in
-about 28 minutes, with the runs at 6 and 7 lanes added.
+about 28 minutes, with the runs at 6 and 7 lanes added, and on commit f74c9e0, with the part index proof
+added (21 of 21 lanes proved), in about 17 minutes.
 
 2 Timing models in sign-off's engine
 ====================================
