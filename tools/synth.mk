@@ -29,13 +29,32 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@echo "lanes $(LANES) threads $(SYNTH_THREADS) files $(RTL_FILES)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(SYNTH_DIR)/sic.v: $(SYNTH_DIR)/settings.txt tools/synth.tcl design.json $(RTL_FILES) $(CONSTRAINTS)
+$(SYNTH_DIR)/sic.v: $(SYNTH_DIR)/settings.txt tools/synth.tcl tools/synth_libraries.tcl design.json $(RTL_FILES) $(CONSTRAINTS)
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_THREADS) $(LANES) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
 .PHONY: FORCE
 FORCE:
+
+# Area by unit: synthesis with every module kept, and its table of cells,
+# area and registers by unit (run record 013).
+UNITS_DIR      := build/units
+
+.PHONY: synth-units
+synth-units: $(UNITS_DIR)/units.txt
+	python3 tools/unit_table.py $< "$$(git describe --always --dirty) at lanes $(LANES)"
+
+$(UNITS_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "lanes $(LANES) files $(RTL_FILES)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(UNITS_DIR)/units.txt: $(UNITS_DIR)/settings.txt tools/synth_units.tcl tools/synth_libraries.tcl design.json \
+                        $(RTL_FILES) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	gatesyn tools/synth_units.tcl $(UNITS_DIR) $(SYNTH_SDC) $(SYNTH_THREADS) $(LANES) $(RTL_FILES) \
+	    > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Equivalence
