@@ -43,6 +43,8 @@ export DONT_USE_CELLS  = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrb
 export DIE_WIDTH          = 2940
 export DIE_HEIGHT        := $(shell awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) * 3 / 4 }')
 export UTILIZATION_TARGET = 52
+# Misses of the project's own checks that stand open, a row each
+export PENDING_LIST       = tb/pending
 export CORE_MARGIN_X      = 40
 export CORE_MARGIN_Y      = 100
 export PLACE_SITE         = CoreSite

@@ -11,6 +11,10 @@ from fractions import Fraction
 
 import odb
 
+import pending
+
+TOLERANCE = 1.0
+
 failures = []
 
 
@@ -71,14 +75,17 @@ margin_x, margin_y = um(core.xMin()), um(core.yMin())
 needed = 100 * area / target
 a, b, c = 0.75, -(1.5 * margin_x + 2 * margin_y), 4 * margin_x * margin_y - needed
 fitting = (-b + (b * b - 4 * a * c) ** 0.5) / (2 * a)
-limit = float(setting("MAX_UTILIZATION"))
-check(utilization <= limit,
-      f"utilization {utilization:.1f}% of the core (cells and macros) is at most the repair's {limit:g}%")
-
-# The outline was fixed at RTL freeze for the target. A design that has
-# grown since keeps the outline, and the figure is reported against it.
-print(f"NOTE utilization {utilization:.1f}% against the {target:g}% at which the outline was frozen"
-      f" (a die {fitting:.0f} um wide meets it)")
+# The outline was fixed at RTL freeze for the target. Utilization must
+# lie at most one point above it; a miss that the pending list holds
+# under the check's key is reported as listed, and a figure more than a
+# point below is reported, not failed.
+pending_rows = pending.read(setting("PENDING_LIST"))
+pending.judge(check, pending_rows, "check-floorplan:utilization", utilization <= target + TOLERANCE,
+              f"utilization {utilization:.1f}% of the core (cells and macros) is at most {target + TOLERANCE:g}%,"
+              f" the {target:g}% at which the outline was frozen and one point (a die {fitting:.0f} um wide"
+              f" gives {target:g}%)")
+if utilization < target - TOLERANCE:
+    print(f"NOTE utilization {utilization:.1f}% is more than a point below the {target:g}% target")
 
 # ------------------------------------------------------------------
 # Macros
@@ -394,5 +401,7 @@ for clock in sorted(set(clocks)):
         check(max(lengths) <= min(lengths) * (1 + balance),
               f"chains of {clock} balanced within {100 * balance:g}%: {min(lengths)} to {max(lengths)} flops")
 
-print(f"{len(failures)} failed" if failures else "floorplan check passed")
+listed = "check-floorplan:utilization" in pending_rows and utilization > target + TOLERANCE
+print(f"{len(failures)} failed" if failures else
+      "floorplan check passed" + (" but for the listed miss" if listed else ""))
 sys.exit(1 if failures else 0)

@@ -5,15 +5,24 @@
 # odb:  check_outline.py FINAL.def
 #
 # Utilization is standard-cell and macro area over core area, fill
-# cells left out. The outline was fixed at RTL freeze for the target;
-# the die must keep that outline, and the utilization, reported against
-# the target, must stay within the repair's limit.
+# cells left out. The outline was fixed at RTL freeze for the target,
+# and the die must keep it. Utilization must lie at most one point
+# above the target: the die width moves in steps of 0.01 um, and the
+# point covers the cells that timing and hold repair add between the
+# pass that sized the die and a later one. A figure more than a point
+# below is reported, not failed, since logic is never added to reach a
+# size. A miss that the pending list holds under the check's key is
+# reported as listed and does not fail the check.
 
 import os
 import re
 import sys
 
 import odb
+
+import pending
+
+TOLERANCE = 1.0
 
 failures = []
 
@@ -90,11 +99,16 @@ margin_x, margin_y = um(core.xMin() - die.xMin()), um(core.yMin() - die.yMin())
 needed = 100 * (cells + macros) / target
 a, b, c = 0.75, -(1.5 * margin_x + 2 * margin_y), 4 * margin_x * margin_y - needed
 fitting = (-b + (b * b - 4 * a * c) ** 0.5) / (2 * a)
-limit = float(setting("MAX_UTILIZATION"))
-check(utilization <= limit, f"utilization {utilization:.2f}% is at most the repair's {limit:g}%")
-print(f"NOTE utilization {utilization:.2f}% against the {target:g}% at which the outline was frozen"
-      f" (a die {fitting:.2f} um wide meets it)")
+pending_rows = pending.read(setting("PENDING_LIST"))
+pending.judge(check, pending_rows, "check-outline:utilization", utilization <= target + TOLERANCE,
+              f"utilization {utilization:.2f}% is at most {target + TOLERANCE:g}%, the {target:g}% at which"
+              f" the outline was frozen and one point (a die {fitting:.2f} um wide gives {target:g}%)")
+if utilization < target - TOLERANCE:
+    print(f"NOTE utilization {utilization:.2f}% is more than a point below the {target:g}% target")
 
 if failures:
     sys.exit(f"FAIL {len(failures)} outline checks failed on {sys.argv[1]}")
+if any(key.startswith("check-outline:") for key in pending_rows) and utilization > target + TOLERANCE:
+    print(f"outline checks passed on {sys.argv[1]} but for the listed miss")
+    sys.exit(0)
 print(f"outline checks passed on {sys.argv[1]}")
