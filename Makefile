@@ -295,6 +295,10 @@ check-outline: $(RESULTS_DIR)/final.def
 
 check-route: check-clock-tree check-outline
 
+# Standard-cell area from synthesis to the routed block, by kind of cell.
+placed-growth: $(RESULTS_DIR)/final.def
+	$(ODB_PYTHON) scripts/placed_growth.py $(SYNTH_DIR)/sic.v $<
+
 # Hand-off views against the routed block: abstract, pins, grid view and
 # each corner's timing model against the block's own port timing.
 VIEWS_CHECK_DIR ?= $(REPORTS_DIR)/views
