@@ -334,9 +334,10 @@ net moves to 16.5 um from the pin, which keeps the kit's wide-metal spacing. Thi
 within 16.5 um of the core's west or east edge is left out, which drops VDD at 36.25 um and VSS at 2,903.75 um.
 
 The rows east of the user-state pair begin at its keep-out, at x 834.8 um, far from the next straps. A narrow pair
-is meant to feed their western ends, starting 1 um past the keep-out and stepping by 1 um until it clears the other
-net's straps (PDN_PAIR_STEP). Its VSS strap stands at x 846.3 um. Its VDD strap, at 837.3 um, lies 1.8 um from the
-regular VDD strap at 832.5 um and is absent from the built grid, so that strap feeds those rows.
+feeds their western ends. Each of its straps starts 1 um past the keep-out and steps east by 1 um (PDN_PAIR_STEP)
+until it stands at least 3.0 + 5.0 = 8 um from every other strap of either net, because the grid generator drops a
+strap that comes closer to one of its own net. The VDD strap stands at x 841.3 um, 8.8 um east of the regular VDD
+strap at 832.5 um, and the VSS strap 8 um further east, at 849.3 um. Both are built where the script asks for them.
 
 9.2 Via stacks and feeds
 ------------------------

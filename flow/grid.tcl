@@ -110,7 +110,11 @@ for {set k 1} {$k < $divisions} {incr k} {
 }
 
 # The rows east of the user-state pair start at its keep-out, far from
-# the next straps, so a narrow pair feeds their western ends.
+# the next straps, so a narrow pair feeds their western ends. Each of
+# its straps steps east until it clears every strap of either net by a
+# strap and the wide-metal spacing. The grid generator drops a strap
+# closer to one of its own net, and one closer to the other net breaks
+# the wide-metal spacing.
 set pair_east 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(MACRO_USTATE)} {
@@ -120,11 +124,12 @@ foreach inst [$block getInsts] {
 set step [expr {$::env(PDN_TM1_WIDTH) + $::env(PDN_WIDE_SPACING)}]
 set x [expr {$pair_east + $::env(MACRO_HALO) + $::env(PDN_TM1_WIDTH) / 2.0 + $::env(PDN_PAIR_STEP)}]
 foreach net {VDD VSS} {
-  while {[llength [lmap strap $straps {
-    expr {[lindex $strap 0] ne $net && abs([lindex $strap 1] - $x) < $step ? 1 : [continue]}}]]} {
+  while {[llength [lmap strap $straps {expr {abs([lindex $strap 1] - $x) < $step - 0.005 ? 1 : [continue]}}]]} {
     set x [expr {$x + $::env(PDN_PAIR_STEP)}]
   }
-  lappend straps [list $net [expr {round($x / 0.01) * 0.01}] 0]
+  set x [expr {round($x / 0.01) * 0.01}]
+  puts [format "grid: narrow %s strap at x %.2f um" $net $x]
+  lappend straps [list $net $x 0]
   set x [expr {$x + $step}]
 }
 
