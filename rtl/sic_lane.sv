@@ -79,8 +79,10 @@ module sic_lane
     localparam int PARTS      = range_symbols(LANES);
     localparam int PART_W     = $clog2(PARTS);
     localparam int T_W        = 7;
-    localparam int CHIP_M_W   = 20;    // weighted chip, both antennas
-    localparam int PART_SUM_W = 28;    // part of at most R chips and four fingers
+    // |P| + |Q| <= sqrt(2) |h| |r| <= 46,341 an antenna, below 2^17 for both
+    localparam int CHIP_M_W   = 18;
+    localparam int VALUE_W    = $clog2(2 * 46341 * RANGE + 1) + 1;    // part of one finger over R chips
+    localparam int PART_SUM_W = $clog2(8 * 46341 * RANGE + 1) + 1;    // part of four fingers
 
     // ==============================================================
     // Declarations
@@ -426,11 +428,12 @@ module sic_lane
     end
 
     // ==============================================================
-    // Despread, stage 4: tap products
+    // Despread, stage 4: P and Q of each antenna
     // ==============================================================
     // The tap weights every chip, which keeps the products at 8 by 8
     // bits: with P = hI rI + hQ rQ and Q = hI rQ - hQ rI of an antenna,
-    // a chip adds cd (sI P + sQ Q) to mD and sI Q - sQ P to mC.
+    // a chip adds cd (sI P + sQ Q) to mD and sI Q - sQ P to mC. Each
+    // antenna's P and Q are at most |h| |r| <= 32,768 in magnitude.
     logic                      y_valid;
     logic                      y_job;
     logic                      y_si;
@@ -445,7 +448,8 @@ module sic_lane
     logic                      y_last;
     logic [PART_W-1:0]         y_part_d;
     logic                      y_part_c;
-    logic signed [15:0]        y_product [8];
+    logic signed [16:0]        y_p [2];
+    logic signed [16:0]        y_q [2];
     logic                      y_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -465,18 +469,24 @@ module sic_lane
 
     always_ff @(posedge y_clk) begin
         for (int a = 0; a < 2; a++) begin
-            logic signed [7:0] r_i;
-            logic signed [7:0] r_q;
-            logic signed [7:0] h_i;
-            logic signed [7:0] h_q;
+            logic signed [7:0]  r_i;
+            logic signed [7:0]  r_q;
+            logic signed [7:0]  h_i;
+            logic signed [7:0]  h_q;
+            logic signed [15:0] product_ii;
+            logic signed [15:0] product_qq;
+            logic signed [15:0] product_iq;
+            logic signed [15:0] product_qi;
             r_i = $signed(rd_data[16*a +: 8]);
             r_q = $signed(rd_data[16*a+8 +: 8]);
             h_i = $signed(weight_tap[16*a +: 8]);
             h_q = $signed(weight_tap[16*a+8 +: 8]);
-            y_product[4*a+0] <= h_i * r_i;
-            y_product[4*a+1] <= h_q * r_q;
-            y_product[4*a+2] <= h_i * r_q;
-            y_product[4*a+3] <= h_q * r_i;
+            product_ii = h_i * r_i;
+            product_qq = h_q * r_q;
+            product_iq = h_i * r_q;
+            product_qi = h_q * r_i;
+            y_p[a] <= 17'(product_ii) + 17'(product_qq);
+            y_q[a] <= 17'(product_iq) - 17'(product_qi);
         end
         y_job        <= pipe_job[3];
         y_si         <= pipe_si[3];
@@ -494,7 +504,7 @@ module sic_lane
     end
 
     // ==============================================================
-    // Despread, stage 5: P and Q of both antennas
+    // Despread, stage 5: P and Q over both antennas
     // ==============================================================
     logic                        p_valid;
     logic                        p_job;
@@ -530,10 +540,8 @@ module sic_lane
     );
 
     always_ff @(posedge p_clk) begin
-        p_sum        <= CHIP_M_W'(y_product[0]) + CHIP_M_W'(y_product[1])
-                      + CHIP_M_W'(y_product[4]) + CHIP_M_W'(y_product[5]);
-        q_sum        <= CHIP_M_W'(y_product[2]) - CHIP_M_W'(y_product[3])
-                      + CHIP_M_W'(y_product[6]) - CHIP_M_W'(y_product[7]);
+        p_sum        <= CHIP_M_W'(y_p[0]) + CHIP_M_W'(y_p[1]);
+        q_sum        <= CHIP_M_W'(y_q[0]) + CHIP_M_W'(y_q[1]);
         p_job        <= y_job;
         p_si         <= y_si;
         p_sq         <= y_sq;
@@ -612,14 +620,14 @@ module sic_lane
     // ==============================================================
     // Despread, stage 7: sums of the symbol parts
     // ==============================================================
-    logic signed [PART_SUM_W-1:0] acc_d;
-    logic signed [PART_SUM_W-1:0] acc_c;
-    logic signed [PART_SUM_W-1:0] acc_d_next;
-    logic signed [PART_SUM_W-1:0] acc_c_next;
+    logic signed [VALUE_W-1:0] acc_d;
+    logic signed [VALUE_W-1:0] acc_c;
+    logic signed [VALUE_W-1:0] acc_d_next;
+    logic signed [VALUE_W-1:0] acc_c_next;
     logic                      w_d_valid;
     logic                      w_c_valid;
-    logic signed [PART_SUM_W-1:0] w_md;
-    logic signed [PART_SUM_W-1:0] w_mc;
+    logic signed [VALUE_W-1:0] w_md;
+    logic signed [VALUE_W-1:0] w_mc;
     logic                      w_job;
     logic                      w_d_boundary;
     logic                      w_c_boundary;
@@ -628,10 +636,10 @@ module sic_lane
     logic                      w_part_c;
     logic                      acc_clk;
 
-    assign acc_d_next = (m_d_zero ? PART_SUM_W'(0) : acc_d) + (PART_SUM_W'(m_value_d) ^ {PART_SUM_W{m_negate_d}})
-                      + PART_SUM_W'(m_negate_d);
-    assign acc_c_next = (m_c_zero ? PART_SUM_W'(0) : acc_c) + (PART_SUM_W'(m_value_c) ^ {PART_SUM_W{m_negate_c}})
-                      + PART_SUM_W'(m_negate_c);
+    assign acc_d_next = (m_d_zero ? VALUE_W'(0) : acc_d) + (VALUE_W'(m_value_d) ^ {VALUE_W{m_negate_d}})
+                      + VALUE_W'(m_negate_d);
+    assign acc_c_next = (m_c_zero ? VALUE_W'(0) : acc_c) + (VALUE_W'(m_value_c) ^ {VALUE_W{m_negate_c}})
+                      + VALUE_W'(m_negate_c);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -679,6 +687,7 @@ module sic_lane
     // combiner at once, the parts at both range ends wait for its walk.
     logic signed [PART_SUM_W-1:0] parts_d [PARTS];
     logic signed [PART_SUM_W-1:0] parts_c [2];
+    logic signed [PART_SUM_W-1:0] stored_d;
     logic signed [PART_SUM_W-1:0] value_d;
     logic signed [PART_SUM_W-1:0] value_c;
     logic signed [PART_SUM_W-1:0] head_d;
@@ -692,8 +701,18 @@ module sic_lane
     logic                         done_c;
     logic                         part_clk;
 
-    assign value_d = (info_head[w_job] ? PART_SUM_W'(0) : parts_d[w_part_d]) + w_md;
-    assign value_c = (info_head[w_job] ? PART_SUM_W'(0) : parts_c[w_part_c]) + w_mc;
+    // Read of part w_part_d, zero past the last part
+    always_comb begin
+        stored_d = '0;
+        for (int k = 0; k < PARTS; k++) begin
+            if (w_part_d == PART_W'(k)) begin
+                stored_d = parts_d[k];
+            end
+        end
+    end
+
+    assign value_d = (info_head[w_job] ? PART_SUM_W'(0) : stored_d) + PART_SUM_W'(w_md);
+    assign value_c = (info_head[w_job] ? PART_SUM_W'(0) : parts_c[w_part_c]) + PART_SUM_W'(w_mc);
     assign done_d  = w_d_valid & info_tail[w_job];
     assign done_c  = w_c_valid & info_tail[w_job];
 

@@ -58,9 +58,9 @@ package sic_pkg;
         return WINDOW - (lanes - 1) * range_chips(lanes);
     endfunction
 
-    // DPDCH symbols that one range touches at SF 8
+    // DPDCH symbols that one range touches at SF 8, ceil((R - 1) / 8) + 1
     function automatic int range_symbols(input int lanes);
-        return (range_chips(lanes) - 1) / 8 + 2;
+        return (range_chips(lanes) + 6) / 8 + 1;
     endfunction
 
     // ==============================================================

@@ -632,6 +632,10 @@ module lane_tb #(
     despread_check(130, 5, 1'b0);
     despread_check(255, 2, 1'b0);
 
+    // SF 8 boundaries on the range's first and last chips, the most
+    // parts a range holds
+    despread_check((START + 1) % 256, 0, 1'b0);
+
     // Cancel: a range from the window before, from chip 0, and a first
     // window that stops 256 chips in
     cancel_check(77, 0, 77 - 256, 512);
