@@ -167,15 +167,24 @@ P = hI rI + hQ rQ and Q = hI rQ - hQ rI of an antenna, a chip adds cd (sI P + sQ
 which takes eight products of 8 x 8 bits a chip and keeps the tap out of the sums. The weighted chips go into part
 registers, one for each DPDCH and DPCCH symbol part of the range, which the first finger of a user starts and the
 later fingers add to. A range of R chips touches at most ceil((R - 1) / 8) + 1 DPDCH symbols at SF 8 (9 at 8 lanes,
-11 at 7, 12 at 6) and 2 DPCCH symbols. A part of at most R chips and four fingers needs 28 bits. After the user's
-last finger a DPDCH symbol within one range goes to the combiner at once. The parts at both ends of each range
-wait for the combiner's walk, which reads them one lane a cycle in chip order, adds the parts of symbols that cross
+11 at 7, 12 at 6) and 2 DPCCH symbols. For each antenna |P| + |Q| is at most sqrt(2) |h| |r|, or 46,341, so a
+weighted chip of both antennas needs 18 bits, a part of one finger over at most R chips 24 bits, and a part of four
+fingers 26 bits. A read of the part registers past the last part gives 0. After the user's last finger a DPDCH
+symbol within one range goes to the combiner at once. The parts at both ends of each range wait for the combiner's
+walk, which reads them one lane a cycle in chip order, adds the parts of symbols that cross
 a range end, of DPCCH symbols, which span up to five ranges, and the partial sums carried from the window before.
 The combiner decides every symbol, writes the soft symbols through two buffers, so that one user is written out
 while the next arrives, and holds the decision bits of every user of the group. The decisions of the window before
 that a cancel range reaches back to (up to 31 DPDCH symbols at SF 8) are read back from the symbol store, where they
 are kept with the partial sums as before. At the start of a cancel job each lane takes the decision bits of its
 range.
+
+Weighting. Weighting each symbol part once after despreading, with one multiplier shared over the part's chips, does
+not make the lane smaller. At a job change a range can end parts of both channels on its second-last chip, both
+range-end parts on its last chip, and one-chip head parts of the next job on that job's first chip: six parts in
+three cycles, 24 products against one a cycle. About six part sums of four 16-bit values then wait for the
+multiplier beside the eight running sums, and these registers outweigh the eight products: at 8 lanes, unit
+synthesis gave such a lane 18% more area than this one.
 
 Transitions. A cancel job needs the decisions of its user. When a group holds two users or more, the first user is
 decided while the later users despread, at least 65 cycles before its first cancel job. The cancel step then
