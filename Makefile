@@ -323,9 +323,8 @@ density: $(RESULTS_DIR)/final.gds
 	cat $(DENSITY_DIR)/density.rpt
 
 # Proof that each lane reads its symbol-part registers in range whenever
-# a part is loaded (scripts/prove_parts.sh), at 6, 7 and 8 lanes: the
-# reads past the end are the x that the equivalence proof takes as a
-# don't-care. Every lane is proved; the target fails unless all are.
+# a part is loaded (scripts/prove_parts.sh), at 6, 7 and 8 lanes. Every
+# lane is proved; the target fails unless all are.
 PARTS_DIR   ?= build/parts
 PARTS_LANES ?= 6 7 8
 PARTS_JOBS  ?= 4

@@ -5,11 +5,10 @@
 # usage: prove_parts.sh LANES INDEX FOLDER [SECONDS [DEPTH [SOURCE]]]
 #
 # A lane keeps its symbol parts in PARTS registers and reads them with
-# an index of $clog2(PARTS) bits, so the RTL gives x for indexes at or
-# past PARTS. The equivalence proof of the synthesized netlist takes
-# that x as a don't-care; this proof shows that in functional mode no
-# such read reaches a register: whenever a part is loaded, the index is
-# below PARTS. The lane's range length follows the interface
+# an index of $clog2(PARTS) bits, which reads 0 at indexes at or past
+# PARTS. This proof shows that in functional mode no such read reaches
+# a register: whenever a part is loaded, the index is below PARTS, so
+# no part is lost. The lane's range length follows the interface
 # specification (ceil(512 / LANES), made odd; the last lane the rest),
 # and PARTS is counted in the flattened netlist.
 #
