@@ -46,13 +46,12 @@ FORCE:
 # The checker refuses paths through links and inputs in its own folder, so
 # each job runs in the real build folder with its inputs one level down.
 # The scan outputs are taken off every design, since stitching rewires them.
-# The reference holds x where the RTL leaves a value free: the lanes read
-# parts_d (10 entries) with a 4-bit index, and case defaults become x
-# (findings "x MemRead" and "x Const"). Synthesis may give any value there,
-# so the first job takes each such x as a don't-care (golden_x: dont_care),
-# as the reference's help asks; with golden_x: free it ends with no answer.
-# The lanes' assertion a_parts holds the part index below 10 at issue, and
-# the pipeline carries it unchanged to the read; every bench run checks it.
+# The reference holds x where the RTL leaves a value free: case defaults
+# become x (finding "x Const"). Synthesis may give any value there, so the
+# first job takes each such x as a don't-care (golden_x: dont_care), as the
+# reference's help asks; with golden_x: free it ended with no answer. The
+# lanes' read of their part registers gives 0 past the last part, so it
+# leaves no x (no "x MemRead" finding).
 EQUIV_DIR      := build/eq
 EQUIV_NETLIST  ?= $(SYNTH_DIR)/sic.v
 EQUIV_THREADS  ?= 4
