@@ -144,6 +144,7 @@ module lane_tb #(
   int                captures;
   logic [SUM_W-1:0]  part_got [int];
   logic [STATE_W-1:0] captured;
+  logic              force_tap = 1'b0;
 
   always @(posedge clk) begin
     read_1 <= rd_valid;
@@ -267,7 +268,7 @@ module lane_tb #(
     start = {$urandom, $urandom};
     for (int f = 0; f < 2; f++) begin
       delays[f] = $urandom_range(0, 127);
-      taps[f]   = $urandom;
+      taps[f]   = force_tap ? 32'h80808080 : $urandom;
     end
     for (int i = 0; i < 16; i++) expect_d[i] = 0;
     for (int i = 0; i < 2; i++) expect_c[i] = 0;
@@ -635,6 +636,15 @@ module lane_tb #(
     // SF 8 boundaries on the range's first and last chips, the most
     // parts a range holds
     despread_check((START + 1) % 256, 0, 1'b0);
+
+    // Samples and taps of -128 on every part: a chip of both antennas
+    // then weighs 65,536 wherever the code gives sI = sQ
+    for (int i = 0; i < CHIPS; i++) memory[i] = 32'h80808080;
+    force_tap = 1'b1;
+    despread_check(0, 0, 1'b0);
+    despread_check(5, 5, 1'b0);
+    force_tap = 1'b0;
+    for (int i = 0; i < CHIPS; i++) memory[i] = $urandom;
 
     // Cancel: a range from the window before, from chip 0, and a first
     // window that stops 256 chips in
