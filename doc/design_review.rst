@@ -7,8 +7,8 @@ sic design review
 
 The block plan was reviewed before design work against the requirements alone. Each finding of section 2 was shown
 with a concrete failing case, and the plan was changed before the RTL was written. Section 3 holds the findings of a
-review of the first full pass, and section 4 a set of cases found later by reading the plan. Every finding names the
-test or run that covers it. The state of each run is given in the README and in runs/.
+review of the first full pass, and section 4 a set of cases found later by reading the plan. Section 7 holds a
+review of the lane as changed for area. Every finding names the test or run that covers it. The state of each run is given in the README and in runs/.
 
 2 Findings on the block plan
 ============================
@@ -364,3 +364,89 @@ subtractions, storage, bank conflicts and the lane counts 6 and 7. The findings 
      - note
      - None
      - assertion of one access per port and bank per cycle
+
+7 Review of the lane changed for area
+=====================================
+
+The plan and the specification were reviewed against each other alone after the lane's widths were reduced and the
+weighting of each part once was weighed and set aside (run record 013). Cases were worked through for the smallest
+and largest spreading factor at 8, 7 and 6 lanes, parts that straddle a range or a window edge, a user retuned
+between windows, the largest gains, taps and samples, a core reset in the middle of a window and the shared
+multiplier against the shortest part. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 14 26 6 26 20
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - Range lengths and part registers at SF 8 and 256
+     - R = 65, 75, 87 at 8, 7, 6 lanes (last lane 57, 62, 77); ceil((R - 1) / 8) + 1 = 9, 11, 12 DPDCH parts at SF 8; at most 2 DPCCH parts; a DPCCH symbol spans at most 5 ranges.
+     - confirmed
+     - None
+     - ``make prove-parts`` (part index below PARTS at 6, 7, 8 lanes); lane bench case with SF 8 boundaries on the range's first and last chips; ``make check-lanes``
+   * - 48
+     - Bound of the weighted chip
+     - The plan's bound, sqrt(2) times the magnitudes of h and r or 46,341, is valid but loose: abs(P) + abs(Q) is at most 32,768 an antenna (h = r = -128 - 128j). Both antennas reach 65,536, so 17 bits fail by one value and 18 are needed.
+     - note
+     - Plan, section 5, gives the exact extreme; the widths stay
+     - lane bench case with samples and taps of -128 on every part, seen failing with a 17-bit weighted chip
+   * - 49
+     - Widths of the part sums and the metric
+     - One finger over R chips reaches 65,536 R (5,701,632 at 6 lanes, above 23 bits); four fingers up to 22,806,528 (above 25 bits); a DPCCH metric 2^26 within 32 bits.
+     - confirmed
+     - None
+     - argued; no stimulus reaches the four-finger extreme, which needs every chip's code to match
+   * - 50
+     - Regeneration widths not stated
+     - hI uI - hQ uQ lies in -3,840 .. 3,840 (13 bits), e in -120 .. 120, r - e in -248 .. 247 (9 bits) before saturation.
+     - gap
+     - Plan, section 5, states them
+     - lane bench cancel cases (random gains and taps, residuals saturated); bench runs ``forward`` and ``hazard_sweep`` (gains 15)
+   * - 51
+     - Range ends on a symbol boundary
+     - Lane j = o mod 8 starts on a DPDCH boundary; the plan does not say that such a part is a whole symbol sent at once, nor which part the walk takes as the range end.
+     - gap
+     - Plan, section 5: a part that starts on the range's first chip and ends in the range goes at once; the walk takes a head part only where the range starts inside a symbol and a tail part only where it ends inside one
+     - lane bench cases at phases 0 and 7; bench runs ``offsets`` and ``edge_decisions``
+   * - 52
+     - Range ends overwritten at a change of user
+     - The next user's first finger starts its head part in cycle 0 while the walk reads lane 7 about 7 cycles later.
+     - gap
+     - Plan, section 5, names the four range-end registers a lane that hold the last finger's ends until the walk has read them
+     - assertion a_edge_hold in every bench run; bench runs ``fingers_20x1`` and ``fingers_13x1`` (one-finger users back to back)
+   * - 53
+     - Two symbols a cycle to the combiner
+     - If the next user has one finger, its symbols within a range could meet the walk of the user before.
+     - note
+     - None: the ranges are R chips apart with R odd, so no two lanes end a symbol in the same cycle
+     - assertion a_one_part (at most one part a cycle) in every bench run
+   * - 54
+     - Carried sums in a first window
+     - With load_code 1, a re-enabled user, or after an abandoned window or a reset, the slot may hold sums of an earlier configuration; with o = 0 they would be added to lane 0's first symbol.
+     - gap
+     - Plan, section 5: in a first window the combiner starts the carried sums at zero and reads nothing back
+     - bench runs ``reconfig``, ``reenable``, ``retune``, ``first_edge`` and ``rst_core``
+   * - 55
+     - Core reset in the middle of a window
+     - The part registers are safe, since the first finger loads; the symbol store keeps its contents, so the first window after the reset relies on finding 54.
+     - note
+     - None beyond finding 54
+     - bench run ``rst_core`` (reset during processing, users configured again)
+   * - 56
+     - Shared multiplier against the shortest part
+     - Six parts in three cycles arise only at a change of user (boundaries on chips 1 and R - 1 are an odd distance apart). The queue peaks at 22 products with one multiplier and 20 with two; weighting only the inner parts in the lane and the range ends in the combiner comes out about even.
+     - note
+     - Plan, section 5, says change of user and cites the unit synthesis
+     - run record 013, section 3.1 (unit synthesis: 7.2% more lane area at 8 lanes)
+   * - 57
+     - Code at odd lane starts
+     - Lanes 1, 3, 5 and 7 start on odd chips, where sQ takes c2 of the even chip before; the plan does not say so.
+     - note
+     - Plan, section 5, states it
+     - lane bench at INDEX 3 and 7 (odd starts); bench run ``offsets`` (odd slot phases)

@@ -158,8 +158,9 @@ and at the first undecided DPCCH boundary, as in section 3. A jump unit advances
 with a fixed matrix over GF(2) and gives the L lane states of a step in L - 1 cycles. The states for the next window
 are taken from the lanes whose ranges reach those chips: the last lane ends on the next window start, and the lane
 that holds chip 256 of a first window's cancel step gives the next cancel start. For a cancel job the scheduler also
-forms the eight regeneration products of the finger's tap and the user's gains in a shared multiplier. Each lane
-takes its next job from a shadow register at the job boundary.
+forms the eight regeneration products of the finger's tap and the user's gains in a shared multiplier. Each is a
+sum of two products, X or Y of the lanes, and lies within -3,840 .. 3,840 (held in 14 bits), so a regenerated chip
+part e lies within -120 .. 120 and r - e within -248 .. 247 (9 bits) before the residual saturates. Each lane takes its next job from a shadow register at the job boundary.
 
 Combining. A lane's range covers the same user chips for every finger of a user, so its k-th symbol part is the same
 symbol for each finger. The lane weights every chip with the finger's tap before it despreads it: with
@@ -167,12 +168,18 @@ P = hI rI + hQ rQ and Q = hI rQ - hQ rI of an antenna, a chip adds cd (sI P + sQ
 which takes eight products of 8 x 8 bits a chip and keeps the tap out of the sums. The weighted chips go into part
 registers, one for each DPDCH and DPCCH symbol part of the range, which the first finger of a user starts and the
 later fingers add to. A range of R chips touches at most ceil((R - 1) / 8) + 1 DPDCH symbols at SF 8 (9 at 8 lanes,
-11 at 7, 12 at 6) and 2 DPCCH symbols. For each antenna |P| + |Q| is at most sqrt(2) |h| |r|, or 46,341, so a
-weighted chip of both antennas needs 18 bits, a part of one finger over at most R chips 24 bits, and a part of four
-fingers 26 bits. A read of the part registers past the last part gives 0. After the user's last finger a DPDCH
-symbol within one range goes to the combiner at once. The parts at both ends of each range wait for the combiner's
-walk, which reads them one lane a cycle in chip order, adds the parts of symbols that cross
-a range end, of DPCCH symbols, which span up to five ranges, and the partial sums carried from the window before.
+11 at 7, 12 at 6) and 2 DPCCH symbols. For each antenna P + Q and P - Q lie within 128 (abs(rI + rQ) +
+abs(rI - rQ)), at most 32,768 (at h = r = -128 - 128j), so a weighted chip of both antennas reaches 65,536 and
+needs 18 bits, a part of one finger over at most R chips 24 bits, and a part of four fingers 26 bits. A read of the
+part registers past the last part gives 0. Lanes 1, 3, 5 and 7 start on odd chips, where sQ takes c2 of the even
+chip before, which the code state at the lane's first chip also holds. After the user's last finger a DPDCH symbol
+within one range goes to the combiner at once, also one that starts on the range's first chip. The ranges are R
+chips apart with R odd, so no two lanes end a symbol in the same cycle. The walk takes a head part only where a range
+starts inside a symbol and a tail part only where it ends inside one. Four range-end registers a lane (head and tail
+of each channel) hold the last finger's ends until the walk has read them, because the next user's first finger
+starts its head part at once. The walk reads them one lane a cycle in chip order, adds the parts of symbols that
+cross a range end, of DPCCH symbols, which span up to five ranges, and the partial sums carried from the window
+before. In a first window the combiner starts those sums at zero and reads nothing back.
 The combiner decides every symbol, writes the soft symbols through two buffers, so that one user is written out
 while the next arrives, and holds the decision bits of every user of the group. The decisions of the window before
 that a cancel range reaches back to (up to 31 DPDCH symbols at SF 8) are read back from the symbol store, where they
@@ -180,11 +187,11 @@ are kept with the partial sums as before. At the start of a cancel job each lane
 range.
 
 Weighting. Weighting each symbol part once after despreading, with one multiplier shared over the part's chips, does
-not make the lane smaller. At a job change a range can end parts of both channels on its second-last chip, both
-range-end parts on its last chip, and one-chip head parts of the next job on that job's first chip: six parts in
+not make the lane smaller. At a change of user a range can end parts of both channels on its second-last chip,
+both range-end parts on its last chip, and one-chip head parts of the next user on its first chip: six parts in
 three cycles, 24 products against one a cycle. About six part sums of four 16-bit values then wait for the
 multiplier beside the eight running sums, and these registers outweigh the eight products: at 8 lanes, unit
-synthesis gave such a lane 18% more area than this one.
+synthesis gave such a lane 18% more area than this one (run record 013, section 3.1).
 
 Transitions. A cancel job needs the decisions of its user. When a group holds two users or more, the first user is
 decided while the later users despread, at least 65 cycles before its first cancel job. The cancel step then
