@@ -117,19 +117,27 @@ module sic_ingest
     // State
     // ==============================================================
     logic              synced;
+    logic              synced_next;
     logic [WIN_W-1:0]  in_window;
+    logic [WIN_W-1:0]  in_window_next;
     logic [8:0]        in_chip;
+    logic [8:0]        in_chip_next;
     logic [3:0]        slot_busy;
     logic              kept_pending;
+    logic              kept_pending_next;
     logic [WIN_W-1:0]  kept_window;
+    logic [WIN_W-1:0]  kept_window_next;
     logic              marked_seen;
     logic [WIN_W-1:0]  marked_window;
 
     logic              in_packet;
     logic [3:0]        word_count;
     logic [USER_W-1:0] packet_user;
+    logic [USER_W-1:0] packet_user_next;
     logic              packet_bad;
+    logic              packet_bad_next;
     logic              packet_pending;
+    logic              packet_pending_next;
     logic [WORD_W-1:0] low_word;
 
     logic              sample_mark;
@@ -262,6 +270,40 @@ module sic_ingest
     assign abandon_kept   = drop_kept & status_free;
     assign lookahead_chip = write_sample & (in_chip == 9'(LOOKAHEAD - 1));
 
+    // samples
+    always_comb begin
+        synced_next    = synced;
+        in_chip_next   = in_chip;
+        in_window_next = in_window;
+        if (take && is_sample) begin
+            if (!synced) begin
+                synced_next  = head_last;
+                in_chip_next = '0;
+            end else if (framing_error) begin
+                synced_next    = 1'b0;
+                in_chip_next   = '0;
+                in_window_next = in_window + WIN_W'(1);
+            end else if (in_chip == 9'(WINDOW - 1)) begin
+                in_chip_next   = '0;
+                in_window_next = in_window + WIN_W'(1);
+            end else begin
+                in_chip_next = in_chip + 9'd1;
+            end
+        end
+    end
+
+    // kept windows wait for chip 127 of any later window
+    always_comb begin
+        kept_pending_next = kept_pending;
+        kept_window_next  = kept_window;
+        if (write_sample && !framing_error && in_chip == 9'(WINDOW - 1)) begin
+            kept_pending_next = 1'b1;
+            kept_window_next  = in_window;
+        end else if (lookahead_chip || abandon_kept) begin
+            kept_pending_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             synced         <= 1'b0;
@@ -295,30 +337,14 @@ module sic_ingest
                 end
             end
 
-            // samples
-            if (take && is_sample) begin
-                if (!synced) begin
-                    synced  <= head_last;
-                    in_chip <= '0;
-                end else if (framing_error) begin
-                    synced    <= 1'b0;
-                    in_chip   <= '0;
-                    in_window <= in_window + WIN_W'(1);
-                end else if (in_chip == 9'(WINDOW - 1)) begin
-                    in_chip   <= '0;
-                    in_window <= in_window + WIN_W'(1);
-                end else begin
-                    in_chip <= in_chip + 9'd1;
-                end
-            end
+            // samples and kept windows
+            synced       <= synced_next;
+            in_chip      <= in_chip_next;
+            in_window    <= in_window_next;
+            kept_pending <= kept_pending_next;
+            kept_window  <= kept_window_next;
 
-            // kept windows wait for chip 127 of any later window
-            if (write_sample && !framing_error && in_chip == 9'(WINDOW - 1)) begin
-                kept_pending <= 1'b1;
-                kept_window  <= in_window;
-            end else if (lookahead_chip || abandon_kept) begin
-                kept_pending <= 1'b0;
-            end
+            // kept window with its look-ahead in
             if (lookahead_chip && kept_pending) begin
                 marked_seen   <= 1'b1;
                 marked_window <= kept_window;
@@ -341,14 +367,24 @@ module sic_ingest
         end
     end
 
-    always_ff @(posedge clk) begin
+    // packet fields
+    always_comb begin
+        packet_user_next    = packet_user;
+        packet_bad_next     = packet_bad;
+        packet_pending_next = packet_pending;
         if (take && is_config && head_first) begin
-            packet_user    <= head_data[12:8];
-            packet_bad     <= start_bad;
-            packet_pending <= ~start_bad & query_pending;
+            packet_user_next    = head_data[12:8];
+            packet_bad_next     = start_bad;
+            packet_pending_next = ~start_bad & query_pending;
         end else if (take && is_config && in_packet && word_bad) begin
-            packet_bad <= 1'b1;
+            packet_bad_next = 1'b1;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        packet_user    <= packet_user_next;
+        packet_bad     <= packet_bad_next;
+        packet_pending <= packet_pending_next;
     end
 
     logic word_clk;

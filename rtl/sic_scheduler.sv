@@ -105,6 +105,7 @@ module sic_scheduler
     logic             restart;
     logic [1:0]       previous;
     logic [USERS-1:0] enabled_prev;
+    logic [USERS-1:0] enabled_prev_next;
     logic [USERS-1:0] enabled_now;
     logic             window_start;
     logic             window_end;
@@ -119,6 +120,15 @@ module sic_scheduler
     // ahead of the gap is done. Waiting for the next window instead
     // would hold its slot, which a window after the gap may need.
     assign flush = (state == S_IDLE) & gap_seen & (ready_count == 3'd0);
+
+    always_comb begin
+        enabled_prev_next = enabled_prev;
+        if (window_end) begin
+            enabled_prev_next = enabled_now;
+        end else if (commit && restart) begin
+            enabled_prev_next = '0;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,15 +148,13 @@ module sic_scheduler
             gap_seen     <= 1'b0;
             enabled_prev <= '0;
         end else begin
-            ready_count <= ready_count + 3'(window_ready) - 3'(window_start);
-            pairs_free  <= pairs_free + 2'(pair_free) - 2'(window_start);
+            ready_count  <= ready_count + 3'(window_ready) - 3'(window_start);
+            pairs_free   <= pairs_free + 2'(pair_free) - 2'(window_start);
+            enabled_prev <= enabled_prev_next;
             if (window_end) begin
                 pair         <= ~pair;
                 has_previous <= 1'b1;
                 has_last     <= 1'b1;
-                enabled_prev <= enabled_now;
-            end else if (commit && restart) begin
-                enabled_prev <= '0;
             end
             if (flush) begin
                 has_previous <= 1'b0;
@@ -226,6 +234,7 @@ module sic_scheduler
     logic [USERS-1:0]  list_ahead;
 
     logic [USER_W-1:0] rank_user;
+    logic [USER_W-1:0] rank_user_next;
     logic              rank_issue;
     logic [1:0]        rank_ret;
     logic [USER_W-1:0] rank_ret_user [2];
@@ -250,6 +259,15 @@ module sic_scheduler
         end
     end
 
+    always_comb begin
+        rank_user_next = rank_user;
+        if (state == S_COMMIT) begin
+            rank_user_next = '0;
+        end else if (rank_issue) begin
+            rank_user_next = rank_user + USER_W'(1);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rank_user   <= '0;
@@ -262,13 +280,11 @@ module sic_scheduler
             list_valid  <= '0;
             enabled_now <= '0;
         end else begin
-            rank_ret <= {rank_ret[0], rank_issue & known_all[rank_user]};
+            rank_ret  <= {rank_ret[0], rank_issue & known_all[rank_user]};
+            rank_user <= rank_user_next;
             if (state == S_COMMIT) begin
-                rank_user   <= '0;
                 list_valid  <= '0;
                 enabled_now <= '0;
-            end else if (rank_issue) begin
-                rank_user <= rank_user + USER_W'(1);
             end
             if (rank_enable) begin
                 enabled_now[rank_ret_user[1]] <= 1'b1;
@@ -337,20 +353,29 @@ module sic_scheduler
     // user for the despread step, then the same again for the cancel
     // step, then the next group.
     logic [POS_W-1:0]    prep_pos;
+    logic [POS_W-1:0]    prep_pos_next;
     logic [1:0]          prep_finger;
+    logic [1:0]          prep_finger_next;
     logic                prep_cancel;
+    logic                prep_cancel_next;
     logic [SLOT_W-1:0]   prep_slot;
+    logic [SLOT_W-1:0]   prep_slot_next;
     logic [POS_W-1:0]    group_pos;
+    logic [POS_W-1:0]    group_pos_next;
     logic [POS_W-1:0]    group_last;
+    logic [POS_W-1:0]    group_last_next;
     logic [JOBS_W-1:0]   group_jobs;
+    logic [JOBS_W-1:0]   group_jobs_next;
     logic                group_lead;
+    logic                group_lead_next;
     logic                prep_more;
+    logic                prep_more_next;
     logic [USER_W-1:0]   prep_user;
     logic [1:0]          prep_nf;
     logic                user_done;
     logic [JOBS_W-1:0]   jobs_after;
     logic                list_after;
-    logic                prep_next;
+    logic                prep_advance;
 
     assign prep_user  = list_user_all[prep_pos];
     assign prep_nf    = list_nf_all[prep_pos];
@@ -358,58 +383,84 @@ module sic_scheduler
     assign jobs_after = group_jobs + JOBS_W'(prep_nf) + JOBS_W'(1);
     assign list_after = list_valid_all[prep_pos + POS_W'(1)];
 
+    always_comb begin
+        prep_more_next = prep_more;
+        if (rank_done) begin
+            prep_more_next = list_valid_all[0];
+        end else if (prep_advance && prep_cancel && user_done && prep_pos == group_last && !list_after) begin
+            prep_more_next = 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prep_more <= 1'b0;
         end else if (clear) begin
             prep_more <= 1'b0;
-        end else if (rank_done) begin
-            prep_more <= list_valid_all[0];
-        end else if (prep_next && prep_cancel && user_done && prep_pos == group_last && !list_after) begin
-            prep_more <= 1'b0;
+        end else begin
+            prep_more <= prep_more_next;
+        end
+    end
+
+    always_comb begin
+        prep_pos_next    = prep_pos;
+        prep_finger_next = prep_finger;
+        prep_cancel_next = prep_cancel;
+        prep_slot_next   = prep_slot;
+        group_pos_next   = group_pos;
+        group_last_next  = group_last;
+        group_jobs_next  = group_jobs;
+        group_lead_next  = group_lead;
+        if (rank_done) begin
+            prep_pos_next    = '0;
+            prep_finger_next = '0;
+            prep_cancel_next = 1'b0;
+            prep_slot_next   = '0;
+            group_pos_next   = '0;
+            group_jobs_next  = '0;
+            group_lead_next  = 1'b1;
+        end else if (prep_advance) begin
+            group_lead_next = 1'b0;
+            if (!user_done) begin
+                prep_finger_next = prep_finger + 2'd1;
+            end else if (!prep_cancel) begin
+                prep_finger_next = '0;
+                group_jobs_next  = jobs_after;
+                if (jobs_after >= JOBS_W'(LANES) || !list_after) begin
+                    prep_cancel_next = 1'b1;
+                    group_last_next  = prep_pos;
+                    prep_pos_next    = group_pos;
+                    prep_slot_next   = '0;
+                end else begin
+                    prep_pos_next  = prep_pos + POS_W'(1);
+                    prep_slot_next = prep_slot + SLOT_W'(1);
+                end
+            end else begin
+                prep_finger_next = '0;
+                if (prep_pos == group_last) begin
+                    prep_cancel_next = 1'b0;
+                    prep_pos_next    = prep_pos + POS_W'(1);
+                    group_pos_next   = prep_pos + POS_W'(1);
+                    group_jobs_next  = '0;
+                    group_lead_next  = 1'b1;
+                    prep_slot_next   = '0;
+                end else begin
+                    prep_pos_next  = prep_pos + POS_W'(1);
+                    prep_slot_next = prep_slot + SLOT_W'(1);
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rank_done) begin
-            prep_pos    <= '0;
-            prep_finger <= '0;
-            prep_cancel <= 1'b0;
-            prep_slot   <= '0;
-            group_pos   <= '0;
-            group_jobs  <= '0;
-            group_lead  <= 1'b1;
-        end else if (prep_next) begin
-            group_lead <= 1'b0;
-            if (!user_done) begin
-                prep_finger <= prep_finger + 2'd1;
-            end else if (!prep_cancel) begin
-                prep_finger <= '0;
-                group_jobs  <= jobs_after;
-                if (jobs_after >= JOBS_W'(LANES) || !list_after) begin
-                    prep_cancel <= 1'b1;
-                    group_last  <= prep_pos;
-                    prep_pos    <= group_pos;
-                    prep_slot   <= '0;
-                end else begin
-                    prep_pos  <= prep_pos + POS_W'(1);
-                    prep_slot <= prep_slot + SLOT_W'(1);
-                end
-            end else begin
-                prep_finger <= '0;
-                if (prep_pos == group_last) begin
-                    prep_cancel <= 1'b0;
-                    prep_pos    <= prep_pos + POS_W'(1);
-                    group_pos   <= prep_pos + POS_W'(1);
-                    group_jobs  <= '0;
-                    group_lead  <= 1'b1;
-                    prep_slot   <= '0;
-                end else begin
-                    prep_pos  <= prep_pos + POS_W'(1);
-                    prep_slot <= prep_slot + SLOT_W'(1);
-                end
-            end
-        end
+        prep_pos    <= prep_pos_next;
+        prep_finger <= prep_finger_next;
+        prep_cancel <= prep_cancel_next;
+        prep_slot   <= prep_slot_next;
+        group_pos   <= group_pos_next;
+        group_last  <= group_last_next;
+        group_jobs  <= group_jobs_next;
+        group_lead  <= group_lead_next;
     end
 
     // ==============================================================
@@ -428,7 +479,9 @@ module sic_scheduler
     } prep_t;
 
     prep_t               prep;
+    prep_t               prep_next;
     logic [2:0]          item;
+    logic [2:0]          item_next;
     logic                item_last;
     logic                read_go;
     logic [1:0]          read_mem;
@@ -452,8 +505,10 @@ module sic_scheduler
     logic [CODE_W-1:0]   record_x;
     logic [CODE_W-1:0]   record_y;
     logic [STATE_W-1:0]  jump;
+    logic [STATE_W-1:0]  jump_next;
     logic [WORD_W-1:0]   job_tap;
     logic [LANE_W_S-1:0] jump_lane;
+    logic [LANE_W_S-1:0] jump_lane_next;
     logic [SLOTS-1:0]    captured;
     logic                capture_wait;
     logic                pend_a_valid;
@@ -571,8 +626,50 @@ module sic_scheduler
     // Prepared job, taken at job_start
     logic job_ready;
 
-    assign job_ready = prep == P_READY;
-    assign prep_next = job_start;
+    assign job_ready    = prep == P_READY;
+    assign prep_advance = job_start;
+
+    always_comb begin
+        prep_next      = prep;
+        item_next      = item;
+        jump_lane_next = jump_lane;
+        case (prep)
+            P_IDLE: begin
+                if (state == S_RUN && prep_more) begin
+                    prep_next = P_READ;
+                    item_next = '0;
+                end
+            end
+            P_READ: begin
+                if (read_go) begin
+                    item_next = item + 3'd1;
+                    if (item_last) begin
+                        prep_next = P_WAIT;
+                    end
+                end
+            end
+            P_WAIT: begin
+                if (!(|ret_valid)) begin
+                    prep_next      = P_JUMP;
+                    jump_lane_next = '0;
+                end
+            end
+            P_JUMP: begin
+                jump_lane_next = jump_lane + LANE_W_S'(1);
+                if (jump_lane == LANE_W_S'(LANES - 1)) begin
+                    prep_next = P_READY;
+                end
+            end
+            P_READY: begin
+                if (job_start) begin
+                    prep_next = P_IDLE;
+                end
+            end
+            default: begin
+                prep_next = P_IDLE;
+            end
+        endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -584,51 +681,23 @@ module sic_scheduler
             item      <= '0;
             jump_lane <= '0;
         end else begin
-            case (prep)
-                P_IDLE: begin
-                    if (state == S_RUN && prep_more) begin
-                        prep <= P_READ;
-                        item <= '0;
-                    end
-                end
-                P_READ: begin
-                    if (read_go) begin
-                        item <= item + 3'd1;
-                        if (item_last) begin
-                            prep <= P_WAIT;
-                        end
-                    end
-                end
-                P_WAIT: begin
-                    if (!(|ret_valid)) begin
-                        prep      <= P_JUMP;
-                        jump_lane <= '0;
-                    end
-                end
-                P_JUMP: begin
-                    jump_lane <= jump_lane + LANE_W_S'(1);
-                    if (jump_lane == LANE_W_S'(LANES - 1)) begin
-                        prep <= P_READY;
-                    end
-                end
-                P_READY: begin
-                    if (job_start) begin
-                        prep <= P_IDLE;
-                    end
-                end
-                default: begin
-                    prep <= P_IDLE;
-                end
-            endcase
+            prep      <= prep_next;
+            item      <= item_next;
+            jump_lane <= jump_lane_next;
+        end
+    end
+
+    always_comb begin
+        jump_next = jump;
+        if (prep == P_WAIT) begin
+            jump_next = start_state;
+        end else if (prep == P_JUMP) begin
+            jump_next = advance(jump, RANGE);
         end
     end
 
     always_ff @(posedge clk) begin
-        if (prep == P_WAIT) begin
-            jump <= start_state;
-        end else if (prep == P_JUMP) begin
-            jump <= advance(jump, RANGE);
-        end
+        jump <= jump_next;
     end
 
     // Fields that stay with the prepared job
@@ -720,8 +789,10 @@ module sic_scheduler
     logic [STATE_W-1:0]  last_state;
     logic [USER_W-1:0]   pend_a_user;
     logic [USER_W-1:0]   pend_b_user;
+    logic [USER_W-1:0]   pend_b_user_next;
     logic [UWORD_W-1:0]  pend_a_data;
     logic [UWORD_W-1:0]  pend_b_data;
+    logic [UWORD_W-1:0]  pend_b_data_next;
 
     always_comb begin
         captured_state = '0;
@@ -769,18 +840,25 @@ module sic_scheduler
         end
     end
 
+    always_comb begin
+        pend_b_user_next = pend_b_user;
+        pend_b_data_next = pend_b_data;
+        if (job_end && run_cancel && run_tail) begin
+            pend_b_user_next = run_user;
+            pend_b_data_next = {14'd0, (run_first && run_job_phase != 8'd0) ? cancel_state : last_state};
+        end else if (running && !run_cancel && run_first && run_head && (|lane_capture)) begin
+            pend_b_user_next = run_user;
+            pend_b_data_next = {14'd0, captured_state};
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (job_end && !run_cancel && run_tail) begin
             pend_a_user <= run_user;
             pend_a_data <= {3'd0, run_job_sf, run_job_phase, last_state};
         end
-        if (job_end && run_cancel && run_tail) begin
-            pend_b_user <= run_user;
-            pend_b_data <= {14'd0, (run_first && run_job_phase != 8'd0) ? cancel_state : last_state};
-        end else if (running && !run_cancel && run_first && run_head && (|lane_capture)) begin
-            pend_b_user <= run_user;
-            pend_b_data <= {14'd0, captured_state};
-        end
+        pend_b_user <= pend_b_user_next;
+        pend_b_data <= pend_b_data_next;
     end
 
     assign writes_pending = pend_a_valid | pend_b_valid;

@@ -221,10 +221,13 @@ module sic_symbol_out
     } state_t;
 
     state_t            state;
+    state_t            state_next;
     logic [USER_W-1:0] user;
+    logic [USER_W-1:0] user_next;
     logic [6:0]        count_d;
     logic [15:0]       soft_c;
     logic [4:0]        word;
+    logic [4:0]        word_next;
     logic [4:0]        words;
     logic [1:0]        return_valid;
     logic [1:0]        return_head;
@@ -296,6 +299,58 @@ module sic_symbol_out
         end
     end
 
+    always_comb begin
+        state_next = state;
+        user_next  = user;
+        word_next  = word;
+        case (state)
+            S_IDLE: begin
+                if (!status_due && window_count != 2'd0) begin
+                    state_next = S_SCAN;
+                    user_next  = '0;
+                end
+            end
+            S_SCAN: begin
+                if (user == USER_W'(USERS)) begin
+                    state_next = S_DRAIN;
+                end else if (!status_due) begin
+                    if (read_grant) begin
+                        state_next = S_HEAD;
+                    end else if (!users_all[user]) begin
+                        user_next = user + USER_W'(1);
+                    end
+                end
+            end
+            S_HEAD: begin
+                if (return_valid[1]) begin
+                    state_next = S_DATA;
+                    word_next  = '0;
+                end
+            end
+            S_DATA: begin
+                if (read_grant) begin
+                    word_next = word + 5'd1;
+                end else if (word == words) begin
+                    state_next = S_LAST;
+                end
+            end
+            S_LAST: begin
+                if (return_valid == 2'b00 && room) begin
+                    state_next = S_SCAN;
+                    user_next  = user + USER_W'(1);
+                end
+            end
+            S_DRAIN: begin
+                if (count == 3'd0) begin
+                    state_next = S_IDLE;
+                end
+            end
+            default: begin
+                state_next = S_IDLE;
+            end
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
@@ -306,52 +361,9 @@ module sic_symbol_out
             user  <= '0;
             word  <= '0;
         end else begin
-            case (state)
-                S_IDLE: begin
-                    if (!status_due && window_count != 2'd0) begin
-                        state <= S_SCAN;
-                        user  <= '0;
-                    end
-                end
-                S_SCAN: begin
-                    if (user == USER_W'(USERS)) begin
-                        state <= S_DRAIN;
-                    end else if (!status_due) begin
-                        if (read_grant) begin
-                            state <= S_HEAD;
-                        end else if (!users_all[user]) begin
-                            user <= user + USER_W'(1);
-                        end
-                    end
-                end
-                S_HEAD: begin
-                    if (return_valid[1]) begin
-                        state <= S_DATA;
-                        word  <= '0;
-                    end
-                end
-                S_DATA: begin
-                    if (read_grant) begin
-                        word <= word + 5'd1;
-                    end else if (word == words) begin
-                        state <= S_LAST;
-                    end
-                end
-                S_LAST: begin
-                    if (return_valid == 2'b00 && room) begin
-                        state <= S_SCAN;
-                        user  <= user + USER_W'(1);
-                    end
-                end
-                S_DRAIN: begin
-                    if (count == 3'd0) begin
-                        state <= S_IDLE;
-                    end
-                end
-                default: begin
-                    state <= S_IDLE;
-                end
-            endcase
+            state <= state_next;
+            user  <= user_next;
+            word  <= word_next;
         end
     end
 

@@ -44,9 +44,12 @@ module sic_tap (
     logic [3:0]  state;
     logic [3:0]  state_next;
     logic [3:0]  instruction;
+    logic [3:0]  instruction_next;
     logic [3:0]  instruction_shift;
+    logic [3:0]  instruction_shift_next;
     logic [31:0] data_shift;
     logic [31:0] data_shift_next;
+    logic [31:0] data_shifted;
     logic [15:0] status;
 
     // ------------------------------------------------------------------
@@ -85,18 +88,25 @@ module sic_tap (
     // ------------------------------------------------------------------
     // Instruction register
     // ------------------------------------------------------------------
+    always_comb begin
+        instruction_next       = instruction;
+        instruction_shift_next = instruction_shift;
+        case (state)
+            TEST_LOGIC_RESET: instruction_next       = IDCODE;
+            CAPTURE_IR:       instruction_shift_next = 4'b0001;
+            SHIFT_IR:         instruction_shift_next = {tdi, instruction_shift[3:1]};
+            UPDATE_IR:        instruction_next       = instruction_shift;
+            default:          ;
+        endcase
+    end
+
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             instruction_shift <= 4'b0001;
             instruction       <= IDCODE;
         end else begin
-            case (state)
-                TEST_LOGIC_RESET: instruction       <= IDCODE;
-                CAPTURE_IR:       instruction_shift <= 4'b0001;
-                SHIFT_IR:         instruction_shift <= {tdi, instruction_shift[3:1]};
-                UPDATE_IR:        instruction       <= instruction_shift;
-                default:          ;
-            endcase
+            instruction_shift <= instruction_shift_next;
+            instruction       <= instruction_next;
         end
     end
 
@@ -116,24 +126,31 @@ module sic_tap (
     // One shift register serves every data register, shifted at its length
     always_comb begin
         case (instruction)
-            IDCODE:       data_shift_next = {tdi, data_shift[31:1]};
-            MBIST_CTRL:   data_shift_next = {30'd0, tdi, data_shift[1]};
-            MBIST_STATUS: data_shift_next = {16'd0, tdi, data_shift[15:1]};
-            default:      data_shift_next = {31'd0, tdi};
+            IDCODE:       data_shifted = {tdi, data_shift[31:1]};
+            MBIST_CTRL:   data_shifted = {30'd0, tdi, data_shift[1]};
+            MBIST_STATUS: data_shifted = {16'd0, tdi, data_shift[15:1]};
+            default:      data_shifted = {31'd0, tdi};
         endcase
+    end
+
+    always_comb begin
+        data_shift_next = data_shift;
+        if (state == CAPTURE_DR) begin
+            case (instruction)
+                IDCODE:       data_shift_next = IDCODE_VALUE;
+                MBIST_CTRL:   data_shift_next = {31'd0, bist_sel};
+                MBIST_STATUS: data_shift_next = {16'd0, status};
+                default:      data_shift_next = '0;
+            endcase
+        end else if (state == SHIFT_DR) begin
+            data_shift_next = data_shifted;
+        end
     end
 
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             data_shift <= '0;
-        end else if (state == CAPTURE_DR) begin
-            case (instruction)
-                IDCODE:       data_shift <= IDCODE_VALUE;
-                MBIST_CTRL:   data_shift <= {31'd0, bist_sel};
-                MBIST_STATUS: data_shift <= {16'd0, status};
-                default:      data_shift <= '0;
-            endcase
-        end else if (state == SHIFT_DR) begin
+        end else begin
             data_shift <= data_shift_next;
         end
     end
