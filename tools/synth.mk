@@ -65,12 +65,11 @@ $(UNITS_DIR)/units.txt: $(UNITS_DIR)/settings.txt tools/synth_units.tcl tools/sy
 # The checker refuses paths through links and inputs in its own folder, so
 # each job runs in the real build folder with its inputs one level down.
 # The scan outputs are taken off every design, since stitching rewires them.
-# The reference holds x where the RTL leaves a value free: case defaults
-# become x (finding "x Const"). Synthesis may give any value there, so the
-# first job takes each such x as a don't-care (golden_x: dont_care), as the
-# reference's help asks; with golden_x: free it ended with no answer. The
-# lanes' read of their part registers gives 0 past the last part, so it
-# leaves no x (no "x MemRead" finding).
+# The first job holds each x of the reference free, the checker's default,
+# so the netlist has to agree whatever an x holds. Every multiplexer of the
+# RTL has a value for every select, and the lanes' part read gives 0 past
+# the last part, so the reference holds no x (no "x Const" or "x MemRead"
+# finding).
 EQUIV_DIR      := build/eq
 EQUIV_NETLIST  ?= $(SYNTH_DIR)/sic.v
 EQUIV_THREADS  ?= 4
@@ -82,7 +81,7 @@ space          := $(empty) $(empty)
 EQUIV_LIBERTY  := [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(SLOW_LIBERTY))))]
 
 RTL_INPUTS     := input_paths:\n  - ['in/ref.v', 'in/ref.v.boxes']\n  - ['in/net.v', 'in/ref.v.boxes']
-RTL_CLAIM      := mode: replace\ngolden_x: dont_care\ncoarse_cells: true\nhints: ['in/stages']
+RTL_CLAIM      := mode: replace\ncoarse_cells: true\nhints: ['in/stages']
 LAYOUT_INPUTS  := input_paths: ['in/golden.v', 'in/net.v']
 LAYOUT_CLAIM   := registers: paired
 
