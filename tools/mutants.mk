@@ -23,9 +23,9 @@ MUTANT_BANK_RAM := $(MUTANT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_
 
 # number: bench top, bench file, unit, other sources and parameters
 # (the lane's index as in the block)
-MUTANT_TESTS    := 9 93 103 107
+MUTANT_TESTS    := 9 94 103 107
 MUTANT_9        := residual_out_tb  tests/units/residual_out_tb.sv  rtl/sic_residual_out.sv
-MUTANT_93       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
+MUTANT_94       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
 MUTANT_103      := combiner_tb      tests/units/combiner_tb.sv      rtl/sic_combiner.sv
 MUTANT_107      := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv -GINDEX=4
 
