@@ -47,7 +47,7 @@ MUTANTS = {
     ]),
 
     # history_valid[3] is read inverted.
-    93: ("rtl/sic_residual_bank.sv", [
+    94: ("rtl/sic_residual_bank.sv", [
         (124, "history_hit[i] = history_valid[i] & (history_addr[i] == read_addr_2);",
          ["            history_hit[i] = (history_valid[i] ^ (i == HISTORY - 1)) "
           "& (history_addr[i] == read_addr_2);"]),
