@@ -35,13 +35,29 @@ proc read_eco_parasitics {} {
 read_eco_parasitics
 timing_summary 13b_eco_in
 
+# Setup repair can leave a small driver on a wide net, so slew and
+# capacitance, the scan enable tree's as well, are repaired on the same
+# wires before setup is looked at again.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_design -cap_margin $::env(LIMIT_MARGIN) -slew_margin $::env(LIMIT_MARGIN)
+repair_scan_enable -cap_margin $::env(LIMIT_MARGIN) -slew_margin $::env(LIMIT_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_violations.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_violations.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+eco_route
+
+# Sign-off counts antenna ratios up to 11% above the router's (208.9
+# against 187.5 on a bank address net of layout 013b), so the routed
+# nets are held a wider margin below the rules, and what the repair
+# adds is routed.
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ROUTED_ANTENNA_MARGIN)
+eco_route
 
 set count [detailed_route_num_drvs]
 puts "eco: $count router violations left"

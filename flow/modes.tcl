@@ -16,3 +16,18 @@ foreach entry $::env(OTHER_MODES) {
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
 }
 set_mode main
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+# Every mode holds scan_en constant (0 in func and mbist, 1 in shift),
+# so the repair sees no slew on its tree, and setup repair can take its
+# buffers out: after the clock tree of layout 013b one inverter of size
+# 1 drove 29 scan enables, 3.56 ns of slew in sign-off, which checks
+# every net. This repair lifts the case analysis on scan_en in the main
+# mode for one pass.
+proc repair_scan_enable {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}

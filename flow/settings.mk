@@ -201,9 +201,10 @@ export GRT_REPAIR     = 1
 # ------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------
-export ROUTED_REPAIR       = 1
-export ROUTED_SETUP_MARGIN = 0.1
-export ROUTED_HOLD_MARGIN  = 0.05
+export ROUTED_REPAIR         = 1
+export ROUTED_SETUP_MARGIN   = 0.1
+export ROUTED_HOLD_MARGIN    = 0.05
+export ROUTED_ANTENNA_MARGIN = 15
 
 # ------------------------------------------------------------------
 # Timing ECO on the routed database
