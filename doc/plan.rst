@@ -246,8 +246,11 @@ the tool's trees below its taps. The budget is 1.2 ns for the trunk, 1.4 ns for 
 
 Every flop is on a scan chain. Chains 0 to 7 hold clk_core flops and are balanced within 5%, chain 8 holds clk_fe
 and chain 9 holds tck. No chain mixes clocks, and none ends on a synchronizer's first stage. Flops are swapped for
-scan flops after the floorplan and stitched by location after the first global placement. Memory BIST is started and
-read through the TAP (interface specification, section 7).
+scan flops after the floorplan and stitched by location after the first global placement. scan_en reaches every
+scan flop and clock gate through a buffer tree. Every mode holds scan_en constant, so the flow's timing gives that
+tree no slew, and its repairs after the clock tree and on the routed block run once more with the case analysis on
+scan_en lifted, to hold the tree's slews to the cells' limits. Memory BIST is started and read through the TAP
+(interface specification, section 7).
 
 8 Floorplan
 ===========
