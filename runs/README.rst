@@ -27,9 +27,14 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 011a  33720b3   timing ECO        +0.054 *  0       +0.309 / +0.106   0         0      2,940 x 2,205 um
 011b  2f355a6   timing ECO        +0.057 *  0       +0.241 / +0.067   0         0      2,940 x 2,205 um
 012   f40dac1   timing ECO        +0.057 *  0       +0.241 / +0.067   0         0      2,940 x 2,205 um
+013a  1399afb   timing ECO        +0.067 *  0       +0.277 / +0.109   0         0      2,940 x 2,205 um
+013b  003a177   timing ECO        +0.140 *  0       +0.288 / +0.096   0         0      2,940 x 2,205 um
+013c  c3048d4   timing ECO †      +0.069 *  0       +0.316 / +0.109   0         0      2,940 x 2,205 um
+013d  520b86e   timing ECO        +0.106 *  0       +0.277 / +0.081   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
+† with LANES = 6 in the RTL package, in a separate build folder and not committed (run record 013, section 3.2).
 
 Records:
 
@@ -52,3 +57,7 @@ Records:
 - 012-release-1.2.rst: the equivalence claim that decides the chip-range RTL and the proof of the lanes' part
   index, the timing models held to sign-off's timing engine, the lane counts 6 and 7, release 1.2 (layout 012, its
   whole sign-off run, own checks and release run) and the layer densities before fill
+- 013-area-recovery.rst: the outline checks held to 53% again, the area of release 1.2 by unit and from synthesis
+  to layout, three attempts to recover it (a part weighted once, 6 lanes, a user's fingers chip by chip), the lane's
+  reduced widths, the proof against the RTL without don't-cares, the grid as planned, the scan enable and antenna
+  repairs after layout 013b's run, and layout 013d with its whole sign-off run (SIGNOFF PASS, not a release)
