@@ -174,7 +174,7 @@ rst_core_n  The core clears and both sides of the input buffer are flushed. in_r
             resynchronized.
 rst_fe_n    The front-end side clears and the input buffer is flushed. The core abandons every window not
             yet sent, cuts the stream words in progress, disables every user, sends status code 2 and
-            resynchronizes the input.
+            resynchronizes the input. Status packets not yet sent may be dropped.
 trst_n      The test access port returns to Test-Logic-Reset and the BIST select to 0, which ends a memory
             test. Nothing else changes.
 ==========  ==========================================================================================

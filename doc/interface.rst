@@ -86,7 +86,7 @@ abandoned (never processed or sent), a status packet reports it, and the block d
 in_last after the faulty sample. The abandoned window keeps its number, so the next window is numbered one higher.
 
 A framing error in window n + 1 also decides the fate of a kept window n, which needs the first 128 chips of window
-n + 1 (section 4.6). The table below gives the three cases. Window n + 2, the first after the resynchronization, is
+n + 1, a faulty chip 127 included (section 4.6). The table below gives the three cases. Window n + 2, the first after the resynchronization, is
 the next window processed, and the output streams go on from there.
 
 =================================  =====================================  ==================================
@@ -130,9 +130,9 @@ Word    Bits      Field
 ======  ========  =====================================================================
 
 Words of fingers at or beyond the finger count are sent and ignored. A packet is discarded whole, with a status
-packet, when its type, user or sf_sel is out of range, when it is cut short (a sample, or a word with in_first,
-before word 12) or runs long (in_last missing on word 12), or when its user's previous packet is still pending
-(section 5.1). Configuration words that follow no in_first, including the rest of a discarded or cut packet, are
+packet, when its type, user, sf_sel or frame chip is out of range, when it is cut short (a sample, a word with
+in_first, or in_last before word 12) or runs long (in_last missing on word 12), or when its user's previous packet
+is still pending (section 5.1). Configuration words that follow no in_first, including the rest of a discarded or cut packet, are
 dropped up to the next word with in_tag = 1 and in_first = 1.
 
 3.2 Symbol stream
@@ -154,24 +154,30 @@ last               7:0       first DPCCH soft symbol of the window, or 0
 last               15:8      second DPCCH soft symbol, or 0
 =================  ========  ================================================================
 
+Bits that the tables of this section do not list are 0.
+
 Status packets have sym_tag = 1 and one word, with sym_first and sym_last both set. They may come between any two
-packets, never inside one, and appear in the order of the events that cause them.
+packets, never inside one, and appear in the order of the events that cause them. The table below gives the codes.
 
 =======  ========================================================================================
-Code     Event (bits 3:0; bits 8:4 hold the user where one applies, bits 23:16 the window number)
+Code     Event (bits 3:0; bits 8:4 hold the user field of the packet's word 0 for codes 3 and 4 (20 to 31
+         included), and 0 for the other codes; bits 23:16 hold the window number)
 =======  ========================================================================================
 1        core reset ended (also at power-up): the core starts afresh
 2        front-end reset seen: the core starts afresh
 3        configuration packet discarded: the user's previous packet is still pending
-4        configuration packet discarded: malformed (type, user, sf_sel or length)
+4        configuration packet discarded: malformed (type, user, sf_sel, frame chip or length)
 5        framing error: the window given is abandoned
 6        memory test ended (BIST select returned to 0): the core starts afresh
 =======  ========================================================================================
 
+A packet that is both malformed and for a pending user is reported with code 4.
+
 The window number of a status packet is that of the window to which the next sample of the input stream would
-belong when the event is seen (0 after a reset, until the first window ends), and for code 5 that of the abandoned
-window. Code 2 is sent only for a front-end reset that begins while the core is out of reset, so a power-up with
-both resets gives code 1 alone.
+belong when the event is seen (0 after a reset, until the first window ends; n + 1 while samples are discarded after
+a framing error in window n; and for a packet cut by a sample, that sample's window), and for code 5 that of the
+abandoned window. Code 2 is sent for a front-end reset that begins at least 4 clk_core cycles after rst_core_n
+rises, and may be left out for one that begins earlier. A power-up with both resets gives code 1 alone.
 
 3.3 Residual stream
 -------------------
@@ -246,7 +252,8 @@ to -128 .. 127. The hard decision is +1 when M >= 0 and -1 otherwise, which is t
 The cancel step of window w covers the user chips of the DPCCH symbols decided in window w: normally
 [s0, s0 + 512) with s0 = 512w - ((512w - o) mod 256), and in a first window [b1, e) where e is the end of the last
 DPCCH symbol decided. For each such user chip n, finger f and antenna a, with decisions d (DPDCH symbol of n) and
-c (DPCCH symbol of n), DPDCH code value cd(n), and gains bd and bc and tap h from the user's record in window w:
+c (DPCCH symbol of n), DPDCH code value cd(n), and the delays, finger count, gains bd and bc and taps h of the
+user's record in window w:
 
 - A = bd d cd(n), B = bc c
 - uI = sI A - sQ B, uQ = sI B + sQ A
@@ -257,7 +264,8 @@ and the residual at chip n + delay(f) becomes r - e, each part limited to -128 .
 4.6 Order of processing
 -----------------------
 
-A window is processed once its chips and the first 128 chips of the next window have arrived. The users enabled in
+A window is processed once its chips and the first 128 chips of the next window have arrived (a framing error on
+chip 127 included). The users enabled in
 the window are ranked by falling power (ties: lower user first), and their fingers in finger order form a list of
 jobs. The list is cut into groups of whole users: a group takes users in list order until it holds at least L jobs
 (L is the lane count, the LANES parameter, 8 in this block), so only the last group of a window can hold fewer. For
@@ -272,12 +280,12 @@ comes before the subtractions of later jobs on that chip. Saturation makes this 
 --------------------------------
 
 A configuration packet applies from the first window whose chip 0 follows its in_last in the input stream. From its
-in_last until the input stream has carried chip 127 of the window after the one it applies from, the packet is
-pending, and a new packet for the same user is discarded whole (status code 3). For a packet that applies from an
+in_last until the input stream has carried chip 127 of the window after the one it applies from (a faulty sample on
+that chip counts), the packet is pending, and a new packet for the same user is discarded whole (status code 3). For a packet that applies from an
 abandoned window (section 3.1), the next window processed takes the place of that window in this rule. A packet for
 the same user that arrives after that point waits in the input buffer, if it must, until the block has started the
 window of the pending packet, or the one that takes its place, and is then taken. A packet therefore always applies
-whole, in exactly one window, whatever the processing delay.
+whole, in exactly one window, whatever the processing delay. Either reset ends every pending period.
 
 The block's own reads of user state and its writes of running code states come before configuration writes, which
 wait in the input buffer. This moves no value seen at a port.
@@ -304,7 +312,9 @@ the window two before have been sent.
 
 While the BIST select (section 7) is 1, the functional logic of the core is held cleared: in_ready is low, no
 stream word is offered, and the memories belong to the test. When the select returns to 0, the core starts afresh as
-after a core reset and reports status code 6. Memory contents are lost.
+after a core reset and reports status code 6. Memory contents are lost. A core reset while the select is 1 ends a
+run and clears MBIST_STATUS, and a front-end reset leaves the run alone. The status packet of such a reset (code 1 or
+2) is sent when the select returns to 0, just before code 6.
 
 6 Throughput
 ============
@@ -352,8 +362,8 @@ Users x fingers     Jobs    Groups  Processing cycles   1,024 U F / L    Require
 The test access port follows IEEE 1149.1 with a 4-bit instruction register that captures 4'b0001. trst_n or five
 clocks with tms = 1 return it to Test-Logic-Reset, where IDCODE is selected. trst_n is released through a
 synchronizer on tck, so the port stays in Test-Logic-Reset for the first two rising edges of tck after trst_n
-rises, whatever tms is. tdo changes on the falling edge of tck
-and is 0 outside the shift states. The instructions are given below.
+rises, whatever tms is. tdo changes on the falling edge of tck, and trst_n sets it to 0 at once; it is 0 outside the
+shift states. The instructions are given below.
 
 =======  ============  =====  ===========================================================================
 Code     Name          Bits   Data register
@@ -364,6 +374,9 @@ Code     Name          Bits   Data register
 0011     MBIST_STATUS  16     [13:0] fail per memory, [14] done, [15] running (capture only)
 1111     BYPASS        1      bypass; every other code selects BYPASS too
 =======  ============  =====  ===========================================================================
+
+A core reset clears MBIST_STATUS. A run ended by trst_n or by a select of 0 leaves done at 0 and the fail bits found
+so far.
 
 A run tests all 14 memories at once at the core clock with March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
 w0; up r0) on all-zero and all-one words. The fail bits are in the order residual banks 0 to 7, symbol memories 0
@@ -386,7 +399,7 @@ rst_core_n  The core clears. in_ready falls with the reset, the input buffer is 
             packet is status code 1, every user is disabled, and the input is resynchronized (section 3.1).
 rst_fe_n    The front-end side clears and the input buffer is flushed on both sides. The core abandons every
             window not yet sent, cuts the stream words in progress, disables every user, sends status code 2 and
-            resynchronizes the input, as after a core reset.
+            resynchronizes the input, as after a core reset. Status packets not yet sent may be dropped.
 trst_n      The test access port returns to Test-Logic-Reset and the BIST select to 0 (which ends a memory test,
             section 5.4). Nothing else changes.
 ==========  ==================================================================================================
