@@ -91,6 +91,7 @@ class Scenario:
         self.inserts = defaultdict(list)
         self.lead = [sample(self.noise_chip()) for _ in range(2)] + [sample(self.noise_chip(), last=1)]
         self.sample_first = set()
+        self.omitted = set()         # (window, chip) not sent, in the discarded chips after a framing error
         self.marks = {}              # (window, chip) -> in_last sent there, for framing errors
         self.skipped = 0             # windows the block numbers before window 0 of the plan
         self.restarts = set()        # first windows processed after an abandoned one
@@ -173,6 +174,8 @@ class Scenario:
         for chip in range(WINDOW * self.windows + self.tail):
             window, index = divmod(chip, WINDOW)
             words.extend(self.inserts.get((window, index), []))
+            if (window, index) in self.omitted:
+                continue
             last = self.marks.get((window, index), int(index == WINDOW - 1))
             words.append(sample(chips[:, chip], last=last, first=int((window, index) in self.sample_first)))
         words.extend(self.inserts["end"])

@@ -587,6 +587,116 @@ def remark():
     return {"": (words, result)}
 
 
+def closing(scenario):
+    """A marker alone before window 0, and a stream that ends on a stray in_last on chip 300."""
+    scenario.lead = [sample(scenario.noise_chip(), last=1)]
+    scenario.marks[(scenario.windows, 300)] = 1
+
+
+def framing_chip127():
+    # A stray in_last on chip 127 of window 2. Window 1 reads no further
+    # than chip 126 of window 2, so it is processed and sent.
+    scenario = Scenario(windows=5, seed=1801, tail=301)
+    closing(scenario)
+    scenario.lead.insert(0, sample(scenario.noise_chip()))
+    scenario.marks[(2, LOOKAHEAD - 1)] = 1
+    scenario.omitted.update((2, chip) for chip in range(LOOKAHEAD + 3, WINDOW - 1))
+    scenario.restart(3)
+    scenario.configure(random_user(scenario, 4, fingers=1), 0)
+    scenario.configure(random_user(scenario, 4, fingers=1), 3, (3, 0))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 2),
+                             status_word(STATUS_FRAMING, 5)])
+    assert [entry["window"] for entry in result.trace] == [0, 1, 3, 4]
+    assert len(result.residual) == 4 * WINDOW
+    return {"": (words, result)}
+
+
+def framing_flush():
+    # Window 3 is the only window of its run, and its 40 jobs take about
+    # 5,200 cycles. At the full input rate the fault in window 4 arrives,
+    # and window 5 is ready, while window 3 is processed. Window 3 alone is
+    # final at the fault, and window 5 is sent after window 6.
+    scenario = Scenario(windows=8, seed=1811, tail=301)
+    closing(scenario)
+    scenario.marks.update({(2, 300): 1, (4, 160): 1})
+    scenario.omitted.update((2, chip) for chip in range(302, WINDOW - 1))
+    scenario.omitted.update((4, chip) for chip in range(162, WINDOW - 1))
+    for window in (3, 5):
+        scenario.restart(window)
+    for window, at in ((0, None), (3, (3, 0)), (5, (5, 0))):
+        for number in range(10):
+            scenario.configure(random_user(scenario, number, fingers=4), window, at)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 2),
+                             status_word(STATUS_FRAMING, 4), status_word(STATUS_FRAMING, 8)])
+    assert [entry["window"] for entry in result.trace] == [0, 1, 3, 5, 6, 7]
+    assert len(result.residual) == 6 * WINDOW
+    return {"": (words, result)}
+
+
+def one_word_packet():
+    # Word 0 of a packet for user 4 with in_first and in_last, then words 1
+    # to 12 of a valid record without in_first. The one-word packet is cut
+    # and the twelve words are dropped.
+    scenario = Scenario(windows=3, seed=1821, tail=301)
+    closing(scenario)
+    scenario.configure(random_user(scenario, 1, fingers=2), 0)
+    stray = encode_packet(random_user(scenario, 4, fingers=2))
+    scenario.insert((0, 150), packet_words(stray[:1], last=0) + packet_words(stray[1:], first=None,
+                                                                             last=PACKET_WORDS - 2))
+    scenario.configure(random_user(scenario, 5, fingers=2), 1, (0, 250))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_MALFORMED, 0, 4),
+                             status_word(STATUS_FRAMING, 3)])
+    assert all(4 not in entry["users"] for entry in result.trace)
+    return {"": (words, result)}
+
+
+def framing_first():
+    # Window 0 ends without in_last, so the packet for user 3 that applies
+    # from it is dropped, and window 1 is the first window processed since
+    # the reset
+    scenario = Scenario(windows=4, seed=1831, tail=301)
+    closing(scenario)
+    scenario.marks[(0, WINDOW - 1)] = 0
+    scenario.insert((1, 0), [sample(scenario.noise_chip()) for _ in range(5)]
+                    + [sample(scenario.noise_chip(), last=1)])
+    scenario.configure(random_user(scenario, 3, fingers=2), 0)
+    scenario.restart(1)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 0),
+                             status_word(STATUS_FRAMING, 4)])
+    assert [entry["window"] for entry in result.trace] == [1, 2, 3]
+    return {"": (words, result)}
+
+
+def lane_chips(count):
+    """Chips of one lane in a job: the smallest odd number of at least 512 / count."""
+    chips = -(-WINDOW // count)
+    return chips + 1 - chips % 2
+
+
+def state_capture():
+    # At slot offsets R - 1 and R, with R chips a lane, the despread job of
+    # user 2 captures its cancel state in its last cycle and the job of
+    # user 5 captures its own in its first
+    chips = lane_chips(lanes)
+    scenario = Scenario(windows=3, seed=1841, tail=301)
+    closing(scenario)
+    for user, power, slot_offset in ((2, 60000, chips - 1), (5, 50000, chips)):
+        scenario.configure(random_user(scenario, user, fingers=1, power=power, slot_offset=slot_offset), 0)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 3)])
+    assert result.trace[0]["groups"] == [[2, 5]]
+    return {"": (words, result)}
+
+
 # Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
 MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
 assert sum(MIXED_FINGERS) % LANES == 0
@@ -615,13 +725,18 @@ CASE_LIST = {
     "fingers_20x1":  lambda: throughput(20, 1, 1041, {"whole": 3, "range": (4, 3, 3)}),
     "fingers_3x1":   lambda: throughput(3, 1, 1051, {"whole": 1, "range": (1, 1, 1)}),
     "fingers_mixed": lambda: throughput(len(MIXED_FINGERS), MIXED_FINGERS, 941, {"whole": 6, "range": (7, 5, 5)}),
-    "first_edge":     first_edge,
-    "reenable":       reenable,
-    "retune":         retune,
-    "edge_decisions": edge_decisions,
-    "hazard_sweep":   hazard_sweep,
-    "framing_loaded": framing_loaded,
-    "remark":         remark,
+    "first_edge":      first_edge,
+    "reenable":        reenable,
+    "retune":          retune,
+    "edge_decisions":  edge_decisions,
+    "hazard_sweep":    hazard_sweep,
+    "framing_loaded":  framing_loaded,
+    "remark":          remark,
+    "framing_chip127": framing_chip127,
+    "framing_flush":   framing_flush,
+    "one_word_packet": one_word_packet,
+    "framing_first":   framing_first,
+    "state_capture":   state_capture,
 }
 
 
@@ -655,7 +770,7 @@ def main():
             rows.append((f"{name}/{phase}" if phase else name, sizes))
 
     lines = [HEADER.replace("//", "#"),
-             f"# {'case':14} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
+             f"# {'case':16} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
              f"ideal core cycles per window (1,024 U F / {lanes})"]
     if schedule != "whole":
         lines.insert(1, f"# {schedule} schedule")
@@ -663,7 +778,7 @@ def main():
         lines.insert(1, f"# {lanes} lanes")
     for name, sizes in rows:
         cycles = " ".join(str(value) for value in sizes["cycles"])
-        lines.append(f"  {name:14} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
+        lines.append(f"  {name:16} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
                      f"{sizes['windows']:7} {sizes['jobs']:4}  {cycles}")
     (cases / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[1:]))

@@ -623,6 +623,10 @@ class SicModel:
                 output.extend(self.residual_window(core.residual, previous))
             previous = window
 
+        # The last window processed before a fault is final at once
+        if previous is not None and any(window > previous for window in front.abandoned):
+            output.extend(self.residual_window(core.residual, previous))
+
         return Result(core.symbols, statuses, output, core.trace, front.records)
 
     def canceller(self, residual):

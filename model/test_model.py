@@ -166,6 +166,21 @@ def test_framing_dropped_packet():
     assert check_signs(scenario, result) > 150
 
 
+def test_closing_fault_sends_window():
+    # A stray in_last on chip 300 of the window after the last one processed
+    # makes that window final, so it is sent without a window after it
+    scenario = two_users(3, second=0)
+    scenario.tail = 301
+    scenario.marks[3, 300] = 1
+    result = SicModel().run(scenario.words())
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_FRAMING, 3)]
+    assert len(result.residual) == 3 * WINDOW
+
+    # Without the fault the last window waits for the next one
+    scenario.marks.clear()
+    assert len(SicModel().run(scenario.words()).residual) == 2 * WINDOW
+
+
 def test_clean_residual_zero():
     result = SicModel().run(clean_scenario(phase=0).words())
     assert len(result.residual) == 2 * WINDOW

@@ -145,7 +145,8 @@ reason = "BIST status levels, stable while the TAP captures them."
 # users take clk_fe at 7.5 ns, since at 16.276 ns the input cannot
 # outpace a window of 1,024 cycles. The directed cases below run through
 # the test whose pacing they need, and the first-window case runs at both
-# input rates.
+# input rates. The flush case needs the input at the full rate, which the
+# workload test gives.
 [[extra_bench]]
 top      = "sic_tb"
 files    = ["tb/sic_tb.sv"]
@@ -164,4 +165,9 @@ plusargs = [
     "+test=forward +case=hazard_sweep",
     "+test=framing +case=framing_loaded",
     "+test=framing +case=remark",
+    "+test=workload +case=framing_chip127",
+    "+test=workload +case=framing_flush",
+    "+test=malformed +case=one_word_packet",
+    "+test=reconfig +case=framing_first",
+    "+test=offsets +case=state_capture",
 ]
