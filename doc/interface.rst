@@ -116,15 +116,17 @@ Word    Bits      Field
 0       3:0       packet type, 4'h1 (any other type discards the packet)
 0       12:8      user, 0 to 19
 0       16        enable: 0 disables the user
-0       17        load_code: 1 loads the code state of words 3 and 4
+0       17        load_code: 1 loads the code state, frame chip and code number (section 4.2)
 1       15:0      power, unsigned; users are processed in falling order of power
 1       19:16     beta_d, DPDCH gain, unsigned 0 to 15
 1       23:20     beta_c, DPCCH gain, unsigned 0 to 15
 1       26:24     sf_sel: DPDCH spreading factor 8 << sf_sel, 0 to 5 (6 and 7 discard)
 1       29:28     fingers - 1 (1 to 4 fingers)
 2       11:0      slot offset in chips, 0 to 2559
-3       24:0      scrambling state x at the first chip of the window it applies from
+2       31:16     frame chip F at the first chip of the window it applies from, even, below 38,400 (others discard)
+3       24:0      scrambling state x at that chip
 4       24:0      scrambling state y at that chip
+5       31:8      code number N of the long scrambling code
 5+2f    6:0       delay of finger f in chips, 0 to 127 (f = 0 to 3)
 6+2f    31:0      channel tap of finger f: antenna 0 I [7:0], Q [15:8], antenna 1 I [23:16], Q [31:24]
 ======  ========  =====================================================================
@@ -188,16 +190,33 @@ processed. res_first is set on chip 0 and res_last on chip 511. The searcher rec
 Each user has a long scrambling code built from two 25-bit sequences, as in 3GPP TS 25.213, section 4.3.2.2:
 x(i + 25) = x(i + 3) + x(i) and y(i + 25) = y(i + 3) + y(i + 2) + y(i + 1) + y(i), modulo 2. A code state holds
 x(i) to x(i + 24) in bits 0 to 24 of the x register, and y alike. Advancing by one chip shifts each register down by
-one bit and puts the feedback bit into bit 24. For user chip n (counted from the chip at which the state was loaded)
-the code bits are
+one bit and puts the feedback bit into bit 24.
+
+The code is a segment of 38,400 chips that starts afresh at the beginning of every radio frame of the user. Each
+user chip has a frame chip, its index within the user's frame. The record gives the frame chip F of the first chip of
+the window it applies from, and the frame chip advances by one every user chip and wraps from 38,399 to 0. At every
+user chip whose frame chip is 0, the code state is the frame-start state of the user's code number N: x(0) to x(23)
+are bits 0 to 23 of N, x(24) = 1, y(0) to y(23) are 1 and y(24) = 0. At the first chip of the window that the record
+applies from, the code state is the loaded one, unless that chip starts a frame. At every other chip it is the state
+of the chip before, advanced by one chip. For user chip n, counted from the last frame start, or from the chip at
+which the state was loaded when no frame start lies between, the code bits are
 
 - c1(n) = x(n) xor y(n),
 - c2(n) = x(n+4) xor x(n+7) xor x(n+18) xor y(n+4) xor y(n+6) xor y(n+17).
 
 A bit b stands for the value 1 - 2b. The complex scrambling value is S(n) = sI(n) + j sQ(n) with sI(n) = c1(n) and
 sQ(n) = c1(n) (-1)^n c2(2 floor(n/2)), where the parity of n is that of the global chip index of the user chip
-(window starts are even). The DPCCH channelisation code is all ones. The DPDCH code has the value +1 at chips whose
-index within the DPDCH symbol, modulo 4, is 0 or 1, and -1 at 2 and 3 (the OVSF code C(SF, SF/4)).
+(window starts and frame starts are even). The DPCCH channelisation code is all ones. The DPDCH code has the value +1
+at chips whose index within the DPDCH symbol, modulo 4, is 0 or 1, and -1 at 2 and 3 (the OVSF code C(SF, SF/4)).
+
+The restart holds wherever the code is used: in despreading, in the partial sums of symbols that span a window edge,
+and in the regeneration of the cancel step (section 4.5), also for cancel chips that lie in the window before the
+frame start. Because 38,400 = 75 x 512, F mod 512 is the same in every window of a user, and its frames start on the
+same chip k = (512 - F mod 512) mod 512 of every 75th window. That chip can be any even chip of a window.
+
+A host keeps the code aligned with the user's frames by loading N, F and the state of frame chip F (the frame-start
+state of N advanced by F chips) once, with load_code = 1. The block then restarts the code at every frame start by
+itself, so the code needs a reload only after a reset or an abandoned window, which disable every user (section 3.1).
 
 4.2 Symbol timing
 -----------------
@@ -211,9 +230,9 @@ n + delay(f). A symbol is decided in window w when it ends within the window, th
 In the first window after a record with load_code = 1 is applied (or with load_code = 0 for a user that was not
 enabled in the window before), no symbol that begins before the first DPCCH boundary in the window is decided: the
 block counts chips from that boundary, b1 = 512w + o. A record with load_code = 0 for a user that
-stays enabled keeps the running code state, slot offset and spreading factor, and takes the other fields from the
-packet. A record with load_code = 0 for a user that was not enabled in the window before acts as one with
-load_code = 1.
+stays enabled keeps the running code state, frame chip and code number as well as the slot offset and spreading
+factor, and takes the other fields from the packet, so its words 3 and 4, F and N are ignored. A record with
+load_code = 0 for a user that was not enabled in the window before acts as one with load_code = 1.
 
 4.3 Despreading
 ---------------
