@@ -11,6 +11,10 @@ from sic_model import (CODE_MASK, FINGERS, LOOKAHEAD, PACKET_WORDS, WINDOW, DPCC
                        InputWord, LongCode, UserRecord, dpdch_code, encode_packet, pack_chip,
                        regenerate, sample)
 
+# A frame chip of 2 at the load puts the next frame start 38,398 chips
+# later, past the last window of every case that does not test it.
+DISTANT_FRAME_CHIP = 2
+
 
 @dataclass(frozen=True)
 class Transmission:
@@ -25,9 +29,10 @@ class Transmission:
 class Channel:
     """Sum of the users' finger signals per antenna, small noise, 8-bit samples."""
 
-    def __init__(self, seed, noise=1.0):
+    def __init__(self, seed, noise=1.0, noise_limit=None):
         self.rng = np.random.default_rng([seed, 2])
         self.noise = noise
+        self.noise_limit = noise_limit
         self.sent = {}
 
     def symbol(self, user, origin, kind, index):
@@ -48,7 +53,10 @@ class Channel:
                 self.transmit(total, user, users[user], np.arange(start, stop))
 
         if self.noise:
-            total += np.rint(self.rng.normal(0.0, self.noise, total.shape)).astype(np.int64)
+            noise = np.rint(self.rng.normal(0.0, self.noise, total.shape)).astype(np.int64)
+            if self.noise_limit is not None:
+                noise = np.clip(noise, -self.noise_limit, self.noise_limit)
+            total += noise
         return np.clip(total, -128, 127)
 
     def transmit(self, total, user, transmission, chips):
@@ -82,11 +90,11 @@ def packet_words(data, first=0, last=PACKET_WORDS - 1):
 class Scenario:
     """Configuration plan, channel and word order of one input stream."""
 
-    def __init__(self, windows, seed, noise=1.0, tail=LOOKAHEAD):
+    def __init__(self, windows, seed, noise=1.0, tail=LOOKAHEAD, noise_limit=None):
         self.windows = windows
         self.tail = tail
         self.rng = np.random.default_rng([seed, 1])
-        self.channel = Channel(seed, noise)
+        self.channel = Channel(seed, noise, noise_limit)
         self.plan = [dict() for _ in range(windows + 1)]
         self.inserts = defaultdict(list)
         self.lead = [sample(self.noise_chip()) for _ in range(2)] + [sample(self.noise_chip(), last=1)]
@@ -115,7 +123,8 @@ class Scenario:
         return int(self.rng.integers(1, CODE_MASK + 1)), int(self.rng.integers(0, CODE_MASK + 1))
 
     def record(self, user, fingers=4, delays=None, taps=None, load_code=True, enable=True, power=1000,
-               beta_d=8, beta_c=4, sf_sel=0, slot_offset=0, code=None):
+               beta_d=8, beta_c=4, sf_sel=0, slot_offset=0, code=None, frame_chip=DISTANT_FRAME_CHIP,
+               code_number=0):
         """Record with the unused finger words and, where not loaded, the code words filled at random."""
         delays = list(delays if delays is not None else sorted(self.rng.integers(0, 128, fingers)))
         taps = list(taps if taps is not None else self.random_taps(fingers, 8, 24))
@@ -125,6 +134,7 @@ class Scenario:
         x, y = code if code is not None else self.random_code()
         return UserRecord(user=user, enable=enable, load_code=load_code, power=power, beta_d=beta_d,
                           beta_c=beta_c, sf_sel=sf_sel, fingers=fingers, slot_offset=slot_offset, x=x, y=y,
+                          frame_chip=frame_chip, code_number=code_number,
                           delays=tuple(int(delay) for delay in delays), taps=tuple(taps))
 
     # Placement
@@ -142,10 +152,12 @@ class Scenario:
         if not record.enable:
             transmission = None
         elif record.load_code or previous is None:
-            transmission = Transmission(record, LongCode(record.x, record.y, WINDOW * window))
+            code = LongCode(record.x, record.y, WINDOW * window, record.frame_chip, record.code_number)
+            transmission = Transmission(record, code)
         else:
             kept = previous.record
-            effective = replace(record, sf_sel=kept.sf_sel, slot_offset=kept.slot_offset, x=kept.x, y=kept.y)
+            effective = replace(record, sf_sel=kept.sf_sel, slot_offset=kept.slot_offset, x=kept.x, y=kept.y,
+                                frame_chip=kept.frame_chip, code_number=kept.code_number)
             transmission = Transmission(effective, previous.code)
 
         # Until the next restart, which disables every user
@@ -200,4 +212,4 @@ class Scenario:
 
 def compared_fields(record):
     return (record.power, record.beta_d, record.beta_c, record.sf_sel, record.fingers, record.slot_offset,
-            record.x, record.y)
+            record.x, record.y, record.frame_chip, record.code_number)

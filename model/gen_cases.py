@@ -10,9 +10,10 @@ from pathlib import Path
 import numpy as np
 
 from channel import Scenario, packet_words
-from sic_model import (LANES, LOOKAHEAD, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET, STATUS_FRAMING,
-                       STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, LongCode, SCHEDULES, SicModel,
-                       encode_packet, sample, status_word)
+from sic_model import (DPCCH_SF, FRAME, LANES, LOOKAHEAD, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET,
+                       STATUS_FRAMING, STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, LongCode, SCHEDULES,
+                       SicModel, decided_symbols, encode_packet, frame_state, parse_symbol_packets, sample,
+                       status_word)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -264,7 +265,7 @@ def malformed():
     scenario.sample_first.update({(1, 460), (2, 0)})
 
     # Reserved bits set in every word of a packet that is taken
-    reserved = [0xFFFCE0F0, 0xC8000000, 0xFFFFF000, 0xFE000000, 0xFE000000] + [0xFFFFFF80, 0] * 4
+    reserved = [0xFFFCE0F0, 0xC8000000, 0x0000F000, 0xFE000000, 0xFE000000, 0x80, 0] + [0xFFFFFF80, 0] * 3
     valid = random_user(scenario, 4, fingers=3, sf_sel=4, slot_offset=2559)
     valid_words = [word | extra for word, extra in zip(encode_packet(valid), reserved)]
     scenario.configure(valid, 3, (2, 100), data=valid_words)
@@ -457,7 +458,7 @@ def retune():
         record = scenario.record(user, load_code=False, taps=scenario.random_taps(fields["fingers"], 10, 30),
                                  **fields)
         kept = loads[user]
-        state = LongCode(kept.x, kept.y, 0).state(WINDOW * window)
+        state = LongCode(kept.x, kept.y, 0, kept.frame_chip, kept.code_number).state(WINDOW * window)
         assert record.sf_sel != kept.sf_sel and record.slot_offset % 256 != kept.slot_offset % 256
         assert (record.x, record.y) != state
         scenario.configure(record, window, (window - 1, 300))
@@ -697,6 +698,116 @@ def state_capture():
     return {"": (words, result)}
 
 
+def wrong_decisions(scenario, result):
+    """(user, window) of every decision that differs from the symbol sent."""
+    epochs, starts, wrong = {}, {}, []
+    for entry in result.trace:
+        for user, (record, _, first) in entry["users"].items():
+            if first:
+                epochs[user] = WINDOW * entry["window"] + record.phase
+            starts[user, entry["window"]] = epochs[user]
+    for user, window, data, control in parse_symbol_packets(result.symbols):
+        transmission = scenario.plan[window][user]
+        record, origin = transmission.record, transmission.code.origin
+        for kind, soft, spreading_factor in (("dpdch", data, record.spreading_factor), ("dpcch", control, DPCCH_SF)):
+            symbols = decided_symbols(window, record.phase, spreading_factor, starts[user, window])
+            assert len(symbols) == len(soft)
+            for symbol, value in zip(symbols, soft):
+                if (value >= 0) != (scenario.channel.symbol(user, origin, kind, symbol) > 0):
+                    wrong.append((user, window))
+    return wrong
+
+
+def frame_chip_at(window, start_window, start_chip):
+    """Frame chip at the start of window for a frame that starts at chip start_chip of start_window."""
+    return (WINDOW * (window - start_window) - start_chip) % FRAME
+
+
+def frame_restart():
+    # User 6 as a UE sends it, with its frames starting at chip 256 of
+    # windows 0 and 75. The host loads the code of frame chip 256 for window
+    # 1 and again for window 76, and the block restarts the code at chip
+    # 256 of window 75 by itself.
+    scenario = Scenario(windows=77, seed=1901, noise_limit=1)
+    number = int(scenario.rng.integers(0, 1 << 24))
+    for window, at in ((1, (0, 256)), (76, (75, 300))):
+        frame_chip = frame_chip_at(window, window - 1, 256)
+        record = scenario.record(6, fingers=1, delays=[0], beta_d=5, beta_c=4, sf_sel=2, slot_offset=256,
+                                 code=frame_state(number, frame_chip), frame_chip=frame_chip, code_number=number)
+        scenario.configure(with_power(record), window, at)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    assert scenario.plan[75][6].code.frame_starts(0, WINDOW * 77) == [WINDOW * 75 + 256]
+    assert not wrong_decisions(scenario, result)
+    return {"": (words, result)}
+
+
+def frame_edges():
+    # Frame starts in the first windows: at chip 0, inside a lane's chips,
+    # at the first chip of lanes 2, 4 and 6 at 8 and 7 lanes and of lanes 2
+    # and 4 at 6 lanes, and where a cancel step reaches back across one
+    # into the window before. Users at slot phase 0 have the same lanes in
+    # both steps. Every host loads the code of its frame chip, and
+    # spreading factors of 32 and more keep every decision right.
+    scenario = Scenario(windows=5, seed=1914)
+    rng = scenario.rng
+
+    def load(user, window, slot_offset, start, at=None, **fields):
+        frame_chip = frame_chip_at(window, *start)
+        number = int(rng.integers(0, 1 << 24))
+        fields.setdefault("sf_sel", int(rng.integers(2, 6)))
+        record = random_user(scenario, user, slot_offset=slot_offset, code=frame_state(number, frame_chip),
+                             frame_chip=frame_chip, code_number=number, **fields)
+        scenario.configure(record, window, at)
+        return record
+
+    # user, slot offset, window and chip of its first frame start
+    starts = [
+        (0, 100, (1, 0)),           # cancel step of window 1 from chip 356 of window 0
+        (1, 612, (1, 100)),         # inside lane 1 at every lane count, on a slot start
+        (2, 0, (0, 130)),           # lane 2 at 8 lanes, in the first window
+        (3, 256, (1, 260)),         # lane 4 at 8 lanes
+        (4, 512, (2, 390)),         # lane 6 at 8 lanes
+        (5, 768, (1, 150)),         # lane 2 at 7 lanes
+        (6, 1024, (2, 300)),        # lane 4 at 7 lanes
+        (7, 1280, (1, 450)),        # lane 6 at 7 lanes
+        (8, 1536, (2, 174)),        # lane 2 at 6 lanes
+        (9, 1792, (1, 348)),        # lane 4 at 6 lanes
+        (10, 44, (1, 400)),         # cancel step of window 2 from chip 300 of window 1
+        (11, 255, (2, 0)),          # cancel step of window 2 from chip 511 of window 1
+        (15, 1636, (1, 104)),       # lane 4 of the cancel step at 8 lanes
+        (16, 868, (0, 506)),        # lane 2 of window 1's cancel step at 7 lanes, in window 0
+    ]
+    for user, slot_offset, start in starts:
+        load(user, 0, slot_offset, start, fingers=int(rng.integers(1, 4)))
+
+    # Loaded on a frame start, so that the loaded state is the frame-start state
+    load(12, 1, 300, (1, 0), at=(0, 300), fingers=2)
+
+    # load_code = 0 keeps the running state, frame chip and code number, so
+    # the frame start of window 2 stays at chip 200 whatever the packet holds
+    kept = load(13, 0, 2000, (2, 200), fingers=2)
+    again = random_user(scenario, 13, fingers=3, load_code=False, frame_chip=frame_chip_at(2, 1, 100),
+                        code_number=kept.code_number ^ 0x5A5A5A)
+    scenario.configure(again, 2, (1, 300))
+
+    # Frame chips that are odd or beyond the frame discard their packets
+    for at, frame_chip in (((0, 400), 1001), ((1, 200), FRAME), ((2, 100), 0xFFFE)):
+        bad = random_user(scenario, 14, fingers=1, frame_chip=frame_chip)
+        scenario.insert(at, packet_words(encode_packet(bad)))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
+                    + [status_word(STATUS_MALFORMED, window, 14) for window in range(3)])
+    for user, _, (window, chip) in starts + [(12, 0, (1, 0)), (13, 0, (2, 200))]:
+        code = scenario.plan[window][user].code
+        assert code.frame_starts(0, WINDOW * 5)[0] == WINDOW * window + chip, user
+    assert all(14 not in entry["users"] for entry in result.trace)
+    assert not wrong_decisions(scenario, result)
+    return {"": (words, result)}
+
+
 # Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
 MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
 assert sum(MIXED_FINGERS) % LANES == 0
@@ -737,6 +848,8 @@ CASE_LIST = {
     "one_word_packet": one_word_packet,
     "framing_first":   framing_first,
     "state_capture":   state_capture,
+    "frame_restart":   frame_restart,
+    "frame_edges":     frame_edges,
 }
 
 

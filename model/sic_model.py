@@ -22,6 +22,8 @@ PACKET_TYPE   = 0x1
 SF_SEL_MAX    = 5
 CODE_BITS     = 25
 CODE_MASK     = (1 << CODE_BITS) - 1
+NUMBER_BITS   = 24
+FRAME         = 38400
 
 STATUS_CORE_RESET = 1
 STATUS_FE_RESET   = 2
@@ -101,6 +103,8 @@ class UserRecord:
     slot_offset: int
     x:           int
     y:           int
+    frame_chip:  int
+    code_number: int
     delays:      tuple      # four entries, those at or beyond the finger count unused
     taps:        tuple      # four (a0 I, a0 Q, a1 I, a1 Q) tuples
 
@@ -118,13 +122,14 @@ def encode_packet(record, packet_type=PACKET_TYPE):
         packet_type | record.user << 8 | int(record.enable) << 16 | int(record.load_code) << 17,
         record.power | record.beta_d << 16 | record.beta_c << 20 | record.sf_sel << 24
         | (record.fingers - 1) << 28,
-        record.slot_offset,
+        record.slot_offset | record.frame_chip << 16,
         record.x,
         record.y,
     ]
     for finger in range(FINGERS):
         words.append(record.delays[finger])
         words.append(pack_chip(record.taps[finger]))
+    words[5] |= record.code_number << 8
     return words
 
 
@@ -143,6 +148,8 @@ def decode_packet(words):
         slot_offset = words[2] & 0xFFF,
         x           = words[3] & CODE_MASK,
         y           = words[4] & CODE_MASK,
+        frame_chip  = words[2] >> 16 & 0xFFFF,
+        code_number = words[5] >> 8 & (1 << NUMBER_BITS) - 1,
         delays      = tuple(words[5 + 2 * finger] & 0x7F for finger in range(FINGERS)),
         taps        = tuple(unpack_chip(words[6 + 2 * finger]) for finger in range(FINGERS)),
     )
@@ -153,13 +160,20 @@ def decode_packet(words):
 # Long scrambling code
 # ------------------------------------------------------------------
 
-class LongCode:
-    """Scrambling code of one user, with the state (x, y) loaded at global chip origin."""
+def frame_start_state(number):
+    """x and y registers at frame chip 0 of code number N."""
+    return number & (1 << NUMBER_BITS) - 1 | 1 << NUMBER_BITS, (1 << NUMBER_BITS) - 1
 
-    def __init__(self, x, y, origin):
-        if origin % 2:
-            raise ValueError("a code is loaded at a window start, which is even")
-        self.origin = origin
+
+def frame_state(number, frame_chip):
+    """x and y registers at a frame chip of code number N, the state that a host loads."""
+    return CodeSequence(*frame_start_state(number)).state(frame_chip)
+
+
+class CodeSequence:
+    """x and y sequences from one state on, indexed by chips since that state."""
+
+    def __init__(self, x, y):
         self.x = [x >> bit & 1 for bit in range(CODE_BITS)]
         self.y = [y >> bit & 1 for bit in range(CODE_BITS)]
 
@@ -169,30 +183,65 @@ class LongCode:
             self.x.append(self.x[i + 3] ^ self.x[i])
             self.y.append(self.y[i + 3] ^ self.y[i + 2] ^ self.y[i + 1] ^ self.y[i])
 
-    def state(self, chip):
-        """x and y registers at a global chip."""
-        n = chip - self.origin
+    def state(self, n):
         self._extend(n + CODE_BITS)
         x = sum(self.x[n + bit] << bit for bit in range(CODE_BITS))
         y = sum(self.y[n + bit] << bit for bit in range(CODE_BITS))
         return x, y
 
-    def values(self, start, stop):
-        """sI and sQ (+1 or -1) for the global chips start to stop - 1."""
-        first = start - self.origin
-        count = stop - start
-        if first < 0:
-            raise ValueError("chip before the code was loaded")
-        self._extend(first + count + CODE_BITS)
+    def values(self, n):
+        """sI and sQ (+1 or -1) at the indices n, whose parity is that of the global chips."""
+        self._extend(int(n.max()) + CODE_BITS)
         x = np.array(self.x, dtype=np.int64)
         y = np.array(self.y, dtype=np.int64)
-
-        n = np.arange(first, first + count)
         c1 = x[n] ^ y[n]
         even = n - n % 2
         c2 = x[even + 4] ^ x[even + 7] ^ x[even + 18] ^ y[even + 4] ^ y[even + 6] ^ y[even + 17]
         s_i = 1 - 2 * c1
         s_q = s_i * (1 - 2 * (n % 2)) * (1 - 2 * c2)
+        return s_i, s_q
+
+
+class LongCode:
+    """Scrambling code of one user, with the state (x, y) and frame chip F loaded at global chip origin.
+
+    At every frame start after the load the code starts again from the
+    frame-start state of the code number.
+    """
+
+    def __init__(self, x, y, origin, frame_chip, number):
+        if origin % 2 or frame_chip % 2:
+            raise ValueError("a code is loaded at a window start, with an even frame chip")
+        self.origin = origin
+        self.restart = origin + (FRAME - frame_chip % FRAME) % FRAME
+        self.loaded = CodeSequence(x, y)
+        self.frame = CodeSequence(*frame_start_state(number))
+
+    def frame_starts(self, start, stop):
+        """Global chips of the frame starts in start to stop - 1."""
+        first = self.restart + max(0, -(-(start - self.restart) // FRAME)) * FRAME
+        return list(range(first, stop, FRAME))
+
+    def state(self, chip):
+        """x and y registers at a global chip."""
+        if chip < self.origin:
+            raise ValueError("chip before the code was loaded")
+        if chip < self.restart:
+            return self.loaded.state(chip - self.origin)
+        return self.frame.state((chip - self.restart) % FRAME)
+
+    def values(self, start, stop):
+        """sI and sQ (+1 or -1) for the global chips start to stop - 1."""
+        if start < self.origin:
+            raise ValueError("chip before the code was loaded")
+        chips = np.arange(start, stop)
+        s_i = np.zeros(len(chips), dtype=np.int64)
+        s_q = np.zeros(len(chips), dtype=np.int64)
+        before = chips < self.restart
+        for sequence, chosen, index in ((self.loaded, before, chips - self.origin),
+                                        (self.frame, ~before, (chips - self.restart) % FRAME)):
+            if chosen.any():
+                s_i[chosen], s_q[chosen] = sequence.values(index[chosen])
         return s_i, s_q
 
 
@@ -332,7 +381,8 @@ class FrontEnd:
 
     def finish_packet(self):
         packet_type, record = decode_packet(self.packet)
-        if packet_type != PACKET_TYPE or record.user >= USERS or record.sf_sel > SF_SEL_MAX:
+        if (packet_type != PACKET_TYPE or record.user >= USERS or record.sf_sel > SF_SEL_MAX
+                or record.frame_chip % 2 or record.frame_chip >= FRAME):
             self.drop_packet()
             return
         if record.user in self.pending:
@@ -374,12 +424,13 @@ class UserState:
 
         if self.enabled and not record.load_code:
             self.record = replace(record, sf_sel=self.record.sf_sel, slot_offset=self.record.slot_offset,
-                                  x=self.record.x, y=self.record.y)
+                                  x=self.record.x, y=self.record.y, frame_chip=self.record.frame_chip,
+                                  code_number=self.record.code_number)
             return
 
         # New code epoch, with the first-window rules
         self.record = record
-        self.code = LongCode(record.x, record.y, start)
+        self.code = LongCode(record.x, record.y, start, record.frame_chip, record.code_number)
         self.enabled = True
         self.first_window = window
         self.epoch_start = start + record.phase

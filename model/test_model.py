@@ -9,9 +9,10 @@ import numpy as np
 from channel import Scenario, packet_words
 from dataclasses import replace
 
-from sic_model import (CODE_BITS, DPCCH_SF, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_PENDING, WINDOW, Canceller,
-                       InputWord, LongCode, RangeCanceller, SicModel, UserState, decided_symbols, dpdch_code,
-                       encode_packet, parse_symbol_packets, status_word, unpack_chip)
+from sic_model import (CODE_BITS, DPCCH_SF, FRAME, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_MALFORMED,
+                       STATUS_PENDING, WINDOW, Canceller, InputWord, LongCode, RangeCanceller, SicModel, UserState,
+                       decided_symbols, decode_packet, dpdch_code, encode_packet, frame_start_state, frame_state,
+                       parse_symbol_packets, status_word, unpack_chip)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -32,7 +33,7 @@ def recursion(x, y, count):
 
 def test_code_by_hand():
     # x(0) = 1 and y all ones: worked through the recursions on paper
-    code = LongCode(0x0000001, 0x1FFFFFF, 0)
+    code = LongCode(0x0000001, 0x1FFFFFF, 0, 2, 0)
     assert code.state(25) == (0x0400001, 0x1400000)
     s_i, s_q = code.values(0, 2)
     assert list(s_i) == [1, -1]
@@ -41,7 +42,7 @@ def test_code_by_hand():
 
 def test_code_against_recursion():
     for x, y, origin in ((0x0000001, 0x1FFFFFF, 0), (0x13A5C0F, 0x0F0F0F0, 1024), (0x1FFFFFF, 0x0000001, 512)):
-        code = LongCode(x, y, origin)
+        code = LongCode(x, y, origin, 2, 0)
         xs, ys = recursion(x, y, 2000)
         s_i, s_q = code.values(origin + 100, origin + 1100)
         for index, n in enumerate(range(100, 1100)):
@@ -55,6 +56,64 @@ def test_code_against_recursion():
         register_x = sum(xs[777 + bit] << bit for bit in range(CODE_BITS))
         register_y = sum(ys[777 + bit] << bit for bit in range(CODE_BITS))
         assert code.state(origin + 777) == (register_x, register_y)
+
+
+def code_bits(xs, ys, n):
+    """sI and sQ of index n of the x and y sequences."""
+    c1 = xs[n] ^ ys[n]
+    m = 2 * (n // 2)
+    c2 = xs[m + 4] ^ xs[m + 7] ^ xs[m + 18] ^ ys[m + 4] ^ ys[m + 6] ^ ys[m + 17]
+    s_i = 1 if c1 == 0 else -1
+    return s_i, s_i * (-1) ** n * (1 if c2 == 0 else -1)
+
+
+def test_code_restarts_at_frame_start():
+    # Frame chip 38,000 at chip 512 puts the frame start on chip 912, from
+    # where the code runs from the frame-start state of its number
+    number = 0x5A3C96
+    code = LongCode(0x13A5C0F, 0x0F0F0F0, 512, 38000, number)
+    loaded = LongCode(0x13A5C0F, 0x0F0F0F0, 512, 2, 0)
+    assert code.frame_starts(0, 80000) == [912, 912 + FRAME, 912 + 2 * FRAME]
+    assert frame_start_state(number) == (number | 1 << 24, 0xFFFFFF)
+    assert code.state(912) == frame_start_state(number)
+    assert code.state(911) == loaded.state(911) != frame_start_state(number)
+
+    s_i, s_q = code.values(800, 1400)
+    before_i, before_q = loaded.values(800, 912)
+    assert list(s_i[:112]) == list(before_i) and list(s_q[:112]) == list(before_q)
+    xs, ys = recursion(*frame_start_state(number), 600)
+    for index, chip in enumerate(range(912, 1400)):
+        assert (s_i[112 + index], s_q[112 + index]) == code_bits(xs, ys, chip - 912)
+
+    # Every frame starts afresh, and the last chips of a frame run on from
+    # the loaded state at frame chip 38,399
+    assert code.state(912 + FRAME) == code.state(912)
+    later = code.values(912 + FRAME - 100, 912 + FRAME + 300)
+    xs, ys = recursion(*frame_start_state(number), FRAME + 100)
+    for index, n in enumerate(range(FRAME - 100, FRAME + 300)):
+        assert (later[0][index], later[1][index]) == code_bits(xs, ys, n % FRAME)
+
+
+def test_host_state_of_frame_chip():
+    # The state of frame chip F, loaded at a window start, gives the same
+    # code as the frame-start state loaded at the frame start
+    number = 0x00C0DE
+    for frame_chip in (0, 256, 38398):
+        origin = 2048
+        code = LongCode(*frame_state(number, frame_chip), origin, frame_chip, number)
+        start = origin - frame_chip if frame_chip < origin else origin + FRAME - frame_chip
+        reference = LongCode(*frame_start_state(number), start, 0, number)
+        first = max(origin, start)
+        assert [list(part) for part in code.values(first, first + 3000)] == \
+               [list(part) for part in reference.values(first, first + 3000)], frame_chip
+
+
+def test_packet_frame_fields():
+    scenario = Scenario(windows=1, seed=21)
+    record = scenario.record(9, fingers=2, delays=[127, 3], frame_chip=FRAME - 2, code_number=0xFFFFFF)
+    words = encode_packet(record)
+    assert words[2] >> 16 == FRAME - 2 and words[5] == 127 | 0xFFFFFF << 8
+    assert decode_packet(words) == (1, record)
 
 
 # ------------------------------------------------------------------
@@ -181,6 +240,27 @@ def test_closing_fault_sends_window():
     assert len(SicModel().run(scenario.words()).residual) == 2 * WINDOW
 
 
+def test_clean_residual_frame_starts():
+    # Frame starts on chip 0 of window 1, on chip 400 of window 1 under a
+    # cancel step that starts on chip 300, and on chip 0 of window 2 under
+    # one that starts on chip 511 of window 1. Without noise every chip of
+    # windows 1 and 2 cancels to 0.
+    scenario = Scenario(windows=4, seed=19, noise=0.0)
+    users = [(100, (1, 0), [0, 127]), (44, (1, 400), [3]), (255, (2, 0), [127, 64])]
+    for user, (slot_offset, (window, chip), delays) in enumerate(users):
+        frame_chip = (-WINDOW * window - chip) % FRAME
+        number = 0x10101 * (user + 1)
+        record = scenario.record(user, fingers=len(delays), delays=delays, sf_sel=3, slot_offset=slot_offset,
+                                 code=frame_state(number, frame_chip), frame_chip=frame_chip, code_number=number,
+                                 power=1000 - user)
+        scenario.configure(record, 0)
+        assert scenario.plan[0][user].code.frame_starts(0, 4 * WINDOW) == [WINDOW * window + chip]
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+    chips = [unpack_chip(word.data) for word in result.residual[WINDOW:3 * WINDOW]]
+    assert len(chips) == 2 * WINDOW and all(chip == (0, 0, 0, 0) for chip in chips)
+
+
 def test_clean_residual_zero():
     result = SicModel().run(clean_scenario(phase=0).words())
     assert len(result.residual) == 2 * WINDOW
@@ -213,6 +293,37 @@ def test_pending_rule():
     assert result.statuses == [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_PENDING, 1, 5)]
     assert [(first, record.power) for first, record in result.records] == [(0, 100), (2, 300)]
     assert [entry["users"][5][0].power for entry in result.trace] == [100, 100, 300, 300]
+
+
+def test_frame_chip_out_of_range():
+    # Odd frame chips and those of 38,400 or more discard the packet
+    scenario = Scenario(windows=2, seed=23)
+    scenario.configure(scenario.record(2, fingers=1, frame_chip=FRAME - 2), 0)
+    for chip, frame_chip in ((100, 1), (200, FRAME), (300, 0xFFFF), (400, FRAME - 1)):
+        scenario.insert((0, chip), packet_words(encode_packet(scenario.record(3, fingers=1, frame_chip=frame_chip))))
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0)] + [status_word(STATUS_MALFORMED, 0, 3)] * 4
+    assert [(first, record.user) for first, record in result.records] == [(0, 2)]
+
+
+def test_load_code_zero_keeps_frame():
+    # load_code = 0 for a user that stays enabled ignores the packet's
+    # frame chip and code number, and the code still starts on chip 600
+    scenario = Scenario(windows=1, seed=29)
+    first = scenario.record(4, fingers=1, frame_chip=FRAME - 600, code_number=77, code=frame_state(77, FRAME - 600))
+    later = scenario.record(4, fingers=2, load_code=False, frame_chip=100, code_number=5)
+    state = UserState(4)
+    state.apply(first, 0)
+    code = state.code
+    state.apply(later, 1)
+    assert state.code is code and code.frame_starts(0, 2 * WINDOW) == [600]
+    assert (state.record.frame_chip, state.record.code_number, state.record.fingers) == (FRAME - 600, 77, 2)
+
+    # A user that was not enabled takes them from the packet
+    fresh = UserState(4)
+    fresh.apply(later, 1)
+    assert fresh.code.frame_starts(0, FRAME * 2)[0] == WINDOW + FRAME - 100
 
 
 # ------------------------------------------------------------------
@@ -297,7 +408,7 @@ def cancel_pair(canceller_class, delay):
 def first_user_signs(code):
     """Signs of the chips that user 0 subtracts, rows a0 I, a0 Q, a1 I, a1 Q."""
     chips = np.arange(WINDOW)
-    s_i, s_q = LongCode(*code, 0).values(0, WINDOW)
+    s_i, s_q = LongCode(*code, 0, 2, 0).values(0, WINDOW)
     a = 15 * dpdch_code(chips, 0)
     b = 15
     u_i = s_i * a - s_q * b
