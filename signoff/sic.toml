@@ -170,6 +170,6 @@ plusargs = [
     "+test=malformed +case=one_word_packet",
     "+test=reconfig +case=framing_first",
     "+test=offsets +case=state_capture",
-    "+test=reconfig +case=frame_restart",
+    "+test=workload +case=frame_restart",
     "+test=offsets +case=frame_edges",
 ]
