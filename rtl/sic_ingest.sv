@@ -180,8 +180,10 @@ module sic_ingest
     assign needs_slot    = synced & (in_chip == 9'd0);
 
     // A fault before chip 127 leaves the kept window without its
-    // look-ahead, so that window is abandoned and reported first.
-    assign drop_kept     = ~cut_packet & is_sample & framing_error & kept_pending;
+    // look-ahead, so that window is abandoned and reported first. A
+    // faulty chip 127 is still written and completes the look-ahead.
+    assign drop_kept     = ~cut_packet & is_sample & framing_error & kept_pending
+                         & (in_chip < 9'(LOOKAHEAD - 1));
 
     // The packet pending for the user applies from query_window. Its
     // pending time ends once that window, or for an abandoned one the
