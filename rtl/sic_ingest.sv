@@ -164,6 +164,7 @@ module sic_ingest
     logic packet_end;
     logic packet_short;
     logic packet_long;
+    logic packet_single;
 
     assign sample_free = ~sample_valid | sample_ready;
     assign cfg_free    = ~cfg_valid | cfg_ready;
@@ -204,6 +205,10 @@ module sic_ingest
     assign packet_short = head_last & ~packet_end;
     assign packet_long  = packet_end & ~head_last;
 
+    // A first word with in_last is a packet cut after word 0. It opens
+    // no packet, so the words after it are dropped.
+    assign packet_single = is_config & head_first & head_last & ~in_packet;
+
     // Resources that the head word needs, and whether it is taken
     logic take;
     logic report;
@@ -227,7 +232,10 @@ module sic_ingest
                 report_code = ST_FRAMING;
             end
         end else if (is_config) begin
-            if (head_first) begin
+            if (packet_single) begin
+                take   = status_free;
+                report = status_free;
+            end else if (head_first) begin
                 take = ~start_wait;
             end else if (!in_packet) begin
                 take = 1'b1;
@@ -357,7 +365,7 @@ module sic_ingest
                 in_packet <= 1'b0;
             end else if (take && is_config) begin
                 if (head_first) begin
-                    in_packet  <= 1'b1;
+                    in_packet  <= ~head_last;
                     word_count <= 4'd1;
                 end else if (in_packet) begin
                     word_count <= word_count + 4'd1;
@@ -520,7 +528,8 @@ module sic_ingest
     always_ff @(posedge clk) begin
         if (status_free && report) begin
             status_code   <= report_code;
-            status_user   <= (report_code == ST_FRAMING) ? USER_W'(0) : packet_user;
+            status_user   <= (report_code == ST_FRAMING) ? USER_W'(0)
+                           : packet_single ? head_data[12:8] : packet_user;
             status_window <= drop_kept ? kept_window : in_window;
         end
     end
