@@ -92,7 +92,9 @@ window n + 2, and window n - 1, final once window n has been processed, is sent 
 after its window has been sent. A window is processed once its last chip and the first 128 chips of the next window
 have arrived, because finger delays run from 0 to 127 chips. A framing fault in the next window abandons the window
 only when it comes before chip 127. A faulty chip 127 is still written and completes the look-ahead, and it also
-ends the pending time of the packets that apply from the window.
+ends the pending time of the packets that apply from the window. The last window processed before a framing fault
+is final as soon as it has been processed. The scheduler marks each fault against the last window made ready before
+it, so a window made ready after the fault still waits for the window after it.
 
 Each user has a select bit naming the user-state copy that holds its current record. A configuration packet writes
 the whole record into the other copy, and the select bit flips when the scheduler starts the window from which the

@@ -94,11 +94,17 @@ module sic_scheduler
     // Ready windows queue up by number, since abandoned windows leave
     // gaps. The symbol store pair alternates with every processed window.
     logic [WIN_W-1:0] ready_queue [4];
+    logic [3:0]       ready_gap;
     logic [2:0]       ready_count;
+    logic [2:0]       ready_left;
     logic [1:0]       pairs_free;
     logic             has_previous;
     logic             has_last;
-    logic             gap_seen;
+    logic             window_gapped;
+    logic             last_gapped;
+    logic             gap_queued;
+    logic             gap_current;
+    logic             gap_last;
     logic             flush;
     logic [WIN_W-1:0] window;
     logic [WIN_W-1:0] last_window;
@@ -116,10 +122,17 @@ module sic_scheduler
     assign window_end   = (state == S_END) & ~comb_busy & ~writes_pending;
 
     // No window after a gap reaches back into the last window processed
-    // before it, so that window is final once every window made ready
-    // ahead of the gap is done. Waiting for the next window instead
-    // would hold its slot, which a window after the gap may need.
-    assign flush = (state == S_IDLE) & gap_seen & (ready_count == 3'd0);
+    // before it, so that window is final once it has been processed.
+    // Waiting for the next window instead would hold its slot, which a
+    // window after the gap may need. Each gap marks the last window made
+    // ready before it, which may still be queued, in process or done, and
+    // a window made ready in the cycle of a gap comes before it.
+    assign ready_left  = ready_count - 3'(window_start);
+    assign gap_queued  = window_gap & ~window_ready & (ready_left != 3'd0);
+    assign gap_current = window_gap & ~window_ready & (ready_left == 3'd0) & (window_start | (state != S_IDLE));
+    assign gap_last    = window_gap & ~window_ready & (ready_left == 3'd0) & ~window_start & (state == S_IDLE);
+
+    assign flush = (state == S_IDLE) & last_gapped;
 
     always_comb begin
         enabled_prev_next = enabled_prev;
@@ -132,21 +145,23 @@ module sic_scheduler
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ready_count  <= '0;
-            pairs_free   <= 2'd2;
-            pair         <= 1'b0;
-            has_previous <= 1'b0;
-            has_last     <= 1'b0;
-            gap_seen     <= 1'b0;
-            enabled_prev <= '0;
+            ready_count   <= '0;
+            pairs_free    <= 2'd2;
+            pair          <= 1'b0;
+            has_previous  <= 1'b0;
+            has_last      <= 1'b0;
+            window_gapped <= 1'b0;
+            last_gapped   <= 1'b0;
+            enabled_prev  <= '0;
         end else if (clear) begin
-            ready_count  <= '0;
-            pairs_free   <= 2'd2;
-            pair         <= 1'b0;
-            has_previous <= 1'b0;
-            has_last     <= 1'b0;
-            gap_seen     <= 1'b0;
-            enabled_prev <= '0;
+            ready_count   <= '0;
+            pairs_free    <= 2'd2;
+            pair          <= 1'b0;
+            has_previous  <= 1'b0;
+            has_last      <= 1'b0;
+            window_gapped <= 1'b0;
+            last_gapped   <= 1'b0;
+            enabled_prev  <= '0;
         end else begin
             ready_count  <= ready_count + 3'(window_ready) - 3'(window_start);
             pairs_free   <= pairs_free + 2'(pair_free) - 2'(window_start);
@@ -159,10 +174,19 @@ module sic_scheduler
             if (flush) begin
                 has_previous <= 1'b0;
             end
-            if (window_gap) begin
-                gap_seen <= 1'b1;
+
+            // gap marks of the window in process and the last one done
+            if (window_start) begin
+                window_gapped <= ready_gap[0] | gap_current;
+            end else if (gap_current) begin
+                window_gapped <= 1'b1;
+            end
+            if (window_end) begin
+                last_gapped <= window_gapped | gap_current;
             end else if (flush) begin
-                gap_seen <= 1'b0;
+                last_gapped <= 1'b0;
+            end else if (gap_last) begin
+                last_gapped <= 1'b1;
             end
         end
     end
@@ -176,10 +200,14 @@ module sic_scheduler
             window <= ready_queue[0];
             for (int i = 0; i < 3; i++) begin
                 ready_queue[i] <= ready_queue[i+1];
+                ready_gap[i]   <= ready_gap[i+1];
             end
         end
         if (window_ready) begin
             ready_queue[ready_tail] <= ready_window;
+            ready_gap[ready_tail]   <= window_gap;
+        end else if (gap_queued) begin
+            ready_gap[2'(ready_left - 3'd1)] <= 1'b1;
         end
         if (window_end) begin
             previous    <= window[1:0];
