@@ -216,8 +216,9 @@ module sic_scheduler
     end
 
     // A window that does not follow the last one processed comes after
-    // an abandoned window, and starts every user afresh.
-    assign restart        = has_last & (window != last_window + WIN_W'(1));
+    // an abandoned window, and starts every user afresh. Before the first
+    // window processed, any window but 0 follows an abandoned one.
+    assign restart        = has_last ? (window != last_window + WIN_W'(1)) : (window != WIN_W'(0));
     assign window_slot    = window[1:0];
     assign commit         = state == S_COMMIT;
     assign commit_window  = window;
