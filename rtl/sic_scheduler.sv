@@ -1041,8 +1041,10 @@ module sic_scheduler
         (job_start && job_cancel) |-> dec_ready)
         else $error("scheduler: cancel job of slot %0d before its decisions", job_slot);
 
+    // A capture may replace the data of a running state write in the
+    // cycle that write lands, never earlier.
     a_pending: assert property (@(posedge clk) disable iff (clear)
-        !(pend_b_valid && running && !run_cancel && run_first && run_head && (|lane_capture)))
+        pend_b_valid |-> (us_we[1] && us_addr[ADDR_W +: ADDR_W] == {3'(RUN_WORD), pend_b_user}))
         else $error("scheduler: running state write of user %0d overtaken", pend_b_user);
 
 endmodule
