@@ -196,7 +196,8 @@ module sic_ingest
     assign start_bad   = (head_data[3:0] != 4'h1) | (head_data[12:8] >= USER_W'(USERS));
     assign start_wait  = ~start_bad & query_pending & period_over;
 
-    assign word_bad     = (word_count == 4'd1) & (head_data[26:24] > 3'd5);
+    assign word_bad     = ((word_count == 4'd1) & (head_data[26:24] > 3'd5))
+                        | ((word_count == 4'd2) & (head_data[16] | (head_data[31:16] >= 16'(FRAME_CHIPS))));
     assign word_write   = word_count[0] | (word_count == 4'd12);
     assign packet_end   = word_count == 4'(PACKET_WORDS - 1);
     assign packet_short = head_last & ~packet_end;
