@@ -5,7 +5,7 @@
 module sic
     import sic_pkg::ADDR_W, sic_pkg::WORD_W, sic_pkg::UWORD_W, sic_pkg::USER_W, sic_pkg::WIN_W,
            sic_pkg::USERS, sic_pkg::BANKS, sic_pkg::STATE_W, sic_pkg::PRE_W, sic_pkg::SUM_W,
-           sic_pkg::INDEX_W, sic_pkg::SLOT_W;
+           sic_pkg::INDEX_W, sic_pkg::SLOT_W, sic_pkg::NUMBER_W;
 #(
     parameter int LANES = sic_pkg::LANES
 ) (
@@ -142,6 +142,8 @@ module sic
     logic [1:0]                window_slot;
     logic [LANES-1:0]          state_load;
     logic [STATE_W-1:0]        state_next;
+    logic [LANES-1:0]          code_restart;
+    logic [NUMBER_W-1:0]       code_number;
     logic [LANES*STATE_W-1:0]  lane_state;
     logic [LANES-1:0]          lane_capture;
     logic [LANES-1:0]          lane_idle;
@@ -411,6 +413,8 @@ module sic
         .window_slot     (window_slot),
         .state_load      (state_load),
         .state_next      (state_next),
+        .code_restart    (code_restart),
+        .code_number     (code_number),
         .lane_state      (lane_state),
         .lane_capture    (lane_capture),
         .lane_idle       (lane_idle),
@@ -441,6 +445,8 @@ module sic
             .scan_en      (scan_en),
             .state_load   (state_load[l]),
             .state_next   (state_next),
+            .code_restart (code_restart[l]),
+            .code_number  (code_number),
             .job_start    (job_start),
             .job_cancel   (job_cancel),
             .job_first    (job_first),

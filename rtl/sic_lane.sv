@@ -13,9 +13,11 @@ module sic_lane
     input  logic                  clear,
     input  logic                  scan_en,
 
-    // code state of the next job
+    // code state of the next job, and the frame start of the running one
     input  logic                  state_load,
     input  logic [STATE_W-1:0]    state_next,
+    input  logic                  code_restart,
+    input  logic [NUMBER_W-1:0]   code_number,
 
     // job, taken by every lane on the same edge
     input  logic                  job_start,
@@ -228,7 +230,8 @@ module sic_lane
 
     // Scrambling code of the chip held in the state registers. An odd
     // chip takes c2 of the even chip before it, which is the state
-    // shifted by one place.
+    // shifted by one place. A frame start, where code_restart loads the
+    // frame's first state, is always an even chip, so this holds there too.
     assign c1  = code[0] ^ code[CODE_W];
     assign c2  = parity ? (code[3] ^ code[6] ^ code[17] ^ code[CODE_W+3] ^ code[CODE_W+5] ^ code[CODE_W+16])
                         : (code[4] ^ code[7] ^ code[18] ^ code[CODE_W+4] ^ code[CODE_W+6] ^ code[CODE_W+17]);
@@ -282,7 +285,7 @@ module sic_lane
             pointer  <= pointer + CHIP_W'(1);
             position <= position + 8'd1;
             parity   <= ~parity;
-            code     <= advance(code, 1);
+            code     <= code_restart ? frame_start(code_number) : advance(code, 1);
             if (data_boundary) begin
                 dec_d  <= dec_d >> 1;
                 part_d <= part_d + PART_W'(1);

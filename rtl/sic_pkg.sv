@@ -28,6 +28,8 @@ package sic_pkg;
     localparam int LANE_W    = 3;
     localparam int CODE_W    = 25;    // one scrambling register
     localparam int STATE_W   = 2 * CODE_W;
+    localparam int NUMBER_W  = 24;    // long code number
+    localparam int FRAME_W   = 16;    // chip of a radio frame
     localparam int CORR_W    = 18;    // despread sum over 256 chips
     localparam int TAP_W     = 8;
     localparam int PROD_W    = 26;    // tap times despread sum
@@ -81,11 +83,30 @@ package sic_pkg;
     endfunction
 
     // ==============================================================
+    // Radio frames
+    // ==============================================================
+    // A frame of 38,400 chips is 75 windows. At its first chip the code
+    // state is x = {1, number} and y = {0, 24 ones}.
+    localparam int FRAME_CHIPS   = 38400;
+    localparam int FRAME_WINDOWS = FRAME_CHIPS / WINDOW;
+
+    function automatic logic [STATE_W-1:0] frame_start(input logic [NUMBER_W-1:0] number);
+        return {1'b0, {NUMBER_W{1'b1}}, 1'b1, number};
+    endfunction
+
+    // ==============================================================
     // User state layout
     // ==============================================================
     // Word k of user u sits at address {k, u}. Words 0 to 6 hold the
     // host record as pairs of packet words; word 7 holds running state.
     localparam int RUN_WORD  = 7;
+
+    // The epoch word of a user keeps its code number and frame chip
+    // across records that keep the code. It takes an address that no
+    // user reaches, slots 24 to 31 of words 0 to 2 of memory 0.
+    function automatic logic [ADDR_W-1:0] epoch_address(input logic [USER_W-1:0] user);
+        return {1'b0, user[4:3], 2'b11, user[2:0]};
+    endfunction
 
     // ==============================================================
     // Status codes

@@ -49,6 +49,8 @@ module sic_scheduler
     output logic [1:0]               window_slot,
     output logic [LANES-1:0]         state_load,
     output logic [STATE_W-1:0]       state_next,
+    output logic [LANES-1:0]         code_restart,
+    output logic [NUMBER_W-1:0]      code_number,
     input  logic [LANES*STATE_W-1:0] lane_state,
     input  logic [LANES-1:0]         lane_capture,
     input  logic [LANES-1:0]         lane_idle,
@@ -467,14 +469,17 @@ module sic_scheduler
     // Job preparation
     // ==============================================================
     // The next job is prepared while the present one runs: its record
-    // words are read (header, running words, slot offset and x, y and
-    // delay 0, then the finger's delay and tap), and the code state at
-    // each lane's first chip is formed by a jump of R chips a cycle.
+    // words are read (header, running words, the finger's delay and tap,
+    // then the code fields), and the code state at each lane's first
+    // chip is formed by a jump of R chips a cycle. Where the user's
+    // frame starts in the job, the lanes from there on take states
+    // stepped from the frame's first state instead.
     typedef enum logic [2:0] {
         P_IDLE,
         P_READ,
         P_WAIT,
         P_JUMP,
+        P_STEP,
         P_READY
     } prep_t;
 
@@ -486,6 +491,7 @@ module sic_scheduler
     logic                read_go;
     logic [1:0]          read_mem;
     logic [2:0]          read_word;
+    logic [ADDR_W-1:0]   read_addr;
     logic                user_mem;
     logic [1:0]          ret_valid;
     logic [2:0]          ret_item [2];
@@ -499,11 +505,14 @@ module sic_scheduler
     logic [2:0]          head_sf;
     logic [STATE_W-1:0]  run_state_a;
     logic [STATE_W-1:0]  run_state_b;
+    logic [6:0]          run_frame_window;
     logic [7:0]          run_phase;
     logic [2:0]          run_sf;
     logic [7:0]          record_phase;
     logic [CODE_W-1:0]   record_x;
     logic [CODE_W-1:0]   record_y;
+    logic [FRAME_W-1:0]  frame;
+    logic [NUMBER_W-1:0] number;
     logic [STATE_W-1:0]  jump;
     logic [STATE_W-1:0]  jump_next;
     logic [WORD_W-1:0]   job_tap;
@@ -513,21 +522,30 @@ module sic_scheduler
     logic                capture_wait;
     logic                pend_a_valid;
     logic                pend_b_valid;
+    logic                epoch_write;
 
     assign user_mem  = sel_all[prep_user];
-    assign item_last = item == 3'd5;
+    assign item_last = (item == 3'd5) | ((item == 3'd4) & ~head_first);
 
-    // Items: 0 header, 1 both running words, 2 slot offset and x,
-    // 3 y and delay 0, 4 delay of the finger, 5 tap of the finger.
+    // Items: 0 header, 1 both running words, 2 delay of the finger,
+    // 3 tap of the finger, 4 slot offset, frame chip and x, 5 y and code
+    // number. A user past its first window reads its epoch word as item
+    // 4 and stops there. The header has returned by then.
     always_comb begin
         case (item)
             3'd0:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd0; end
             3'd1:    begin read_mem = 2'b11;                    read_word = 3'(RUN_WORD); end
-            3'd2:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd1; end
-            3'd3:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2; end
-            3'd4:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2 + 3'(prep_finger); end
-            default: begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd3 + 3'(prep_finger); end
+            3'd2:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2 + 3'(prep_finger); end
+            3'd3:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd3 + 3'(prep_finger); end
+            3'd4:    begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd1; end
+            default: begin read_mem = user_mem ? 2'b10 : 2'b01; read_word = 3'd2; end
         endcase
+        if (item == 3'd4 && !head_first) begin
+            read_mem  = 2'b01;
+            read_addr = epoch_address(prep_user);
+        end else begin
+            read_addr = {read_word, prep_user};
+        end
     end
 
     // A cancel job of a user in its first window reads the state that
@@ -536,7 +554,7 @@ module sic_scheduler
 
     // Writes of running states come first, a read waits for its memory.
     assign read_go = (prep == P_READ) & ~capture_wait
-                   & ~(read_mem[0] & pend_a_valid) & ~(read_mem[1] & pend_b_valid);
+                   & ~(read_mem[0] & (pend_a_valid | epoch_write)) & ~(read_mem[1] & pend_b_valid);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -559,7 +577,8 @@ module sic_scheduler
 
     // Returned words. A fresh record that loads its code, or that
     // enables a user who was off, opens a new epoch with the code,
-    // offset and spreading factor of the packet.
+    // offset, spreading factor, frame chip and code number of the
+    // packet. The epoch word holds the last two at the record's places.
     always_ff @(posedge clk) begin
         if (ret_valid[1]) begin
             case (ret_item[1])
@@ -570,23 +589,27 @@ module sic_scheduler
                     head_sf    <= ret_word[58:56];
                 end
                 3'd1: begin
-                    run_state_a <= ret_run_a[STATE_W-1:0];
-                    run_phase   <= ret_run_a[57:50];
-                    run_sf      <= ret_run_a[60:58];
-                    run_state_b <= ret_run_b[STATE_W-1:0];
+                    run_state_a      <= ret_run_a[STATE_W-1:0];
+                    run_phase        <= ret_run_a[57:50];
+                    run_sf           <= ret_run_a[60:58];
+                    run_state_b      <= ret_run_b[STATE_W-1:0];
+                    run_frame_window <= ret_run_b[56:50];
                 end
                 3'd2: begin
-                    record_phase <= ret_word[7:0];
-                    record_x     <= ret_word[56:32];
-                end
-                3'd3: begin
-                    record_y <= ret_word[CODE_W-1:0];
-                end
-                3'd4: begin
                     job_delay <= ret_word[38:32];
                 end
-                default: begin
+                3'd3: begin
                     job_tap <= ret_word[WORD_W-1:0];
+                end
+                3'd4: begin
+                    record_phase <= ret_word[7:0];
+                    record_x     <= ret_word[56:32];
+                    frame        <= ret_word[31:16];
+                    number       <= ret_word[63:40];
+                end
+                default: begin
+                    record_y <= ret_word[CODE_W-1:0];
+                    number   <= ret_word[63:40];
                 end
             endcase
         end
@@ -615,11 +638,90 @@ module sic_scheduler
 
     assign job_limit = (head_first && job_phase != 8'd0) ? 10'd256 : 10'd512;
 
+    // ==============================================================
+    // Frame start in the job
+    // ==============================================================
+    // The job's first chip lies job_frame chips (-255 to 765) after the
+    // start of window frame_window of the user's frame. The frame starts
+    // in the job where its chip passes 38,400 within the job's 512 chips,
+    // or on the job's first chip. The first chip of a record takes the
+    // record's state, also at frame chip 0, so it is no restart.
+    logic [6:0]          frame_window;
+    logic signed [10:0]  job_frame;
+    logic [6:0]          job_window;
+    logic [8:0]          boundary_chip;
+    logic                boundary;
+    logic [LANE_W_S-1:0] boundary_lanes;
+    logic [T_W-1:0]      boundary_steps;
+    logic [T_W-1:0]      boundary_offset;
+
+    assign frame_window  = head_first ? frame[15:9] : run_frame_window;
+    assign job_frame     = 11'(frame[8:0]) + 11'($signed(job_base));
+    assign boundary_chip = 9'd0 - job_frame[8:0];
+
+    always_comb begin
+        case (job_frame[10:9])
+            2'b11:   job_window = (frame_window == 7'd0) ? 7'(FRAME_WINDOWS - 1) : frame_window - 7'd1;
+            2'b01:   job_window = (frame_window == 7'(FRAME_WINDOWS - 1)) ? 7'd0 : frame_window + 7'd1;
+            default: job_window = frame_window;
+        endcase
+    end
+
+    assign boundary = ((job_frame[8:0] == 9'd0) ? (job_window == 7'd0) : (job_window == 7'(FRAME_WINDOWS - 1)))
+                    & ~(head_first & (job_frame == 11'sd0));
+
+    // Lanes that start before the frame start, the chips from there to
+    // the next lane's first chip, and the chip before it in its lane
+    always_comb begin
+        boundary_lanes  = '0;
+        boundary_steps  = '0;
+        boundary_offset = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (10'(l * RANGE) < 10'(boundary_chip)) begin
+                boundary_lanes  = LANE_W_S'(l + 1);
+                boundary_steps  = T_W'(10'((l + 1) * RANGE) - 10'(boundary_chip));
+                boundary_offset = T_W'(10'(boundary_chip) - 10'(l * RANGE) - 10'd1);
+            end
+        end
+    end
+
+    // The chain takes the frame's first state at the first lane that
+    // starts at or after the frame start, stepped on to that lane's
+    // first chip. The lane before it restarts the code itself.
+    logic                restart_chain;
+    logic [LANE_W_S-1:0] restart_lanes;
+    logic [T_W-1:0]      restart_steps;
+    logic                restart_inside;
+    logic [T_W-1:0]      restart_offset;
+    logic                divert;
+
+    assign divert = (prep == P_JUMP) & restart_chain & (jump_lane == restart_lanes);
+
+    always_ff @(posedge clk) begin
+        if (prep == P_WAIT && !(|ret_valid)) begin
+            restart_chain  <= boundary & (boundary_lanes != LANE_W_S'(LANES));
+            restart_lanes  <= boundary_lanes;
+            restart_steps  <= boundary_steps;
+            restart_inside <= boundary & (boundary_lanes != '0);
+            restart_offset <= boundary_offset;
+        end else if (divert) begin
+            restart_chain <= 1'b0;
+        end else if (prep == P_STEP) begin
+            if (restart_steps >= T_W'(16)) begin
+                restart_steps <= restart_steps - T_W'(16);
+            end else if (restart_steps >= T_W'(4)) begin
+                restart_steps <= restart_steps - T_W'(4);
+            end else if (restart_steps != '0) begin
+                restart_steps <= restart_steps - T_W'(1);
+            end
+        end
+    end
+
     assign state_next = jump;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            state_load[l] = (prep == P_JUMP) & (jump_lane == LANE_W_S'(l));
+            state_load[l] = (prep == P_JUMP) & ~divert & (jump_lane == LANE_W_S'(l));
         end
     end
 
@@ -655,9 +757,18 @@ module sic_scheduler
                 end
             end
             P_JUMP: begin
-                jump_lane_next = jump_lane + LANE_W_S'(1);
-                if (jump_lane == LANE_W_S'(LANES - 1)) begin
-                    prep_next = P_READY;
+                if (divert) begin
+                    prep_next = P_STEP;
+                end else begin
+                    jump_lane_next = jump_lane + LANE_W_S'(1);
+                    if (jump_lane == LANE_W_S'(LANES - 1)) begin
+                        prep_next = P_READY;
+                    end
+                end
+            end
+            P_STEP: begin
+                if (restart_steps == '0) begin
+                    prep_next = P_JUMP;
                 end
             end
             P_READY: begin
@@ -687,12 +798,23 @@ module sic_scheduler
         end
     end
 
+    // Steps of 16, 4 and 1 chips keep each to one level of XOR gates.
     always_comb begin
         jump_next = jump;
         if (prep == P_WAIT) begin
             jump_next = start_state;
+        end else if (divert) begin
+            jump_next = frame_start(number);
         end else if (prep == P_JUMP) begin
             jump_next = advance(jump, RANGE);
+        end else if (prep == P_STEP) begin
+            if (restart_steps >= T_W'(16)) begin
+                jump_next = advance(jump, 16);
+            end else if (restart_steps >= T_W'(4)) begin
+                jump_next = advance(jump, 4);
+            end else if (restart_steps != '0) begin
+                jump_next = advance(jump, 1);
+            end
         end
     end
 
@@ -784,6 +906,13 @@ module sic_scheduler
     logic [SLOT_W-1:0]   run_slot;
     logic [7:0]          run_job_phase;
     logic [2:0]          run_job_sf;
+    logic [6:0]          run_job_window;
+    logic [6:0]          next_window;
+    logic [7:0]          run_job_frame;
+    logic [NUMBER_W-1:0] run_job_number;
+    logic                run_restart;
+    logic [LANE_W_S-1:0] run_restart_lane;
+    logic [T_W-1:0]      run_restart_offset;
     logic [STATE_W-1:0]  captured_state;
     logic [STATE_W-1:0]  cancel_state;
     logic [STATE_W-1:0]  last_state;
@@ -840,15 +969,30 @@ module sic_scheduler
         end
     end
 
+    // Running word b also holds the user's window of its frame, which
+    // counts on at the end of each window.
+    assign next_window = (run_job_window == 7'(FRAME_WINDOWS - 1)) ? 7'd0 : run_job_window + 7'd1;
+
     always_comb begin
         pend_b_user_next = pend_b_user;
         pend_b_data_next = pend_b_data;
         if (job_end && run_cancel && run_tail) begin
             pend_b_user_next = run_user;
-            pend_b_data_next = {14'd0, (run_first && run_job_phase != 8'd0) ? cancel_state : last_state};
+            pend_b_data_next = {7'd0, next_window, (run_first && run_job_phase != 8'd0) ? cancel_state : last_state};
         end else if (running && !run_cancel && run_first && run_head && (|lane_capture)) begin
             pend_b_user_next = run_user;
-            pend_b_data_next = {14'd0, captured_state};
+            pend_b_data_next = {7'd0, run_job_window, captured_state};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (job_start) begin
+            run_job_window     <= frame_window;
+            run_job_frame      <= frame[8:1];
+            run_job_number     <= number;
+            run_restart        <= restart_inside;
+            run_restart_lane   <= restart_lanes - LANE_W_S'(1);
+            run_restart_offset <= restart_offset;
         end
     end
 
@@ -862,6 +1006,24 @@ module sic_scheduler
     end
 
     assign writes_pending = pend_a_valid | pend_b_valid;
+
+    // The first window of an epoch writes the epoch word, once its last
+    // despread job ends.
+    assign epoch_write = job_end & ~run_cancel & run_tail & run_first;
+
+    // ==============================================================
+    // Frame start on the lanes
+    // ==============================================================
+    // Every lane counts the same chips of a job, so the chip before the
+    // frame start is found here and the lane that holds it is told.
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            code_restart[l] = running & run_restart & (run_restart_lane == LANE_W_S'(l))
+                            & (job_cycle == run_restart_offset);
+        end
+    end
+
+    assign code_number = run_job_number;
 
     // ==============================================================
     // Tap and products beside the chips
@@ -937,9 +1099,14 @@ module sic_scheduler
                 us_we[0]               = 1'b1;
                 us_addr[0 +: ADDR_W]   = {3'(RUN_WORD), pend_a_user};
                 us_wdata[0 +: UWORD_W] = pend_a_data;
+            end else if (epoch_write) begin
+                us_en[0]               = 1'b1;
+                us_we[0]               = 1'b1;
+                us_addr[0 +: ADDR_W]   = epoch_address(run_user);
+                us_wdata[0 +: UWORD_W] = {run_job_number, 15'd0, run_job_frame, 17'd0};
             end else if (read_go && read_mem[0]) begin
                 us_en[0]             = 1'b1;
-                us_addr[0 +: ADDR_W] = {read_word, prep_user};
+                us_addr[0 +: ADDR_W] = read_addr;
             end
             if (pend_b_valid) begin
                 us_en[1]                     = 1'b1;
@@ -948,7 +1115,7 @@ module sic_scheduler
                 us_wdata[UWORD_W +: UWORD_W] = pend_b_data;
             end else if (read_go && read_mem[1]) begin
                 us_en[1]                  = 1'b1;
-                us_addr[ADDR_W +: ADDR_W] = {read_word, prep_user};
+                us_addr[ADDR_W +: ADDR_W] = read_addr;
             end
         end
     end
