@@ -78,7 +78,7 @@ Memory         Macro                             Count  Size (um)         Use
 Residual       RM_IHPSG13_2P_256x32_c2_bm_bist   8      702.83 x 136.97   chip c of window slot s in bank c mod 8,
                                                                           address 64 s + c div 8
 Symbol store   RM_IHPSG13_1P_256x32_c2_bm_bist   4      416.64 x 118.78   one pair per window parity
-User state     RM_IHPSG13_1P_256x64_c2_bm_bist   2      784.48 x 118.78   12 words per user, 20 users
+User state     RM_IHPSG13_1P_256x64_c2_bm_bist   2      784.48 x 118.78   records, running and epoch words of 20 users
 =============  ================================  =====  ================  ============================================
 
 The macros hold 1.154 mm2. Every signal pin lies on the macro's south edge, and the macros block Metal1 to Metal4. At
@@ -94,8 +94,26 @@ have arrived, because finger delays run from 0 to 127 chips.
 
 Each user has a select bit naming the user-state copy that holds its current record. A configuration packet writes
 the whole record into the other copy, and the select bit flips when the scheduler starts the window from which the
-packet applies. The running code states (at the window start and at the first undecided DPCCH boundary) are hardware
-fields written into the selected copy.
+packet applies. The scheduler keeps the running fields at addresses that no packet writes, so that a record with
+load_code = 0 keeps them across the flip. The words of user u are listed below.
+
+==========  ==============  ======================  ========================================================
+Word        Memory          Address                 Contents
+==========  ==============  ======================  ========================================================
+Record k    selected copy   32 k + u, k = 0 to 6    packet words 2k (bits 31:0) and 2k + 1 (bits 63:32)
+Running a   0               224 + u                 code state at the next window start (49:0), slot phase
+                                                    (57:50), sf_sel (60:58)
+Running b   1               224 + u                 code state at the next cancel start (49:0), window of the
+                                                    frame (56:50)
+Epoch       0               32 (u div 8) + 24       code number (63:40), frame chip modulo 512 (31:16)
+                            + u mod 8
+==========  ==============  ======================  ========================================================
+
+Users take slots 0 to 19 of each word, so the epoch words lie in slots 24 to 31 of words 0 to 2. Running word a is
+written when a user's last despread job of a window ends, and running word b when its last cancel job ends, or in a
+first window when its despread reaches the first DPCCH boundary. The epoch word is written when the last despread
+job of a user's first window ends. The window of the frame counts up by one with every window and from 74 back to 0,
+so that with the frame chip modulo 512 it gives the user's frame chip at every window start.
 
 A symbol-store pair holds one window's soft symbols and the partial sums of the symbols that straddle its end. At
 SF 8 a user has 64 DPDCH soft symbols of 8 bits (16 words), one word of DPCCH soft symbols and two words of partial
@@ -153,14 +171,36 @@ window the lanes drop the chips from every sum.
 
 Job preparation. While a job runs, the scheduler prepares the next one from the user records, which it reads during
 the steps of the group before, or for the first group during the ranking: delay, taps, gains, spreading factor and
-slot phase, and the code state at each lane's first chip. The user record holds the code states at the window start
-and at the first undecided DPCCH boundary, as in section 3. A jump unit advances a code state by R chips in one cycle
-with a fixed matrix over GF(2) and gives the L lane states of a step in L - 1 cycles. The states for the next window
+slot phase, and the code state at each lane's first chip. It reads the header, both running words, the finger's
+delay and tap, and then the code fields: in a first window the record's slot offset, frame chip, code state and code
+number, otherwise the epoch word. The running words hold the code states at the window start and at the first
+undecided DPCCH boundary (section 3). A jump unit advances a code state by R chips in one cycle with a fixed matrix
+over GF(2) and gives the L lane states of a step in L - 1 cycles. The states for the next window
 are taken from the lanes whose ranges reach those chips: the last lane ends on the next window start, and the lane
 that holds chip 256 of a first window's cancel step gives the next cancel start. For a cancel job the scheduler also
 forms the eight regeneration products of the finger's tap and the user's gains in a shared multiplier. Each is a
 sum of two products, X or Y of the lanes, and lies within -3,840 .. 3,840 (held in 14 bits), so a regenerated chip
 part e lies within -120 .. 120 and r - e within -248 .. 247 (9 bits) before the residual saturates. Each lane takes its next job from a shadow register at the job boundary.
+
+Frame starts. A user's long code starts afresh at every chip whose frame chip is 0 (interface specification, section
+4.1). A frame of 38,400 chips is 75 windows, so a user's frames start on the same chip of every 75th window. For each
+job the scheduler takes the window of the frame, the frame chip modulo 512 and the job's first chip, which lies up to
+255 chips before the window start in a cancel step, and finds whether a frame starts among the job's 512 chips, and
+at which chip k of the job. The first chip of a record keeps the record's code state, also at frame chip 0. The jump
+unit loads the lanes that start before chip k as before. At the first lane that starts at or after it, the unit takes
+the frame's first state, x = {1, N} and y = {0, 24 ones} for code number N, steps it on by the m = j R - k chips
+(0 to R - 1) up to that lane's first chip j R, and then goes on by R chips a lane. A step takes 16, 4 or 1 chips,
+each one level of XOR gates, so m takes at most 9 steps at 7 and 8 lanes and 10 at 6 lanes (m = 79). The lane whose
+range holds chip k loads the frame's first state on the chip before it. Every lane counts the same chips of a job, so
+the scheduler finds that chip and raises a one-cycle signal to that lane beside the code number, and each lane adds
+only a multiplexer at its state register. A frame starts on an even chip, so an odd chip never takes c2 across a
+frame start. The running states that the lanes leave for the next window follow the new frame.
+
+A job's preparation takes five or six reads, two cycles for the last word to return and L cycles of jumps, at most
+16 cycles at 8 lanes, plus any cycles in which its reads wait for writes. A frame start adds the steps and two cycles, at most
+27 cycles in all at any lane count, against the R cycles, 65 or more, of the job before. Only the cancel job of a group
+of one user with one finger is prepared after its despread job ends, so such a group can wait for it, by at most the
+12 cycles that a frame start adds, in the window where the frame starts.
 
 Combining. A lane's range covers the same user chips for every finger of a user, so its k-th symbol part is the same
 symbol for each finger. The lane weights every chip with the finger's tap before it despreads it: with
