@@ -644,8 +644,8 @@ module sic_scheduler
     // The job's first chip lies job_frame chips (-255 to 765) after the
     // start of window frame_window of the user's frame. The frame starts
     // in the job where its chip passes 38,400 within the job's 512 chips,
-    // or on the job's first chip. The first chip of a record takes the
-    // record's state, also at frame chip 0, so it is no restart.
+    // or on the job's first chip. A record's loaded state gives way there
+    // too when its frame chip is 0.
     logic [6:0]          frame_window;
     logic signed [10:0]  job_frame;
     logic [6:0]          job_window;
@@ -667,8 +667,7 @@ module sic_scheduler
         endcase
     end
 
-    assign boundary = ((job_frame[8:0] == 9'd0) ? (job_window == 7'd0) : (job_window == 7'(FRAME_WINDOWS - 1)))
-                    & ~(head_first & (job_frame == 11'sd0));
+    assign boundary = (job_frame[8:0] == 9'd0) ? (job_window == 7'd0) : (job_window == 7'(FRAME_WINDOWS - 1));
 
     // Lanes that start before the frame start, the chips from there to
     // the next lane's first chip, and the chip before it in its lane
