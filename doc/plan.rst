@@ -185,22 +185,22 @@ part e lies within -120 .. 120 and r - e within -248 .. 247 (9 bits) before the 
 Frame starts. A user's long code starts afresh at every chip whose frame chip is 0 (interface specification, section
 4.1). A frame of 38,400 chips is 75 windows, so a user's frames start on the same chip of every 75th window. For each
 job the scheduler takes the window of the frame, the frame chip modulo 512 and the job's first chip, which lies up to
-255 chips before the window start in a cancel step, and finds whether a frame starts among the job's 512 chips, and
-at which chip k of the job. The first chip of a record keeps the record's code state, also at frame chip 0. The jump
-unit loads the lanes that start before chip k as before. At the first lane that starts at or after it, the unit takes
-the frame's first state, x = {1, N} and y = {0, 24 ones} for code number N, steps it on by the m = j R - k chips
-(0 to R - 1) up to that lane's first chip j R, and then goes on by R chips a lane. A step takes 16, 4 or 1 chips,
-each one level of XOR gates, so m takes at most 9 steps at 7 and 8 lanes and 10 at 6 lanes (m = 79). The lane whose
-range holds chip k loads the frame's first state on the chip before it. Every lane counts the same chips of a job, so
-the scheduler finds that chip and raises a one-cycle signal to that lane beside the code number, and each lane adds
-only a multiplexer at its state register. A frame starts on an even chip, so an odd chip never takes c2 across a
-frame start. The running states that the lanes leave for the next window follow the new frame.
+255 chips before the window start in a cancel step, and finds whether a frame starts among the job's 512 chips, and at
+which chip k of the job. A frame that starts on the first chip of a record starts there as well, in place of the
+record's code state. The jump unit loads the lanes that start before chip k as before. At the first lane that starts at
+or after it, the unit takes the frame's first state, x = {1, N} and y = {0, 24 ones} for code number N, steps it on by
+the m = j R - k chips (0 to R - 1) up to that lane's first chip j R, and then goes on by R chips a lane. A step takes
+16, 4 or 1 chips, each one level of XOR gates, so m takes at most 9 steps at 7 and 8 lanes and 10 at 6 lanes (m = 79).
+The lane whose range holds chip k loads the frame's first state on the chip before it. Every lane counts the same chips
+of a job, so the scheduler finds that chip and raises a one-cycle signal to that lane beside the code number, and each
+lane adds only a multiplexer at its state register. A frame starts on an even chip, so an odd chip never takes c2
+across a frame start. The running states that the lanes leave for the next window follow the new frame.
 
-A job's preparation takes five or six reads, two cycles for the last word to return and L cycles of jumps, at most
-16 cycles at 8 lanes, plus any cycles in which its reads wait for writes. A frame start adds the steps and two cycles, at most
-27 cycles in all at any lane count, against the R cycles, 65 or more, of the job before. Only the cancel job of a group
-of one user with one finger is prepared after its despread job ends, so such a group can wait for it, by at most the
-12 cycles that a frame start adds, in the window where the frame starts.
+A job's preparation takes five or six reads, two cycles for the last word to return and L cycles of jumps, at most 16
+cycles at 8 lanes, plus any cycles in which its reads wait for writes. A frame start adds the steps and two cycles, at
+most 27 cycles in all at any lane count, against the R cycles, 65 or more, of the job before. Only the cancel job of a
+group of one user with one finger is prepared after its despread job ends, so such a group can wait for it, by at most
+the 12 cycles that a frame start adds, in the window where the frame starts.
 
 Combining. A lane's range covers the same user chips for every finger of a user, so its k-th symbol part is the same
 symbol for each finger. The lane weights every chip with the finger's tap before it despreads it: with
