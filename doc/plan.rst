@@ -108,7 +108,7 @@ Record k    selected copy   32 k + u, k = 0 to 6    packet words 2k (bits 31:0) 
 Running a   0               224 + u                 code state at the next window start (49:0), slot phase
                                                     (57:50), sf_sel (60:58)
 Running b   1               224 + u                 code state at the next cancel start (49:0), window of the
-                                                    frame (56:50)
+                                                    frame at the next window start (56:50)
 Epoch       0               32 (u div 8) + 24       code number (63:40), frame chip modulo 512 (31:16)
                             + u mod 8
 ==========  ==============  ======================  ========================================================
@@ -195,10 +195,13 @@ record's code state. The jump unit loads the lanes that start before chip k as b
 or after it, the unit takes the frame's first state, x = {1, N} and y = {0, 24 ones} for code number N, steps it on by
 the m = j R - k chips (0 to R - 1) up to that lane's first chip j R, and then goes on by R chips a lane. A step takes
 16, 4 or 1 chips, each one level of XOR gates, so m takes at most 9 steps at 7 and 8 lanes and 10 at 6 lanes (m = 79).
-The lane whose range holds chip k loads the frame's first state on the chip before it. Every lane counts the same chips
+A lane that starts on chip k takes that state from the jump unit, with m = 0. Where k lies inside a lane's range,
+after its first chip, that lane loads the frame's first state on the chip before k. Every lane counts the same chips
 of a job, so the scheduler finds that chip and raises a one-cycle signal to that lane beside the code number, and each
 lane adds only a multiplexer at its state register. A frame starts on an even chip, so an odd chip never takes c2
-across a frame start. The running states that the lanes leave for the next window follow the new frame.
+across a frame start. The running states that the lanes leave for the next window follow the new frame. A frame that
+starts on the chip after a step's last chip is found by the next job on its chip 0, so the running state left for
+that chip is not used.
 
 A job's preparation takes five or six reads, two cycles for the last word to return and L cycles of jumps, at most 16
 cycles at 8 lanes, plus any cycles in which its reads wait for writes. A frame start adds the steps and two cycles, at
@@ -215,8 +218,10 @@ later fingers add to. A range of R chips touches at most ceil((R - 1) / 8) + 1 D
 11 at 7, 12 at 6) and 2 DPCCH symbols. For each antenna P + Q and P - Q lie within 128 (abs(rI + rQ) +
 abs(rI - rQ)), at most 32,768 (at h = r = -128 - 128j), so a weighted chip of both antennas reaches 65,536 and
 needs 18 bits, a part of one finger over at most R chips 24 bits, and a part of four fingers 26 bits. A read of the
-part registers past the last part gives 0. Lanes 1, 3, 5 and 7 start on odd chips, where sQ takes c2 of the even
-chip before, which the code state at the lane's first chip also holds. After the user's last finger a DPDCH symbol
+part registers past the last part gives 0. A lane whose first chip is odd takes sQ there from c2 of the even chip
+before, which the code state at that chip also holds. In a despread step the odd lanes (1, 3, 5 and 7 at 8 lanes)
+start on odd chips. A cancel step starts on a chip of the slot phase's parity, so there the odd lanes start on odd
+chips at an even phase and the even lanes at an odd phase. After the user's last finger a DPDCH symbol
 within one range goes to the combiner at once, also one that starts on the range's first chip. The ranges are R
 chips apart with R odd, so no two lanes end a symbol in the same cycle. The walk takes a head part only where a range
 starts inside a symbol and a tail part only where it ends inside one. Four range-end registers a lane (head and tail
