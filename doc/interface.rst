@@ -202,7 +202,7 @@ The code is a segment of 38,400 chips that starts afresh at the beginning of eve
 user chip has a frame chip, its index within the user's frame. The record gives the frame chip F of the first chip of
 the window it applies from, and the frame chip advances by one every user chip and wraps from 38,399 to 0. At every
 user chip whose frame chip is 0, the code state is the frame-start state of the user's code number N: x(0) to x(23)
-are bits 0 to 23 of N, x(24) = 1, y(0) to y(23) are 1 and y(24) = 0. At the first chip of the window that the record
+are bits 0 to 23 of N, x(24) = 1, and y(0) to y(24) are all 1. At the first chip of the window that the record
 applies from, the code state is the loaded one, unless that chip starts a frame. At every other chip it is the state
 of the chip before, advanced by one chip. For user chip n, counted from the last frame start, or from the chip at
 which the state was loaded when no frame start lies between, the code bits are
