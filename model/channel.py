@@ -7,13 +7,40 @@ from dataclasses import dataclass, replace
 
 import numpy as np
 
-from sic_model import (CODE_MASK, FINGERS, LOOKAHEAD, PACKET_WORDS, WINDOW, DPCCH_SF,
-                       InputWord, LongCode, UserRecord, dpdch_code, encode_packet, pack_chip,
+from sic_model import (CODE_BITS, CODE_MASK, FINGERS, LOOKAHEAD, NUMBER_BITS, PACKET_WORDS, WINDOW, DPCCH_SF,
+                       CodeSequence, InputWord, LongCode, UserRecord, dpdch_code, encode_packet, pack_chip,
                        regenerate, sample)
 
 # A frame chip of 2 at the load puts the next frame start 38,398 chips
 # later, past the last window of every case that does not test it.
 DISTANT_FRAME_CHIP = 2
+
+
+# ------------------------------------------------------------------
+# Long code of the UE
+# ------------------------------------------------------------------
+# The UE's frame-start state is written here from TS 25.213, section
+# 4.3.2.2, apart from the model's, so that a case whose code restarts
+# checks the model against the standard.
+
+def ue_frame_start(number):
+    """x and y of frame chip 0: x(0) to x(23) the bits of N, x(24) = 1, y(0) to y(24) = 1."""
+    x = [number >> bit & 1 for bit in range(NUMBER_BITS)] + [1]
+    y = [1] * CODE_BITS
+    return sum(bit << index for index, bit in enumerate(x)), sum(bit << index for index, bit in enumerate(y))
+
+
+def host_state(number, frame_chip):
+    """x and y of a frame chip of code number N, as a host loads them."""
+    return CodeSequence(*ue_frame_start(number)).state(frame_chip)
+
+
+class UeCode(LongCode):
+    """Code that the UE sends: the loaded state up to its frame start, then the standard's frames."""
+
+    def __init__(self, x, y, origin, frame_chip, number):
+        super().__init__(x, y, origin, frame_chip, number)
+        self.frame = CodeSequence(*ue_frame_start(number))
 
 
 @dataclass(frozen=True)
@@ -152,7 +179,7 @@ class Scenario:
         if not record.enable:
             transmission = None
         elif record.load_code or previous is None:
-            code = LongCode(record.x, record.y, WINDOW * window, record.frame_chip, record.code_number)
+            code = UeCode(record.x, record.y, WINDOW * window, record.frame_chip, record.code_number)
             transmission = Transmission(record, code)
         else:
             kept = previous.record

@@ -9,11 +9,10 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import Scenario, packet_words
+from channel import Scenario, host_state, packet_words
 from sic_model import (DPCCH_SF, FRAME, LANES, LOOKAHEAD, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET,
                        STATUS_FRAMING, STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, LongCode, SCHEDULES,
-                       SicModel, decided_symbols, encode_packet, frame_state, parse_symbol_packets, sample,
-                       status_word)
+                       SicModel, decided_symbols, encode_packet, parse_symbol_packets, sample, status_word)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -733,7 +732,7 @@ def frame_restart():
     for window, at in ((1, (0, 256)), (76, (75, 300))):
         frame_chip = frame_chip_at(window, window - 1, 256)
         record = scenario.record(6, fingers=1, delays=[0], beta_d=5, beta_c=4, sf_sel=2, slot_offset=256,
-                                 code=frame_state(number, frame_chip), frame_chip=frame_chip, code_number=number)
+                                 code=host_state(number, frame_chip), frame_chip=frame_chip, code_number=number)
         scenario.configure(with_power(record), window, at)
 
     words, result = run(scenario)
@@ -757,7 +756,7 @@ def frame_edges():
         frame_chip = frame_chip_at(window, *start)
         number = int(rng.integers(0, 1 << 24))
         fields.setdefault("sf_sel", int(rng.integers(2, 6)))
-        record = random_user(scenario, user, slot_offset=slot_offset, code=frame_state(number, frame_chip),
+        record = random_user(scenario, user, slot_offset=slot_offset, code=host_state(number, frame_chip),
                              frame_chip=frame_chip, code_number=number, **fields)
         scenario.configure(record, window, at)
         return record

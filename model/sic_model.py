@@ -162,7 +162,7 @@ def decode_packet(words):
 
 def frame_start_state(number):
     """x and y registers at frame chip 0 of code number N."""
-    return number & (1 << NUMBER_BITS) - 1 | 1 << NUMBER_BITS, (1 << NUMBER_BITS) - 1
+    return number & (1 << NUMBER_BITS) - 1 | 1 << NUMBER_BITS, CODE_MASK
 
 
 def frame_state(number, frame_chip):

@@ -6,7 +6,7 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import Scenario, packet_words
+from channel import Scenario, host_state, packet_words, ue_frame_start
 from dataclasses import replace
 
 from sic_model import (CODE_BITS, DPCCH_SF, FRAME, STATUS_CORE_RESET, STATUS_FRAMING, STATUS_MALFORMED,
@@ -74,7 +74,7 @@ def test_code_restarts_at_frame_start():
     code = LongCode(0x13A5C0F, 0x0F0F0F0, 512, 38000, number)
     loaded = LongCode(0x13A5C0F, 0x0F0F0F0, 512, 2, 0)
     assert code.frame_starts(0, 80000) == [912, 912 + FRAME, 912 + 2 * FRAME]
-    assert frame_start_state(number) == (number | 1 << 24, 0xFFFFFF)
+    assert frame_start_state(number) == (number | 1 << 24, 0x1FFFFFF)
     assert code.state(912) == frame_start_state(number)
     assert code.state(911) == loaded.state(911) != frame_start_state(number)
 
@@ -92,6 +92,26 @@ def test_code_restarts_at_frame_start():
     xs, ys = recursion(*frame_start_state(number), FRAME + 100)
     for index, n in enumerate(range(FRAME - 100, FRAME + 300)):
         assert (later[0][index], later[1][index]) == code_bits(xs, ys, n % FRAME)
+
+
+def test_frame_start_of_standard():
+    # TS 25.213 starts y with 25 ones, so y(25) to y(46) are 0 and y(47)
+    # is 1 for every N, and c1 of frame chip 24 is x(24) xor y(24) = 0.
+    # The sequences are written out here, apart from the model and the UE.
+    for number in (0, 0x5A3C96, 0xFFFFFF):
+        xs = [number >> bit & 1 for bit in range(24)] + [1]
+        ys = [1] * 25
+        assert ue_frame_start(number) == frame_start_state(number)
+        code = LongCode(*host_state(number, 100), 2048, 100, number)
+        restart = 2048 + FRAME - 100
+        assert code.state(restart + 23)[1] == 0x1000003
+        xs, ys = recursion(sum(bit << index for index, bit in enumerate(xs)),
+                           sum(bit << index for index, bit in enumerate(ys)), 1000)
+        assert ys[25:47] == [0] * 22 and ys[47] == 1
+        s_i, s_q = code.values(restart, restart + 1000)
+        assert s_i[24] == 1
+        for n in range(1000):
+            assert (s_i[n], s_q[n]) == code_bits(xs, ys, n), (number, n)
 
 
 def test_host_state_of_frame_chip():
@@ -251,7 +271,7 @@ def test_clean_residual_frame_starts():
         frame_chip = (-WINDOW * window - chip) % FRAME
         number = 0x10101 * (user + 1)
         record = scenario.record(user, fingers=len(delays), delays=delays, sf_sel=3, slot_offset=slot_offset,
-                                 code=frame_state(number, frame_chip), frame_chip=frame_chip, code_number=number,
+                                 code=host_state(number, frame_chip), frame_chip=frame_chip, code_number=number,
                                  power=1000 - user)
         scenario.configure(record, 0)
         assert scenario.plan[0][user].code.frame_starts(0, 4 * WINDOW) == [WINDOW * window + chip]
