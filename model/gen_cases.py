@@ -807,6 +807,128 @@ def frame_edges():
     return {"": (words, result)}
 
 
+def cancel_chip(phase, chip):
+    """Chip of a cancel step, counted from its first chip, that holds global chip chip."""
+    return (chip - phase + (DPCCH_SF if phase else 0)) % WINDOW
+
+
+def frame_lanes():
+    # Frame starts in window 2 on the chips where the jump unit takes each
+    # kind of step last, m = 16, 4 and 1 chips before a lane's first chip,
+    # and the most steps, m = 63, 63 and 79 at 8, 7 and 6 lanes, on the last
+    # chip of a despread step and of a cancel step, and on odd lanes' first
+    # chips in cancel steps at odd slot phases. Each frame start falls on
+    # one chip of the despread step and, through the slot phase, on another
+    # of a cancel step. Every host loads the code of its frame chip, and
+    # spreading factors of 64 and more keep every decision right.
+    scenario = Scenario(windows=5, seed=1931)
+    rng = scenario.rng
+
+    # slot phase, chip of the despread step, chip of the cancel step
+    starts = [
+        (193, 2, 65),       # m = 63 in lane 0 at 8 lanes; lane 1's first chip at 8 lanes
+        (203, 8, 61),       # m = 79 in lane 0 at 6 lanes; m = 4 in lane 0 at 8 lanes
+        (209, 12, 59),      # m = 63 in lane 0 at 7 lanes; m = 16 in lane 0 at 7 lanes
+        (241, 114, 129),    # m = 16 in lane 1 at 8 lanes; m = 1 in lane 1 at 8 lanes
+        (7, 126, 375),      # m = 4 in lane 1 at 8 lanes; lane 5's first chip at 7 lanes
+        (217, 134, 173),    # m = 16 in lane 1 at 7 lanes; m = 1 in lane 1 at 6 lanes
+        (253, 146, 149),    # m = 4 in lane 1 at 7 lanes; m = 1 in lane 1 at 7 lanes
+        (0, 158, 158),      # m = 16 in lane 1 at 6 lanes, in both steps
+        (0, 170, 170),      # m = 4 in lane 1 at 6 lanes, in both steps
+        (15, 194, 435),     # m = 1 in lane 2 at 8 lanes; lane 5's first chip at 6 lanes
+        (25, 224, 455),     # m = 1 in lane 2 at 7 lanes; lane 7's first chip at 8 lanes
+        (5, 260, 511),      # m = 1 in lane 2 at 6 lanes; last chip of a cancel step
+        (205, 510, 49),     # last chip of a despread step; m = 16 in lane 0 at 8 lanes
+        (77, 400, 67),      # m = 63 in lane 1 at 8 lanes
+        (83, 410, 71),      # m = 4 in lane 0 at 7 lanes, m = 16 in lane 0 at 6 lanes
+        (89, 420, 75),      # lane 1's first chip at 7 lanes
+        (91, 430, 83),      # m = 4 in lane 0 at 6 lanes
+        (97, 440, 87),      # m = 63 in lane 1 at 7 lanes, lane 1's first chip at 6 lanes
+        (99, 450, 95),      # m = 79 in lane 1 at 6 lanes
+    ]
+    for user, (phase, despread, cancel) in enumerate(starts):
+        assert cancel_chip(phase, WINDOW * 2 + despread) == cancel, user
+        frame_chip = frame_chip_at(0, 2, despread)
+        number = int(rng.integers(0, 1 << 24))
+        record = random_user(scenario, user, fingers=int(rng.integers(1, 3)), sf_sel=int(rng.integers(3, 6)),
+                             slot_offset=phase + DPCCH_SF * int(rng.integers(0, 10)),
+                             code=host_state(number, frame_chip), frame_chip=frame_chip, code_number=number)
+        scenario.configure(record, 0)
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
+    for user, (_, despread, _) in enumerate(starts):
+        assert scenario.plan[0][user].code.frame_starts(0, WINDOW * 5) == [WINDOW * 2 + despread], user
+    assert not wrong_decisions(scenario, result)
+    return {"": (words, result)}
+
+
+def frame_first():
+    # Frame starts in first windows at slot phases 200 and 77: before b1,
+    # on b1, inside the one DPCCH symbol that the cancel step covers, on its
+    # last chip, on the chip after it and past it. At phases 130, 150 and
+    # 174, b1 and the frame start fall on lane 2's first chip at 8, 7 and 6
+    # lanes. Spreading factors of 64 and more keep every decision right.
+    scenario = Scenario(windows=5, seed=1941)
+    rng = scenario.rng
+
+    def load(user, window, slot_offset, frame_chip, number=None, code=None, **fields):
+        number = int(rng.integers(0, 1 << 24)) if number is None else number
+        code = host_state(number, frame_chip) if code is None else code
+        fields.setdefault("fingers", int(rng.integers(1, 3)))
+        fields.setdefault("sf_sel", int(rng.integers(3, 6)))
+        record = random_user(scenario, user, slot_offset=slot_offset, code=code, frame_chip=frame_chip,
+                             code_number=number, **fields)
+        scenario.configure(record, window, None if window == 0 else (window - 1, 300))
+        return record
+
+    # user, window loaded, slot offset, chip of the frame start in that window
+    starts = [
+        (0, 1, 200, 100),           # before b1
+        (1, 1, 456, 200),           # on b1
+        (2, 1, 712, 300),           # chip 100 of the cancel step
+        (3, 1, 968, 456),           # chip 256, the next window's first cancel chip
+        (4, 1, 1224, 500),          # past the cancel step, chip 44 of the next one
+        (5, 2, 77, 40),             # before b1
+        (6, 2, 333, 200),           # chip 123 of the cancel step
+        (7, 2, 589, 332),           # chip 255, the last one the step cancels
+        (8, 1, 130, 130),           # on b1, lane 2 at 8 lanes
+        (9, 1, 150, 150),           # on b1, lane 2 at 7 lanes
+        (10, 1, 174, 174),          # on b1, lane 2 at 6 lanes
+    ]
+    for user, window, slot_offset, chip in starts:
+        load(user, window, slot_offset, frame_chip_at(window, window, chip))
+
+    # F = 0 with the x and y of another frame chip: the frame-start state
+    # replaces the loaded one on the first chip
+    for user, window, slot_offset in ((11, 1, 0), (12, 2, 146)):
+        number = int(rng.integers(0, 1 << 24))
+        other = host_state(number, 2 * int(rng.integers(1, FRAME // 2)))
+        assert other != host_state(number, 0)
+        load(user, window, slot_offset, 0, number, other)
+
+    # F = 38,398: the frame starts on chip 2 of the first window
+    load(13, 1, 0, FRAME - 2)
+
+    # A disable packet with an odd F and a record with load_code = 0 and an
+    # odd F are discarded, and user 14 stays enabled with its first record
+    kept = random_user(scenario, 14, fingers=2, sf_sel=3)
+    scenario.configure(kept, 0)
+    for at, fields in (((1, 200), {"enable": False}), ((2, 200), {"load_code": False})):
+        bad = replace(random_user(scenario, 14, fingers=1, **fields), frame_chip=FRAME - 1 if at[0] == 1 else 1)
+        scenario.insert(at, packet_words(encode_packet(bad)))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0), status_word(STATUS_MALFORMED, 1, 14),
+                             status_word(STATUS_MALFORMED, 2, 14)])
+    for user, window, _, chip in starts + [(11, 1, 0, 0), (12, 2, 0, 0), (13, 1, 0, 2)]:
+        code = scenario.plan[window][user].code
+        assert code.frame_starts(0, WINDOW * 5)[0] == WINDOW * window + chip, user
+    assert all(14 in entry["users"] for entry in result.trace)
+    assert not wrong_decisions(scenario, result)
+    return {"": (words, result)}
+
+
 # Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
 MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
 assert sum(MIXED_FINGERS) % LANES == 0
@@ -849,6 +971,8 @@ CASE_LIST = {
     "state_capture":   state_capture,
     "frame_restart":   frame_restart,
     "frame_edges":     frame_edges,
+    "frame_lanes":     frame_lanes,
+    "frame_first":     frame_first,
 }
 
 
