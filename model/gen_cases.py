@@ -363,24 +363,38 @@ def framing():
     return {"": (words, result)}
 
 
-def throughput(users, fingers, seed, groups, windows=4):
+def throughput(users, fingers, seed, groups, windows=4, frames=False):
     """Equal users with a fixed finger count, or one user per entry of a finger list.
 
     groups gives the group count per window for each schedule, for the range
-    schedule at 6, 7 and 8 lanes.
+    schedule at 6, 7 and 8 lanes. With frames, every user's frame starts on
+    chip 2 of window 2.
     """
     scenario = Scenario(windows=windows, seed=seed)
     rng = scenario.rng
     counts = fingers if isinstance(fingers, list) else [fingers] * users
     for user, count in enumerate(counts):
         scale = float(rng.uniform(8, 20))
-        record = scenario.record(user, fingers=count, taps=scenario.random_taps(count, 0.6 * scale, scale),
-                                 sf_sel=int(rng.integers(0, 6)), slot_offset=int(rng.integers(0, 2560)))
+        taps = scenario.random_taps(count, 0.6 * scale, scale)
+        sf_sel = int(rng.integers(0, 6))
+        if frames:
+            # Phases 0 and 191 put the frame start 63 chips before lane 1's
+            # first chip at 8 lanes in the cancel step too, the most jump steps
+            number = int(rng.integers(0, 1 << 24))
+            frame_chip = frame_chip_at(0, 2, 2)
+            fields = {"slot_offset": 191 * (user % 2) + DPCCH_SF * int(rng.integers(0, 10)),
+                      "code": host_state(number, frame_chip), "frame_chip": frame_chip, "code_number": number}
+        else:
+            fields = {"slot_offset": int(rng.integers(0, 2560))}
+        record = scenario.record(user, fingers=count, taps=taps, sf_sel=sf_sel, **fields)
         scenario.configure(with_power(record), 0)
     words, result = run(scenario)
     expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)])
     expected = groups["range"][lanes - 6] if schedule == "range" else groups[schedule]
     assert all(len(entry["groups"]) == expected for entry in result.trace), result.trace[0]["groups"]
+    if frames:
+        assert all(scenario.plan[0][user].code.frame_starts(0, WINDOW * windows) == [WINDOW * 2 + 2]
+                   for user in range(len(counts)))
     return {"": (words, result)}
 
 
@@ -957,6 +971,8 @@ CASE_LIST = {
     "fingers_20x1":  lambda: throughput(20, 1, 1041, {"whole": 3, "range": (4, 3, 3)}),
     "fingers_3x1":   lambda: throughput(3, 1, 1051, {"whole": 1, "range": (1, 1, 1)}),
     "fingers_mixed": lambda: throughput(len(MIXED_FINGERS), MIXED_FINGERS, 941, {"whole": 6, "range": (7, 5, 5)}),
+    "frames_20x4":   lambda: throughput(20, 4, 1061, {"whole": 10, "range": (10, 10, 10)}, frames=True),
+    "frames_9x1":    lambda: throughput(9, 1, 1071, {"whole": 2, "range": (2, 2, 2)}, frames=True),
     "first_edge":      first_edge,
     "reenable":        reenable,
     "retune":          retune,
