@@ -108,8 +108,9 @@ netlist-bist: tb/sic_tb.sv
 # period at the ports.
 THROUGHPUT_DIR      := build/throughput
 THROUGHPUT_CASES    := fingers_20x4 fingers_20x3 fingers_19x3 fingers_16x3 fingers_16x2 fingers_11x3 \
-                       fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_mixed fingers_3x1
-THROUGHPUT_FAST     := fingers_16x2 fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_3x1
+                       fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_mixed fingers_3x1 \
+                       frames_20x4 frames_9x1
+THROUGHPUT_FAST     := fingers_16x2 fingers_13x1 fingers_8x1 fingers_7x4 fingers_20x1 fingers_3x1 frames_9x1
 THROUGHPUT_PARALLEL := 3
 THROUGHPUT_PROBE    := tests/throughput/sic_throughput_probe.sv
 
@@ -169,9 +170,10 @@ LANES_PARALLEL := 2
 LANES_TESTS    := workload fingers_20x3 mixed offsets forward reconfig framing malformed rst_core rst_fe
 
 LANES_CASES_workload     := workload framing_chip127 framing_flush frame_restart
-LANES_CASES_fingers_20x3 := fingers_20x3 fingers_16x2 fingers_mixed fingers_13x1 fingers_20x1 first_edge
+LANES_CASES_fingers_20x3 := fingers_20x3 fingers_16x2 fingers_mixed fingers_13x1 fingers_20x1 first_edge \
+                            frames_20x4 frames_9x1
 LANES_CASES_mixed        := mixed
-LANES_CASES_offsets      := offsets edge_decisions state_capture frame_edges
+LANES_CASES_offsets      := offsets edge_decisions state_capture frame_edges frame_lanes frame_first
 LANES_CASES_forward      := forward hazard_sweep
 LANES_CASES_reconfig     := reconfig reenable retune framing_first
 LANES_CASES_framing      := framing framing_loaded
