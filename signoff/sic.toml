@@ -143,9 +143,10 @@ reason = "BIST status levels, stable while the TAP captures them."
 # design.json holds the twelve runs that the bench check and a release
 # count. These run in coverage and mutants only. The eight one-finger
 # users take clk_fe at 7.5 ns, since at 16.276 ns the input cannot
-# outpace a window of 1,024 cycles. The directed cases below run through
-# the test whose pacing they need, and the first-window case runs at both
-# input rates. The flush case needs the input at the full rate, which the
+# outpace a window of 1,024 cycles, and the nine of frames_9x1 take it as
+# in the throughput check. The directed cases below run through the test
+# whose pacing they need, and the first-window case runs at both input
+# rates. The flush case needs the input at the full rate, which the
 # workload test gives.
 [[extra_bench]]
 top      = "sic_tb"
@@ -172,4 +173,8 @@ plusargs = [
     "+test=offsets +case=state_capture",
     "+test=workload +case=frame_restart",
     "+test=offsets +case=frame_edges",
+    "+test=offsets +case=frame_lanes",
+    "+test=offsets +case=frame_first",
+    "+test=fingers_20x3 +case=frames_20x4",
+    "+test=fingers_20x3 +case=frames_9x1 +fe_period_ns=7.5",
 ]
