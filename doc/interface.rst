@@ -97,14 +97,14 @@ in_last on chip 127 to 510         processed and sent                     window
 chip 511 without in_last           processed and sent                     window n + 1
 =================================  =====================================  ==================================
 
-A misplaced marker means that the sender's chips may have slipped against the air interface, so the block carries
-no user across an abandoned window. From the first window processed after an abandoned one, every user is disabled,
-as after a reset, until a configuration packet that applies from that window or a later one enables it again. That
-window is then a first window (section 4.2) for the user, with the code state and slot offset of its packet.
-Symbols with chips in an abandoned window are never sent. A packet that applies from an abandoned window is dropped,
-and its user stays pending as section 5.1 gives. No window after the fault reaches a chip before it, so the last
-window processed before the fault is final, and is sent on the residual stream, once it has been processed and the
-fault has been seen.
+A misplaced marker means that the sender's chips may have slipped against the air interface, so the block carries no
+user across an abandoned window. From the first window processed after an abandoned one, every user is disabled, as
+after either reset or the end of a memory test, until a configuration packet that applies from that window or a
+later one enables it again. That window is then a first window (section 4.2) for the user, with the code state,
+frame chip F, code number N and slot offset of its packet. Symbols with chips in an abandoned window are never sent.
+A packet that applies from an abandoned window is dropped, and its user stays pending as section 5.1 gives. No
+window after the fault reaches a chip before it, so the last window processed before the fault is final, and is sent
+on the residual stream, once it has been processed and the fault has been seen.
 
 A word with in_tag = 1 belongs to a configuration packet of exactly 13 words, with in_first = 1 on word 0 and
 in_last = 1 on word 12, sent without samples between its words. The packet loads the record of one user, as the
@@ -221,8 +221,10 @@ frame start. Because 38,400 = 75 x 512, F mod 512 is the same in every window of
 same chip k = (512 - F mod 512) mod 512 of every 75th window. That chip can be any even chip of a window.
 
 A host keeps the code aligned with the user's frames by loading N, F and the state of frame chip F (the frame-start
-state of N advanced by F chips) once, with load_code = 1. The block then restarts the code at every frame start by
-itself, so the code needs a reload only after a reset or an abandoned window, which disable every user (section 3.1).
+state of N advanced by F chips) once, with load_code = 1. F and N always load together with the code state, from
+every record that loads it (section 4.2). The block then restarts the code at every frame start by itself, so the
+code needs a reload only after a core reset, a front-end reset, an abandoned window or the end of a memory test,
+each of which disables every user (sections 3.1, 5.4 and 8).
 
 4.2 Symbol timing
 -----------------
