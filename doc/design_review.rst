@@ -475,8 +475,8 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Frame-start state against the cited standard
      - The specification, section 4.1, cites TS 25.213, section 4.3.2.2, whose y register starts with y(0) to y(24) all 1. The specification and the plan set y(24) = 0. For every N, c1 of frame chip 24 is x(24) xor y(24), which is 0 in the standard and 1 here, c2 of frame chips 18 and 20 takes y(24) as well, and the y sequences differ from there on. After the block's own restart a UE's signal is despread and regenerated with another code, even when the host loaded the standard's state of frame chip F.
      - error
-     - Open. The frame-start state needs y = 25 ones in the specification, section 4.1, the plan, section 5, the model and the scheduler, and the cases must be written again
-     - not covered. No case or test is named for a comparison with the standard's sequence, and the generator takes every loaded state from the model's own frame-start state
+     - The specification, section 4.1, and the model set y(0) to y(24) to 1, and the cases are written again. The channel model takes the UE's frame-start state and the host's loaded states from the standard, apart from the model. The plan, section 5, and the RTL still give y(24) = 0
+     - model test ``test_frame_start_of_standard`` (y(25) to y(47) and c1 of frame chip 24 by hand, 1,000 chips against the recursions). The generator refuses ``frame_restart``, ``frame_edges``, ``frame_lanes`` and ``frame_first`` on a wrong decision, so these bench runs and model test ``test_clean_residual_frame_starts`` rest on the standard's sequence
    * - 59
      - Frame start on a lane's first chip
      - The plan, section 5, said that the lane whose range holds chip k loads the frame's first state on the chip before it. At k = 0, or at k = 130 (lane 2's first chip at 8 lanes), that lane has no chip before k in the job, and the jump unit already gives it the state with m = 0.
@@ -488,13 +488,13 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Chip 100 lies inside lane 1 at every count (65 to 129, 75 to 149, 87 to 173). Chip 510 of a despread step lies in the last lane (455, 450 or 435 to 511), which loads on chip 509, and running word a is then the frame's state two chips on. A cancel step ends on an even chip only at an odd slot phase, so only there is its chip 511 a frame start. The first lane at or after k is at most 64, 74 or 86 chips away, which takes at most 9, 9 and 10 steps (m = 63, 63, 79), and a job's preparation at most 27 cycles against R. A frame on the chip after a step's last chip is found by the next job on its chip 0. The jump unit now steps the frame's state as well as the lane offsets that finding 26 gave it.
      - confirmed
      - Plan, section 5, says that the running state left for a chip on which a frame starts is not used
-     - bench runs ``frame_edges`` (chip 100 at every count) and ``frame_restart`` (chip 256, inside lane 3 at 8 and 7 lanes and lane 2 at 6). A frame start on the last chips of a step is not covered
+     - bench runs ``frame_edges`` (chip 100 at every count) and ``frame_restart`` (chip 256, inside lane 3 at 8 and 7 lanes and lane 2 at 6); bench run ``frame_lanes`` (m = 16, 4 and 1, and the most steps, m = 63, 63 and 79, at 8, 7 and 6 lanes, chip 510 of a despread step and chip 511 of a cancel step at an odd phase), also at 6 and 7 lanes through ``make check-lanes``
    * - 61
      - Odd lane starts in a cancel step
      - The plan, section 5, said that lanes 1, 3, 5 and 7 start on odd chips. A cancel step starts on s0 or b1, which have the parity of the slot phase, so at o = 1 the even lanes start on odd chips. A frame start can then fall on lane 1's first chip: with s0 = 512w - 255, a frame start on chip 322 of window w - 1 is chip 65 of the job.
      - note
      - Plan, section 5, gives the parity of the lanes' first chips by step and slot phase
-     - bench runs ``offsets``, ``first_edge`` and ``edge_decisions`` (odd slot phases), ``frame_edges`` (user 11, a frame start on chip 1 of a cancel step at o = 255). A frame start on an odd lane's first chip is not covered
+     - bench runs ``offsets``, ``first_edge`` and ``edge_decisions`` (odd slot phases), ``frame_edges`` (user 11, a frame start on chip 1 of a cancel step at o = 255); bench run ``frame_lanes`` (frame starts on the first chips of lanes 1 and 7 at 8 lanes and of lanes 1 and 5 at 7 and 6 lanes, in cancel steps at odd phases)
    * - 62
      - Frame start in the cancel chips of the window before
      - At o = 44 the cancel step of window 2 starts on chip 300 of window 1. A frame start on chip 400 of window 1 (F mod 512 = 112) is its chip 100, which the scheduler finds from window 2's window of the frame, 0, as frame chip 38,300 at the job's first chip. The plan's table did not say to which window the field of running word b belongs. Taken as window 1's (74), the restart would move to chip 400 of window 2.
@@ -505,8 +505,8 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Frame start in a first window
      - At o = 200 the first window's cancel step covers chips 200 to 455. With F = 38,300 the frame starts on chip 100, before b1, and running word b, taken when the despread reaches b1, follows the new frame. With F = 38,200 the state at b1 is the frame's first state. With F = 38,100 the cancel job finds k = 100 from the record's F and o. With F = 37,944 the frame starts on chip 256 of the step, which the lane that gives the next cancel start loads on chip 255. With F = 37,900 (chip 500) the frame starts past the chips that the step cancels, and the next window's cancel step finds it at k = 44. Plan and specification agree in every case.
      - gap
-     - Open. A case with a frame start between chip 0 and b1, on b1 and inside the first 256 chips of the cancel step, at a slot phase other than 0
-     - bench run ``frame_edges``: user 12 (F = 0 at o = 44), user 2 (chip 130 at o = 0, a whole cancel step) and user 16 (chip 506 at o = 100, past chip 256 of the step). The three cases of the fix are not covered
+     - A case with a frame start between chip 0 and b1, on b1 and inside the first 256 chips of the cancel step, at a slot phase other than 0 (``frame_first``)
+     - bench run ``frame_edges``: user 12 (F = 0 at o = 44), user 2 (chip 130 at o = 0, a whole cancel step) and user 16 (chip 506 at o = 100, past chip 256 of the step); bench run ``frame_first``, users 0 to 10 (at o = 200 and 77 before b1, on b1, inside the cancelled symbol, on its last chip, on the chip after it and past it, and on b1 where it is lane 2's first chip at 8, 7 and 6 lanes)
    * - 64
      - Record with load_code 0 that carries another F and N
      - A user whose frame starts on chip 200 of window 2 takes a record with load_code 0, F = 412 and N xor 5A5A5A (hex) in window 2. The specification ignores F, N and words 3 and 4, and the plan reads the epoch word and the running words, which no packet writes, in place of the new copy's fields. The restart stays on chip 200.
@@ -517,14 +517,14 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Record applied on a frame start
      - With F = 0 the frame-start state of N replaces the loaded x and y (specification, section 4.1; plan, section 5). The one case that loads on a frame start (``frame_edges``, user 12) loads the frame-start state itself, so a block that kept the loaded state would send the same outputs.
      - gap
-     - Open. A case with F = 0 and the x and y of another frame chip
-     - not covered
+     - A case with F = 0 and the x and y of another frame chip (``frame_first``)
+     - bench run ``frame_first``, users 11 and 12 (F = 0 at o = 0 and 146, each with the state of another frame chip)
    * - 66
      - Frame chip 38,398
      - The window of the frame is 74 and F mod 512 is 510, so the frame starts on chip 2. Lane 0 loads on chip 1, and at 8 lanes lane 1 takes the frame's state stepped by m = 63, the most steps at 8 lanes. Chip 1 (frame chip 38,399) takes c2 of chip 0, in the same frame. The next window starts at frame chip 510 with the window of the frame at 0. Plan and specification agree.
      - note
      - None
-     - model tests ``test_host_state_of_frame_chip`` and ``test_packet_frame_fields``. No bench case is named for F = 38,398
+     - model tests ``test_host_state_of_frame_chip`` and ``test_packet_frame_fields``; bench run ``frame_first``, user 13 (F = 38,398 at o = 0 in a first window)
    * - 67
      - Parity of sQ across a frame start
      - F is even and windows start on even chips, so every frame starts on an even chip and n, counted from the frame start, has the parity of the global chip. An odd chip never takes c2 across a frame start. The frame's last chip, 38,399, takes c2 of chip 38,398, and a lane that starts one chip after a frame start (m = 1) holds c2 of the frame's chip 0 in its own state.
@@ -536,7 +536,7 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - When the frames of all 20 users start in one window, each job's preparation grows by the steps and two cycles to at most 27 cycles, within the R cycles of the job before. Only a group of one user with one finger waits, by at most 12 cycles, and a window holds at most one such group. 9 users of 1 finger at 8 lanes take about 130 x 9 + 6 + 20 + 5 + 12 = 1,213 cycles against 1,267, and 7 x 1 at 6 lanes about 1,261 against 1,314. The specification, section 6, says nothing of frame starts, and its table comes from run 011, which predates the restart.
      - note
      - None. The plan, section 5, gives the added wait
-     - not covered. No throughput case is named for frame starts, and no case of ``make check-throughput`` ends a window with a group of one user of one finger
+     - ``make check-throughput``, cases ``frames_20x4`` and ``frames_9x1``, in which every frame starts on chip 2 of window 2 (m = 63 at 8 lanes in the despread and cancel steps) and the last group of ``frames_9x1`` at 8 lanes is one user of one finger. The specification's table, section 6, does not list them
    * - 69
      - User-state memory layout
      - Records take slots 0 to 19 of words 0 to 6 in both memories. The epoch words take slots 24 to 31 of words 0 to 2 of memory 0 (addresses 24 to 31, 56 to 63 and 88 to 91), and running words a and b take addresses 224 to 243 of memories 0 and 1. No packet writes them, because a user of 20 to 31 discards the packet. The new copy's F and N are read only in a first window. A first window writes running word a and the epoch word, both in memory 0, when the same despread job ends, which takes two cycles of the single port. Running words a and b lie in different memories, not in both copies as finding 27 gave.
@@ -553,11 +553,11 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Resets, memory test and abandoned windows
      - After either reset, the end of a memory test or an abandoned window every user is disabled. The next record makes a first window, in which the scheduler reads the record rather than the epoch and running words, which keep their contents across a reset. The specification, section 4.1, names only a reset and an abandoned window as needing a reload, and section 3.1 gives the first window after an abandoned one the code state and slot offset of its packet without naming F and N. Section 4.2 settles both.
      - note
-     - Open. Wording of the specification, sections 3.1 and 4.1
+     - The specification, section 4.1, names both resets, an abandoned window and the end of a memory test as causes of a reload and says that F and N load with the code state, and section 3.1 gives F and N to the first window after an abandoned one
      - bench runs ``rst_core``, ``rst_fe``, ``mbist``, ``framing``, ``framing_first`` and ``reenable``
    * - 72
      - Malformed frame chips
      - An odd F (1, 1,001 or 38,399) or one of 38,400 or more (38,400 or 65,534) discards the packet with status code 4, also when the user's packet is pending. The rule does not depend on load_code or enable, and cannot, since whether F is used depends on the user's state in the window the packet applies from. A disable packet or a record with load_code 0 that carries an odd F is therefore discarded, and the user stays as it was. Plan and specification agree.
      - note
      - None
-     - bench run ``frame_edges`` (user 14 with F of 1,001, 38,400 and 65,534); model test ``test_frame_chip_out_of_range``. A malformed F in a disable packet or with load_code 0 is not covered
+     - bench run ``frame_edges`` (user 14 with F of 1,001, 38,400 and 65,534); model test ``test_frame_chip_out_of_range``; bench run ``frame_first``, user 14 (a disable packet with F = 38,399 and a record with load_code 0 and F = 1, each discarded with code 4 while the user stays enabled)
