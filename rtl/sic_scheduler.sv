@@ -651,9 +651,6 @@ module sic_scheduler
     logic [6:0]          job_window;
     logic [8:0]          boundary_chip;
     logic                boundary;
-    logic [LANE_W_S-1:0] boundary_lanes;
-    logic [T_W-1:0]      boundary_steps;
-    logic [T_W-1:0]      boundary_offset;
 
     assign frame_window  = head_first ? frame[15:9] : run_frame_window;
     assign job_frame     = 11'(frame[8:0]) + 11'($signed(job_base));
@@ -669,42 +666,44 @@ module sic_scheduler
 
     assign boundary = (job_frame[8:0] == 9'd0) ? (job_window == 7'd0) : (job_window == 7'(FRAME_WINDOWS - 1));
 
-    // Lanes that start before the frame start, the chips from there to
-    // the next lane's first chip, and the chip before it in its lane
+    // The chain takes the frame's first state at the first lane that
+    // starts at or after the frame start, stepped on to that lane's
+    // first chip. The last lane that starts before it holds the frame
+    // start, unless the next lane starts on it, and restarts the code
+    // itself on the chip before.
+    logic                restart_chain;
+    logic [8:0]          restart_chip;
+    logic [T_W-1:0]      restart_steps;
+    logic                restart_inside;
+    logic [LANE_W_S-1:0] restart_lane;
+    logic [T_W-1:0]      restart_offset;
+    logic [9:0]          lane_start;
+    logic                divert;
+
     always_comb begin
-        boundary_lanes  = '0;
-        boundary_steps  = '0;
-        boundary_offset = '0;
+        lane_start = '0;
         for (int l = 0; l < LANES; l++) begin
-            if (10'(l * RANGE) < 10'(boundary_chip)) begin
-                boundary_lanes  = LANE_W_S'(l + 1);
-                boundary_steps  = T_W'(10'((l + 1) * RANGE) - 10'(boundary_chip));
-                boundary_offset = T_W'(10'(boundary_chip) - 10'(l * RANGE) - 10'd1);
+            if (jump_lane == LANE_W_S'(l)) begin
+                lane_start = 10'(l * RANGE);
             end
         end
     end
 
-    // The chain takes the frame's first state at the first lane that
-    // starts at or after the frame start, stepped on to that lane's
-    // first chip. The lane before it restarts the code itself.
-    logic                restart_chain;
-    logic [LANE_W_S-1:0] restart_lanes;
-    logic [T_W-1:0]      restart_steps;
-    logic                restart_inside;
-    logic [T_W-1:0]      restart_offset;
-    logic                divert;
-
-    assign divert = (prep == P_JUMP) & restart_chain & (jump_lane == restart_lanes);
+    assign divert = (prep == P_JUMP) & restart_chain & (lane_start >= 10'(restart_chip));
 
     always_ff @(posedge clk) begin
         if (prep == P_WAIT && !(|ret_valid)) begin
-            restart_chain  <= boundary & (boundary_lanes != LANE_W_S'(LANES));
-            restart_lanes  <= boundary_lanes;
-            restart_steps  <= boundary_steps;
-            restart_inside <= boundary & (boundary_lanes != '0);
-            restart_offset <= boundary_offset;
+            restart_chain  <= boundary;
+            restart_chip   <= boundary_chip;
+            restart_inside <= 1'b0;
         end else if (divert) begin
-            restart_chain <= 1'b0;
+            restart_chain  <= 1'b0;
+            restart_steps  <= T_W'(lane_start - 10'(restart_chip));
+            restart_inside <= restart_inside & (lane_start != 10'(restart_chip));
+        end else if (prep == P_JUMP && restart_chain) begin
+            restart_inside <= 1'b1;
+            restart_lane   <= jump_lane;
+            restart_offset <= T_W'(10'(restart_chip) - lane_start - 10'd1);
         end else if (prep == P_STEP) begin
             if (restart_steps >= T_W'(16)) begin
                 restart_steps <= restart_steps - T_W'(16);
@@ -990,7 +989,7 @@ module sic_scheduler
             run_job_frame      <= frame[8:1];
             run_job_number     <= number;
             run_restart        <= restart_inside;
-            run_restart_lane   <= restart_lanes - LANE_W_S'(1);
+            run_restart_lane   <= restart_lane;
             run_restart_offset <= restart_offset;
         end
     end
