@@ -668,9 +668,9 @@ module sic_scheduler
 
     // The chain takes the frame's first state at the first lane that
     // starts at or after the frame start, stepped on to that lane's
-    // first chip. The last lane that starts before it holds the frame
-    // start, unless the next lane starts on it, and restarts the code
-    // itself on the chip before.
+    // first chip. The last lane that starts before it restarts the code
+    // itself on the chip before. Where the next lane starts on the frame
+    // start, that reload comes after the lane's last chip and is unseen.
     logic                restart_chain;
     logic [8:0]          restart_chip;
     logic [T_W-1:0]      restart_steps;
@@ -699,7 +699,6 @@ module sic_scheduler
         end else if (divert) begin
             restart_chain  <= 1'b0;
             restart_steps  <= T_W'(lane_start - 10'(restart_chip));
-            restart_inside <= restart_inside & (lane_start != 10'(restart_chip));
         end else if (prep == P_JUMP && restart_chain) begin
             restart_inside <= 1'b1;
             restart_lane   <= jump_lane;
