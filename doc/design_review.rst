@@ -475,7 +475,7 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Frame-start state against the cited standard
      - The specification, section 4.1, cites TS 25.213, section 4.3.2.2, whose y register starts with y(0) to y(24) all 1. The specification and the plan set y(24) = 0. For every N, c1 of frame chip 24 is x(24) xor y(24), which is 0 in the standard and 1 here, c2 of frame chips 18 and 20 takes y(24) as well, and the y sequences differ from there on. After the block's own restart a UE's signal is despread and regenerated with another code, even when the host loaded the standard's state of frame chip F.
      - error
-     - The specification, section 4.1, and the model set y(0) to y(24) to 1, and the cases are written again. The channel model takes the UE's frame-start state and the host's loaded states from the standard, apart from the model. The plan, section 5, and the RTL still give y(24) = 0
+     - The specification, section 4.1, and the model set y(0) to y(24) to 1, and the cases are written again. The channel model takes the UE's frame-start state and the host's loaded states from the standard, apart from the model. The plan, section 5, and the RTL's frame-start state give y all ones as well
      - model test ``test_frame_start_of_standard`` (y(25) to y(47) and c1 of frame chip 24 by hand, 1,000 chips against the recursions). The generator refuses ``frame_restart``, ``frame_edges``, ``frame_lanes`` and ``frame_first`` on a wrong decision, so these bench runs and model test ``test_clean_residual_frame_starts`` rest on the standard's sequence
    * - 59
      - Frame start on a lane's first chip

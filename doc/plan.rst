@@ -192,7 +192,7 @@ job the scheduler takes the window of the frame, the frame chip modulo 512 and t
 255 chips before the window start in a cancel step, and finds whether a frame starts among the job's 512 chips, and at
 which chip k of the job. A frame that starts on the first chip of a record starts there as well, in place of the
 record's code state. The jump unit loads the lanes that start before chip k as before. At the first lane that starts at
-or after it, the unit takes the frame's first state, x = {1, N} and y = {0, 24 ones} for code number N, steps it on by
+or after it, the unit takes the frame's first state, x = {1, N} and y all ones for code number N, steps it on by
 the m = j R - k chips (0 to R - 1) up to that lane's first chip j R, and then goes on by R chips a lane. A step takes
 16, 4 or 1 chips, each one level of XOR gates, so m takes at most 9 steps at 7 and 8 lanes and 10 at 6 lanes (m = 79).
 A lane that starts on chip k takes that state from the jump unit, with m = 0. Where k lies inside a lane's range,

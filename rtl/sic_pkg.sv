@@ -86,12 +86,12 @@ package sic_pkg;
     // Radio frames
     // ==============================================================
     // A frame of 38,400 chips is 75 windows. At its first chip the code
-    // state is x = {1, number} and y = {0, 24 ones}.
+    // state is x = {1, number} and y all ones.
     localparam int FRAME_CHIPS   = 38400;
     localparam int FRAME_WINDOWS = FRAME_CHIPS / WINDOW;
 
     function automatic logic [STATE_W-1:0] frame_start(input logic [NUMBER_W-1:0] number);
-        return {1'b0, {NUMBER_W{1'b1}}, 1'b1, number};
+        return {{CODE_W{1'b1}}, 1'b1, number};
     endfunction
 
     // ==============================================================
