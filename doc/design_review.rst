@@ -547,7 +547,7 @@ user-state memories, for resets and abandoned windows, and for malformed frame c
      - Reads of a job's preparation
      - The plan, section 5, counts five or six reads. In a first window a job of finger 1 to 3 needs seven words: the header, running words a and b, record words 1 and 2 (slot offset, F, x, y and N) and the two words of its delay and tap (packet words 7 and 8 for finger 1). Whether the two memories are read in one cycle is not said. The jump unit takes L - 1 cycles in one paragraph and L in the next. At 28 cycles the margin against R = 65 still holds, and the 12-cycle wait concerns finger 0 only, which needs six words.
      - note
-     - Open. The counts are to be taken from the scheduler
+     - The plan, section 5, now gives the counts of the scheduler: both running words come in one read of both memories, so a first window takes six reads (header, running words, delay, tap and the two words of slot offset, F, x, y and N) and any other window five, and the jump unit loads one lane state a cycle, L cycles
      - not covered. No check bounds the preparation time, and ``make check-throughput`` measures whole windows
    * - 71
      - Resets, memory test and abandoned windows

@@ -175,11 +175,11 @@ window the lanes drop the chips from every sum.
 
 Job preparation. While a job runs, the scheduler prepares the next one from the user records, which it reads during
 the steps of the group before, or for the first group during the ranking: delay, taps, gains, spreading factor and
-slot phase, and the code state at each lane's first chip. It reads the header, both running words, the finger's
-delay and tap, and then the code fields: in a first window the record's slot offset, frame chip, code state and code
+slot phase, and the code state at each lane's first chip. It reads the header, both running words (one read of
+both memories in the same cycle), the finger's delay and tap, and then the code fields: in a first window the record's slot offset, frame chip, code state and code
 number, otherwise the epoch word. The running words hold the code states at the window start and at the first
 undecided DPCCH boundary (section 3). A jump unit advances a code state by R chips in one cycle with a fixed matrix
-over GF(2) and gives the L lane states of a step in L - 1 cycles. The states for the next window
+over GF(2) and loads the L lane states of a step one a cycle, in L cycles. The states for the next window
 are taken from the lanes whose ranges reach those chips: the last lane ends on the next window start, and the lane
 that holds chip 256 of a first window's cancel step gives the next cancel start. For a cancel job the scheduler also
 forms the eight regeneration products of the finger's tap and the user's gains in a shared multiplier. Each is a
@@ -203,7 +203,7 @@ across a frame start. The running states that the lanes leave for the next windo
 starts on the chip after a step's last chip is found by the next job on its chip 0, so the running state left for
 that chip is not used.
 
-A job's preparation takes five or six reads, two cycles for the last word to return and L cycles of jumps, at most 16
+A job's preparation takes six reads in a first window and five otherwise, two cycles for the last word to return and L cycles of jumps, at most 16
 cycles at 8 lanes, plus any cycles in which its reads wait for writes. A frame start adds the steps and two cycles, at
 most 27 cycles in all at any lane count, against the R cycles, 65 or more, of the job before. Only the cancel job of a
 group of one user with one finger is prepared after its despread job ends, so such a group can wait for it, by at most
