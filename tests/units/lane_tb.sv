@@ -61,6 +61,8 @@ module lane_tb #(
     .scan_en      (1'b0),
     .state_load   (state_load),
     .state_next   (state_next),
+    .code_restart (1'b0),
+    .code_number  ('0),
     .job_start    (job_start),
     .job_cancel   (job_cancel),
     .job_first    (job_first),
@@ -350,7 +352,7 @@ module lane_tb #(
         if (!part_got.exists(head_index + p)) begin
           $error("lane: symbol %0d (part %0d) not handed on", head_index + p, p);
           errors++;
-        end else if ($signed(part_got[head_index + p]) != SUM_W'(expect_d[p])) begin
+        end else if ($signed(part_got[head_index + p]) !== SUM_W'(expect_d[p])) begin
           $error("lane: symbol %0d sum %0d, expected %0d", head_index + p, $signed(part_got[head_index + p]),
                  expect_d[p]);
           errors++;
@@ -359,28 +361,28 @@ module lane_tb #(
     end
 
     // Range ends
-    if ($signed(edge_head_d) != SUM_W'(expect_d[0]) || $signed(edge_tail_d) != SUM_W'(expect_d[part_d])) begin
+    if ($signed(edge_head_d) !== SUM_W'(expect_d[0]) || $signed(edge_tail_d) !== SUM_W'(expect_d[part_d])) begin
       $error("lane: DPDCH range ends %0d %0d, expected %0d %0d", $signed(edge_head_d), $signed(edge_tail_d),
              expect_d[0], expect_d[part_d]);
       errors++;
     end
-    if ($signed(edge_head_c) != SUM_W'(expect_c[0]) || $signed(edge_tail_c) != SUM_W'(expect_c[part_c])) begin
+    if ($signed(edge_head_c) !== SUM_W'(expect_c[0]) || $signed(edge_tail_c) !== SUM_W'(expect_c[part_c])) begin
       $error("lane: DPCCH range ends %0d %0d, expected %0d %0d", $signed(edge_head_c), $signed(edge_tail_c),
              expect_c[0], expect_c[part_c]);
       errors++;
     end
-    if (edge_index_d != INDEX_W'(head_index) || edge_flags[0] != !aligned_d || edge_flags[3] != !aligned_c) begin
+    if (edge_index_d !== INDEX_W'(head_index) || edge_flags[0] !== !aligned_d || edge_flags[3] !== !aligned_c) begin
       $error("lane: range end index %0d flags %b, expected %0d with heads %b %b", edge_index_d, edge_flags,
              head_index, !aligned_d, !aligned_c);
       errors++;
     end
 
     // Code state after the range and at the first DPCCH boundary
-    if (state != advance(start, LENGTH)) begin
+    if (state !== advance(start, LENGTH)) begin
       $error("lane: code state after the range differs from the state %0d chips on", LENGTH);
       errors++;
     end
-    if (captures != 2 * (capture_chip >= 0) || (capture_chip >= 0 && captured != advance(start, capture_chip))) begin
+    if (captures != 2 * (capture_chip >= 0) || (capture_chip >= 0 && captured !== advance(start, capture_chip))) begin
       $error("lane: %0d captures, expected %0d at chip %0d", captures, 2 * (capture_chip >= 0), capture_chip);
       errors++;
     end
