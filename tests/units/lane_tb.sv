@@ -112,7 +112,10 @@ module lane_tb #(
     .edge_flags   (edge_flags)
   );
 
-  always #(PERIOD / 2) clk = ~clk;
+  // The clock stops low while clock_on is low.
+  logic clock_on = 1'b1;
+
+  always #(PERIOD / 2) if (clock_on || clk) clk = ~clk;
 
   // Tap and products follow the job to the stages that use them, as
   // the scheduler drives them.
@@ -595,6 +598,51 @@ module lane_tb #(
   endtask
 
   // ================================================================
+  // Core reset with the clock stopped
+  // ================================================================
+  // The reset is asserted asynchronously, so it can come while the
+  // clock is stopped, as at power-up. Every stage of the running job
+  // must read as idle from the assertion on, with no edge to help.
+  task automatic stopped_reset_check();
+    load_state({$urandom, $urandom});
+    job_cancel = 1'b0;
+    job_first  = 1'b0;
+    job_base   = '0;
+    job_limit  = 10'd512;
+    job_head   = 1'b1;
+    job_tail   = 1'b1;
+    start_job();
+    repeat (12) @(negedge clk);
+    if (idle) begin
+      $error("lane: the despread job is not running");
+      errors++;
+    end
+
+    clock_on = 1'b0;
+    #(PERIOD / 4);
+    rst_n = 1'b0;
+    clear = 1'b1;
+    #(4 * PERIOD);
+    if (idle !== 1'b1) begin
+      $error("lane: idle %b after four periods of reset with the clock stopped", idle);
+      errors++;
+    end
+
+    clock_on = 1'b1;
+    repeat (2) @(posedge clk);
+    #(PERIOD / 4) rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    clear       = 1'b0;
+    quiet_after = 1'b1;
+    repeat (DRAIN) @(negedge clk);
+    quiet_after = 1'b0;
+    if (!idle) begin
+      $error("lane: not idle %0d cycles after a reset with the clock stopped", DRAIN);
+      errors++;
+    end
+  endtask
+
+  // ================================================================
   // Sequence
   // ================================================================
   initial begin
@@ -663,8 +711,11 @@ module lane_tb #(
     clear_check(6);
     clear_check(1);
 
-    // A core reset a quarter period after an edge
+    // A core reset a quarter period after an edge, then one with the
+    // clock stopped, after which the lane despreads as before
     reset_check();
+    stopped_reset_check();
+    despread_check(61, 1, 1'b1);
 
     if (errors == 0) begin
       $display("BENCH PASS");
