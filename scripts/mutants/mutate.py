@@ -19,6 +19,18 @@ SEARCH = 60
 # A replacement of None deletes the line, KEEP only checks it.
 KEEP = "keep"
 MUTANTS = {
+    # p_valid of lane 4 loses its asynchronous reset; it still follows
+    # y_valid and the clear at every edge.
+    2: ("rtl/sic_lane.sv", [
+        (530, "always_ff @(posedge clk or negedge rst_n) begin", ["    always_ff @(posedge clk) begin"]),
+        (531, "if (!rst_n) begin", None),
+        (532, "p_valid <= 1'b0;", None),
+        (533, "end else begin", None),
+        (534, "p_valid <= y_valid & ~clear;", ["        p_valid <= y_valid & ~clear;"]),
+        (535, "end", None),
+        (536, "end", KEEP),
+    ]),
+
     # read_count loses its asynchronous reset; clear and counting stay.
     9: ("rtl/sic_residual_out.sv", [
         (93, "always_ff @(posedge clk or negedge rst_n) begin", KEEP),
@@ -39,30 +51,30 @@ MUTANTS = {
     # Bit 0 of the next sf_mask is 1 at every edge, whether a job starts
     # or the mask holds.
     21: ("rtl/sic_lane.sv", [
-        (264, "if (job_start) begin", KEEP),
-        (271, "sf_mask  <= start_mask;", KEEP),
-        (292, "end", ["        end",
+        (269, "if (job_start) begin", KEEP),
+        (276, "sf_mask  <= start_mask;", KEEP),
+        (297, "end", ["        end",
                       "        sf_mask[0] <= 1'b1;"]),
-        (293, "end", KEEP),
+        (298, "end", KEEP),
     ]),
 
     # history_valid[3] is read inverted.
-    94: ("rtl/sic_residual_bank.sv", [
+    95: ("rtl/sic_residual_bank.sv", [
         (124, "history_hit[i] = history_valid[i] & (history_addr[i] == read_addr_2);",
          ["            history_hit[i] = (history_valid[i] ^ (i == HISTORY - 1)) "
           "& (history_addr[i] == read_addr_2);"]),
     ]),
 
     # Symbols before data_first are kept too.
-    103: ("rtl/sic_combiner.sv", [
+    104: ("rtl/sic_combiner.sv", [
         (402, "assign stream_keep    = stream_valid & (stream_index >= stream_context.data_first);",
          ["    assign stream_keep    = stream_valid;"]),
     ]),
 
     # The core clear no longer empties write_valid, which shifts on.
-    107: ("rtl/sic_lane.sv", [
-        (302, "end else if (clear) begin", KEEP),
-        (304, "write_valid <= '0;", ["            write_valid[0] <= issuing & cancel & cancel_chip;",
+    108: ("rtl/sic_lane.sv", [
+        (307, "end else if (clear) begin", KEEP),
+        (309, "write_valid <= '0;", ["            write_valid[0] <= issuing & cancel & cancel_chip;",
                                      "            for (int s = 1; s < 4; s++) begin",
                                      "                write_valid[s] <= write_valid[s-1];",
                                      "            end"]),
@@ -73,11 +85,11 @@ MUTANTS = {
 MUTANTS.update({
     # Bit 3 of the next sf_mask is 1 at every edge, which SF 8 sees.
     221: ("rtl/sic_lane.sv", [
-        (264, "if (job_start) begin", KEEP),
-        (271, "sf_mask  <= start_mask;", KEEP),
-        (292, "end", ["        end",
+        (269, "if (job_start) begin", KEEP),
+        (276, "sf_mask  <= start_mask;", KEEP),
+        (297, "end", ["        end",
                       "        sf_mask[3] <= 1'b1;"]),
-        (293, "end", KEEP),
+        (298, "end", KEEP),
     ]),
 })
 
