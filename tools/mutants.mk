@@ -23,11 +23,12 @@ MUTANT_BANK_RAM := $(MUTANT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_
 
 # number: bench top, bench file, unit, other sources and parameters
 # (the lane's index as in the block)
-MUTANT_TESTS    := 9 94 103 107
+MUTANT_TESTS    := 2 9 95 104 108
+MUTANT_2        := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv -GINDEX=4
 MUTANT_9        := residual_out_tb  tests/units/residual_out_tb.sv  rtl/sic_residual_out.sv
-MUTANT_94       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
-MUTANT_103      := combiner_tb      tests/units/combiner_tb.sv      rtl/sic_combiner.sv
-MUTANT_107      := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv -GINDEX=4
+MUTANT_95       := residual_bank_tb tests/units/residual_bank_tb.sv rtl/sic_residual_bank.sv $(MUTANT_BANK_RAM)
+MUTANT_104      := combiner_tb      tests/units/combiner_tb.sv      rtl/sic_combiner.sv
+MUTANT_108      := lane_tb          tests/units/lane_tb.sv          rtl/sic_lane.sv -GINDEX=4
 
 # A run passes on exit 0 with BENCH PASS as its last line, and catches
 # the mutant on a non-zero exit with BENCH FAIL as its last line, so
