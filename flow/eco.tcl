@@ -7,9 +7,9 @@
 # sign-off run of layout 005b missed setup by 0.048 ns from
 # u_sched.write_slot[0] to the data pins of user-state memory 0, which
 # the flow timed at +0.280 ns (an inverter drives 243 fF there, 264 fF
-# in sign-off's extraction). This stage times the slow corner on the
-# flow's extraction with sign-off's capacitance factor, repairs what
-# misses, and routes what it changed.
+# in sign-off's extraction). This stage times the slow scene of every
+# mode on the flow's extraction with sign-off's capacitance factor,
+# repairs what misses, and routes what it changed.
 
 read_db $::env(RESULTS_DIR)/13_droute.odb
 source $::env(FLOW_DIR)/corners.tcl
@@ -26,10 +26,27 @@ proc read_eco_parasitics {} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $nominal
   exec python3 $::env(FLOW_DIR)/scale_spef.py $nominal $slow $::env(ECO_CAP_FACTOR) >@ stdout
-  # Every scene of every mode first, then the main mode's slow corner:
-  # a scene left without parasitics times its wires as zero.
+  # Every scene first, then the slow scene of each mode: a scene left
+  # without parasitics times its wires as zero, and a slow scene left on
+  # nominal wires shows more setup slack than sign-off finds.
   read_spef $nominal
-  read_spef -corner slow $slow
+  foreach scene [slow_scenes] {
+    read_spef -corner $scene $slow
+  }
+}
+
+proc slow_scenes {} {
+  set names [list slow]
+  foreach entry $::env(OTHER_MODES) {
+    lappend names [lindex [split $entry :] 0]_slow
+  }
+  set scenes [lmap scene [get_scenes] {$scene name}]
+  foreach name $names {
+    if {$name ni $scenes} {
+      error "scene $name is not defined, so its wires cannot be scaled"
+    }
+  }
+  return $names
 }
 
 read_eco_parasitics

@@ -1,27 +1,29 @@
 # ------------------------------------------------------------------
-# timing_summary.tcl   Setup and hold figures of a stage by corner
+# timing_summary.tcl   Setup and hold figures of a stage by mode
 # ------------------------------------------------------------------
 
-# One line a stage in its summary file, and the paths behind it in the
-# stage's own report.
+# One line a mode in the stage's summary file, and the paths behind them
+# in the stage's own report. The main mode times at the scenes slow and
+# fast, every other mode at its own scenes MODE_slow and MODE_fast.
 proc timing_summary {stage} {
-  set setup_wns [worst_slack -max -scene slow]
-  set setup_tns [total_negative_slack -max -scene slow]
-  set hold_slow [worst_slack -min -scene slow]
-  set hold_fast [worst_slack -min -scene fast]
-  set line [format "%-12s setup WNS %7.3f  TNS %9.3f  hold WNS slow %7.3f  fast %7.3f" \
-    $stage $setup_wns $setup_tns $hold_slow $hold_fast]
-
-  # Other modes, at their own scenes.
-  set others [lmap scene [get_scenes] { expr {[$scene name] in {slow fast typ} ? [continue] : [$scene name]} }]
-  if {[llength $others]} {
-    set setup [tcl::mathfunc::min {*}[lmap scene $others {worst_slack -max -scene $scene}]]
-    set hold  [tcl::mathfunc::min {*}[lmap scene $others {worst_slack -min -scene $scene}]]
-    append line [format "  other modes setup %7.3f  hold %7.3f" $setup $hold]
+  set scenes [lmap scene [get_scenes] {$scene name}]
+  set modes [list main slow fast]
+  foreach entry $::env(OTHER_MODES) {
+    set mode [lindex [split $entry :] 0]
+    if {"${mode}_slow" in $scenes} {
+      lappend modes $mode ${mode}_slow ${mode}_fast
+    }
   }
-  puts $line
+
+  set lines {}
+  foreach {mode slow fast} $modes {
+    lappend lines [format "%-12s %-5s  setup WNS %7.3f  TNS %9.3f  hold WNS slow %7.3f  fast %7.3f" \
+      $stage $mode [worst_slack -max -scene $slow] [total_negative_slack -max -scene $slow] \
+      [worst_slack -min -scene $slow] [worst_slack -min -scene $fast]]
+  }
+  puts [join $lines \n]
   set file [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
-  puts $file $line
+  puts $file [join $lines \n]
   close $file
 
   set report $::env(REPORTS_DIR)/${stage}_timing.rpt
@@ -29,6 +31,9 @@ proc timing_summary {stage} {
     -fields {slew cap fanout} -digits 3 > $report
   foreach corner {slow fast} {
     report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
+  }
+  foreach {mode slow fast} [lrange $modes 3 end] {
+    report_checks -path_delay min_max -scenes $slow -format full_clock_expanded -digits 3 >> $report
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_design_area >> $report
