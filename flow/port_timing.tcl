@@ -62,9 +62,22 @@ proc set_max_delay {args} {
   ignored_set_max_delay {*}$args
 }
 set ::dropped_bounds {}
+
+# Ports that the mode holds by case analysis get no delays below.
+rename set_case_analysis applied_set_case_analysis
+proc set_case_analysis {value objects} {
+  foreach object $objects {
+    if {[sta::object_type $object] eq "Port"} {
+      lappend ::held_ports [get_full_name $object]
+    }
+  }
+  applied_set_case_analysis $value $objects
+}
+set ::held_ports {}
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $::env(CHECK_SDC)
 puts "bounds from ports left out: [join $::dropped_bounds]"
+puts "ports held by case analysis: [join $::held_ports]"
 
 # Uncertainty is the chip's to add, and the model leaves it out.
 unset_clock_uncertainty -setup -hold [all_clocks]
@@ -107,16 +120,36 @@ proc period {clock} {
 set report [open $::env(CHECK_REPORT) w]
 puts $report "# $corner, [file tail $::env(CHECK_SPEF)], ns"
 
-# Setup counts back from the next rising edge, hold from the launching
-# one, with a zero input delay on the port.
+# Setup counts back from the same edge a period later, hold from the
+# launching one, with a zero input delay on the port.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-foreach port [lsort -dictionary [lmap pin [all_inputs] {get_full_name $pin}]] {
-  if {$port in $clock_ports} continue
+
+# The model relates an input to each clock edge that takes it in, at
+# that edge, and leaves out paths from one clock or edge to another. So
+# every input gets a zero delay from both edges of every clock, and such
+# paths are false. In shift mode the resets reach registers of all three
+# clocks past their synchronizers, and chain 9 starts on a falling edge.
+set data_inputs [lmap pin [all_inputs] {
+  expr {[get_full_name $pin] in [concat $clock_ports $::held_ports] ? [continue] : $pin}
+}]
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock -add_delay $data_inputs
+  set_input_delay 0 -clock $clock -clock_fall -add_delay $data_inputs
+  foreach other [all_clocks] {
+    if {[get_name $other] ne [get_name $clock]} {
+      set_false_path -from $clock -to $other
+    }
+  }
+  set_false_path -rise_from $clock -fall_to $clock
+  set_false_path -fall_from $clock -rise_to $clock
+}
+
+foreach port [lsort -dictionary [lmap pin $data_inputs {get_full_name $pin}]] {
   with_output_to_variable text [list report_required -digits 6 $port]
   foreach {clock edge sides} [clock_groups $text] {
     foreach data {rise fall} {

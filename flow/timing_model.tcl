@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# timing_model.tcl   Liberty model of the block at one corner
+# timing_model.tcl   Liberty model of one mode at one corner
 # ------------------------------------------------------------------
 
 # Only this corner's libraries are read: with several, every model takes
@@ -17,7 +17,7 @@ read_spef $::env(RESULTS_DIR)/final_$corner.spef
 rename set_driving_cell ignored_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $::env(MODEL_SDC)
 
 # Inputs of a gate that one signal reaches twice, such as a port that
 # fans out and meets itself again, are timed one by one, as the block's
@@ -27,5 +27,5 @@ read_sdc $::env(SDC)
 source $::env(PNR_HOOKS)
 inputs_one_by_one
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-  $::env(VIEWS_DIR)/$::env(DESIGN)_$corner.lib
+write_timing_model -library_name $::env(MODEL_NAME) -cell_name $::env(DESIGN) \
+  $::env(VIEWS_DIR)/$::env(MODEL_NAME).lib
