@@ -182,12 +182,15 @@ route:         gds views final-picture
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
-CORNERS   := slow fast typ
-MODES     ?= func:$(SDC) $(OTHER_MODES)
-MODE_SDCS  = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(firstword $(subst :, ,$(mode))).sdc)
-VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
-             $(VIEWS_DIR)/$(DESIGN)_grid.def $(MODE_SDCS) \
-             $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+CORNERS      := slow fast typ
+MODES        ?= func:$(SDC) $(OTHER_MODES)
+MODE_SDCS     = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(firstword $(subst :, ,$(mode))).sdc)
+SHIFT_SDC     = $(patsubst shift:%,%,$(filter shift:%,$(MODES)))
+FUNC_MODELS   = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+SHIFT_MODELS  = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEW_FILES    = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+                $(VIEWS_DIR)/$(DESIGN)_grid.def $(MODE_SDCS) $(FUNC_MODELS) $(SHIFT_MODELS) \
+                $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 
 views: $(VIEW_FILES)
 
@@ -206,10 +209,21 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(RESULTS_DIR)/final.odb $(FLOW_DIR)/handoff.tcl
 $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_grid.def: $(VIEWS_DIR)/$(DESIGN).lef
 
 # Each timing model is written in a session of its own, with only its
-# corner's libraries read.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef $(FLOW_DIR)/timing_model.tcl $(CORNER_VIEWS) $(PNR_HOOKS)
+# corner's libraries read. The main models time func mode, which holds
+# scan_en low and takes no path from scan_in, so shift has models of
+# its own.
+MODEL_INPUTS = $(FLOW_DIR)/timing_model.tcl $(CORNER_VIEWS) $(PNR_HOOKS)
+
+$(FUNC_MODELS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef $(MODEL_INPUTS)
 	@mkdir -p $(@D)
-	$(call run_stage,timing_model_$*,MODEL_CORNER=$* $(call PNR_RUN,timing_model))
+	$(call run_stage,timing_model_$*,MODEL_CORNER=$* MODEL_SDC=$(SDC) MODEL_NAME=$(DESIGN)_$* \
+	  $(call PNR_RUN,timing_model))
+
+$(SHIFT_MODELS): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final_%.spef \
+    $(SHIFT_SDC) $(MODEL_INPUTS)
+	@mkdir -p $(@D)
+	$(call run_stage,timing_model_shift_$*,MODEL_CORNER=$* MODEL_SDC=$(SHIFT_SDC) MODEL_NAME=$(DESIGN)_shift_$* \
+	  $(call PNR_RUN,timing_model))
 
 # Each mode's constraints as the tree has resolved them.
 define mode_sdc
@@ -300,14 +314,15 @@ placed-growth: $(RESULTS_DIR)/final.def
 	$(ODB_PYTHON) scripts/placed_growth.py $(SYNTH_DIR)/sic.v $<
 
 # Hand-off views against the routed block: abstract, pins, grid view and
-# each corner's timing model against the block's own port timing.
+# each corner's func and shift models against the block's own port
+# timing in the same mode. A shift model must time every scan port.
 VIEWS_CHECK_DIR ?= $(REPORTS_DIR)/views
 .PHONY: check-views
 check-views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --results $(RESULTS_DIR) --design $(DESIGN) \
 	  --session "$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/port_timing.tcl" --work $(VIEWS_CHECK_DIR) \
 	  --engine-session "$(TIMING_ENGINE) $(TIMING_ENGINE_FLAGS) $(FLOW_DIR)/port_timing_engine.tcl" \
-	  --power-config signoff/sic.toml $(VIEW_FILES)
+	  --func-sdc $(SDC) --shift-sdc $(SHIFT_SDC) --power-config signoff/sic.toml $(VIEW_FILES)
 
 # Layer densities of the routed block before any fill: the kit's density
 # deck on the block alone, and the block's own figures per layer and per
