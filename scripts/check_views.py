@@ -15,6 +15,8 @@ import sys
 import tomllib
 from fractions import Fraction
 
+import pending
+
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 BLOCK_CUTS = ["Cont", "Via1", "Via2", "Via3", "Via4", "TopVia1"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
@@ -49,6 +51,14 @@ TARGET_LOAD = 0.030
 # arc fails.
 TOLERANCE_FIXED = 0.010
 TOLERANCE_SHARE = 0.01
+
+# Asynchronous resets. Test mode takes them past their synchronizers to
+# registers of every clock, through gates whose other inputs include
+# test_mode. Sign-off's engine counts the slews of such inputs into the
+# reset's path, and the model does not, so a miss of the shift models at
+# these ports in that engine may stand in the pending list under this key.
+RESET_PORTS = ["rst_core_n", "rst_fe_n", "trst_n"]
+SHIFT_RESET_KEY = "check-views:shift-reset-engine"
 
 faults = []
 
@@ -586,9 +596,73 @@ def model_arcs(path, specified_load=False):
 
 
 # ------------------------------------------------------------------
+# Scan ports and ports held by case analysis
+# ------------------------------------------------------------------
+def held_ports(sdc):
+    """Ports that the mode's constraints hold by case analysis."""
+    held = {}
+    with open(sdc) as constraints:
+        for line in constraints:
+            found = re.match(r"\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]}]+)\}?\]", line)
+            if found:
+                for name in found.group(2).split():
+                    held[name] = found.group(1)
+    return held
+
+
+def pin_timing_types(path):
+    library = read_liberty(path)
+    cell = library.find("cell")[0]
+    pins = cell.find("pin") + [pin for bus in cell.find("bus") for pin in bus.find("pin")]
+    return {pin.args[0]: [timing.attributes.get("timing_type") for timing in pin.find("timing")] for pin in pins}
+
+
+def chain_clocks():
+    """Clock of each scan chain, in chain order, from the scan settings."""
+    clocks = []
+    for entry in setting("SCAN_CLOCKS").split():
+        clock, count = entry.split(":")
+        clocks += [clock] * int(count)
+    return clocks
+
+
+def check_held(label, path, held):
+    types = pin_timing_types(path)
+    for name, value in sorted(held.items()):
+        if name not in types:
+            fault(f"{label}: held port {name} is not a pin of the model")
+        elif types[name]:
+            fault(f"{label}: port {name}, held at {value} in this mode, has arcs {sorted(set(types[name]))}")
+    print(f"{label}: ports held by case analysis without arcs: "
+          f"{', '.join(f'{name} = {value}' for name, value in sorted(held.items()))}")
+
+
+def check_scan_arcs(label, arcs):
+    """Every chain's input has setup and hold, and its output both
+    clock-to-output sides, against the chain's own clock."""
+    scan_in, scan_out = setting("SCAN_IN"), setting("SCAN_OUT")
+    clocks = chain_clocks()
+    counts = {}
+    for chain, clock in enumerate(clocks):
+        for port, kinds in ((f"{scan_in}[{chain}]", ("setup", "hold")),
+                            (f"{scan_out}[{chain}]", ("output_late", "output_early"))):
+            for kind in kinds:
+                found = [key for key in arcs if key[0] == kind and key[1] == port]
+                if not found:
+                    fault(f"{label}: {port} has no {kind} arc")
+                    continue
+                others = sorted({key[2] for key in found} - {clock})
+                if others:
+                    fault(f"{label}: {port} has {kind} arcs against {others}, its chain runs on {clock}")
+                counts[kind] = counts.get(kind, 0) + 1
+    print(f"{label}: {len(clocks)} chains; ports with arcs: "
+          + ", ".join(f"{kind} {counts.get(kind, 0)}" for kind in ("setup", "hold", "output_late", "output_early")))
+
+
+# ------------------------------------------------------------------
 # Block timing
 # ------------------------------------------------------------------
-def block_timing(corner, results, work, session, transitions, loads, label, from_def=False):
+def block_timing(corner, sdc, results, work, session, transitions, loads, label, from_def=False):
     points = os.path.join(work, f"points_{label}.tcl")
     report = os.path.join(work, f"port_timing_{label}.txt")
     with open(points, "w") as file:
@@ -598,7 +672,7 @@ def block_timing(corner, results, work, session, transitions, loads, label, from
         for name, (total, own) in sorted(loads.items()):
             file.write(f"set_load {max(0.0, total - own):.6f} [get_ports {{{name}}}]\n")
     layout = "final.def" if from_def else "final.odb"
-    environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DB=os.path.join(results, "final.odb"),
+    environment = dict(os.environ, CHECK_CORNER=corner, CHECK_SDC=sdc, CHECK_DB=os.path.join(results, "final.odb"),
                        CHECK_SPEF=os.path.join(results, f"final_{corner}.spef"), CHECK_POINTS=points,
                        CHECK_REPORT=report)
     environment.pop("CHECK_DEF", None)
@@ -606,7 +680,7 @@ def block_timing(corner, results, work, session, transitions, loads, label, from
         environment["CHECK_DEF"] = os.path.join(results, "final.def")
     for name in (layout, f"final_{corner}.spef"):
         if not os.path.isfile(os.path.join(results, name)):
-            fault(f"{corner}: {os.path.join(results, name)} is missing, so the block is not timed")
+            fault(f"{label}: {os.path.join(results, name)} is missing, so the block is not timed")
             return None
     if os.path.exists(report):
         os.remove(report)
@@ -616,10 +690,10 @@ def block_timing(corner, results, work, session, transitions, loads, label, from
             run = subprocess.run(shlex.split(session), env=environment, stdout=output, stderr=subprocess.STDOUT,
                                  timeout=1200)
     except subprocess.TimeoutExpired:
-        fault(f"{corner}: the timing session ran out of time (log {log})")
+        fault(f"{label}: the timing session ran out of time (log {log})")
         return None
     if run.returncode != 0 or not os.path.isfile(report):
-        fault(f"{corner}: the timing session failed with exit {run.returncode} (log {log})")
+        fault(f"{label}: the timing session failed with exit {run.returncode} (log {log})")
         return None
     measured = {}
     with open(report) as file:
@@ -628,7 +702,7 @@ def block_timing(corner, results, work, session, transitions, loads, label, from
                 continue
             words = line.split()
             if len(words) != 6 or words[0] not in ("setup", "hold", "output_early", "output_late"):
-                fault(f"{corner}: unparsed line of {report}: {line.strip()}")
+                fault(f"{label}: unparsed line of {report}: {line.strip()}")
                 continue
             measured[tuple(words[:5])] = float(words[5])
     return measured
@@ -638,7 +712,7 @@ def kind_of(key):
     return "clock-to-output" if key[0].startswith("output") else key[0]
 
 
-def compare(corner, arcs, measured, kinds, note=""):
+def compare(corner, arcs, measured, kinds, note="", reset_misses=None):
     worst = {}
     arcs = {key: value for key, value in arcs.items() if kind_of(key) in kinds}
     measured = {key: value for key, value in measured.items() if kind_of(key) in kinds}
@@ -656,15 +730,20 @@ def compare(corner, arcs, measured, kinds, note=""):
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, key, model, block)
         if abs(difference) > limit:
-            fault(f"{corner}: {' '.join(key)}{note} model {model:.4f} ns, block {block:.4f} ns, "
-                  f"difference {difference * 1000:+.1f} ps over {limit * 1000:.1f} ps")
+            text = (f"{corner}: {' '.join(key)}{note} model {model:.4f} ns, block {block:.4f} ns, "
+                    f"difference {difference * 1000:+.1f} ps over {limit * 1000:.1f} ps")
+            if reset_misses is not None and key[1] in RESET_PORTS:
+                print(f"MISS {text}")
+                reset_misses.append((abs(difference), text))
+            else:
+                fault(text)
     print(f"{corner}: {len(arcs)} model arcs, {len(measured)} block values{note}")
     for kind in kinds:
         if kind not in worst:
             fault(f"{corner}: no {kind} values were compared{note}")
             continue
         difference, key, model, block = worst[kind]
-        print(f"{corner:<5} {kind + note:<25} worst {difference * 1000:+8.2f} ps at {key[1]} "
+        print(f"{corner:<10} {kind + note:<25} worst {difference * 1000:+8.2f} ps at {key[1]} "
               f"({key[0]}, {key[2]} {key[3]}, data {key[4]}): model {model:.5f}, block {block:.5f} ns")
 
 
@@ -681,6 +760,8 @@ def main():
                         help="command that runs the same session in sign-off's timing engine, from the DEF")
     parser.add_argument("--work", required=True, help="folder for the session's points, reports and logs")
     parser.add_argument("--power-config", required=True, help="sign-off configuration with the power sources")
+    parser.add_argument("--func-sdc", required=True, help="constraints of the main models")
+    parser.add_argument("--shift-sdc", required=True, help="constraints of the shift models")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("files", nargs="+", help="view files that must exist and hold something")
     options = parser.parse_args()
@@ -703,30 +784,59 @@ def main():
         fault(f"abstract and grid view not checked: {error}")
 
     print(f"tolerance {TOLERANCE_FIXED * 1000:.0f} ps + {TOLERANCE_SHARE * 100:.0f}% of the block's value")
-    for corner in options.corners:
-        model = os.path.join(options.views, f"{options.design}_{corner}.lib")
+    reset_misses = []
+    for mode, prefix, sdc in (("func", "", options.func_sdc), ("shift", "shift_", options.shift_sdc)):
         try:
-            arcs, transitions, loads = model_arcs(model)
-            specified, _, specified_loads = model_arcs(model, specified_load=True)
-        except (OSError, SystemExit, ValueError, KeyError, IndexError) as error:
-            fault(f"{corner}: model not read: {error}")
+            held = held_ports(sdc)
+        except OSError as error:
+            fault(f"{mode}: constraints not read: {error}")
             continue
-        external = [max(0.0, total - own) for total, own in loads.values()]
-        print(f"{corner}: port and clock transitions {sorted(set(transitions.values()))} ns, "
-              f"{len(loads)} output loads of {min(external, default=0):.4f} to {max(external, default=0):.4f} pF "
-              f"besides the pin's own")
-        measured = block_timing(corner, options.results, options.work, options.session, transitions, loads, corner)
-        if measured is not None:
-            compare(corner, arcs, measured, ("setup", "hold", "clock-to-output"))
-        measured = block_timing(corner, options.results, options.work, options.session, transitions,
-                                specified_loads, f"{corner}_specified_load")
-        if measured is not None:
-            compare(corner, specified, measured, ("clock-to-output",), f" at {TARGET_LOAD * 1000:.0f} fF")
-        # The same arcs in sign-off's timing engine, which reads the DEF
-        measured = block_timing(corner, options.results, options.work, options.engine_session, transitions, loads,
-                                f"{corner}_engine", from_def=True)
-        if measured is not None:
-            compare(corner, arcs, measured, ("setup", "hold", "clock-to-output"), " (sign-off's engine)")
+        if mode == "shift":
+            for name in (setting("SCAN_ENABLE"), "test_mode"):
+                if held.get(name) != "1":
+                    fault(f"shift: {sdc} does not hold {name} at 1")
+        for corner in options.corners:
+            label = f"{mode} {corner}"
+            model = os.path.join(options.views, f"{options.design}_{prefix}{corner}.lib")
+            try:
+                arcs, transitions, loads = model_arcs(model)
+                specified, _, specified_loads = model_arcs(model, specified_load=True)
+                check_held(label, model, held)
+            except (OSError, SystemExit, ValueError, KeyError, IndexError) as error:
+                fault(f"{label}: model not read: {error}")
+                continue
+            if mode == "shift":
+                check_scan_arcs(label, arcs)
+            external = [max(0.0, total - own) for total, own in loads.values()]
+            print(f"{label}: port and clock transitions {sorted(set(transitions.values()))} ns, "
+                  f"{len(loads)} output loads of {min(external, default=0):.4f} to {max(external, default=0):.4f} pF "
+                  f"besides the pin's own")
+            measured = block_timing(corner, sdc, options.results, options.work, options.session, transitions, loads,
+                                    f"{prefix}{corner}")
+            if measured is not None:
+                compare(label, arcs, measured, ("setup", "hold", "clock-to-output"))
+            measured = block_timing(corner, sdc, options.results, options.work, options.session, transitions,
+                                    specified_loads, f"{prefix}{corner}_specified_load")
+            if measured is not None:
+                compare(label, specified, measured, ("clock-to-output",), f" at {TARGET_LOAD * 1000:.0f} fF")
+            # The same arcs in sign-off's timing engine, which reads the DEF
+            measured = block_timing(corner, sdc, options.results, options.work, options.engine_session, transitions,
+                                    loads, f"{prefix}{corner}_engine", from_def=True)
+            if measured is not None:
+                compare(label, arcs, measured, ("setup", "hold", "clock-to-output"), " (sign-off's engine)",
+                        reset_misses if mode == "shift" else None)
+
+    # Misses of the shift models at the resets in sign-off's engine
+    try:
+        rows = pending.read(setting("PENDING_LIST"))
+    except SystemExit as error:
+        fault(str(error))
+        rows = {}
+    worst = max(reset_misses, default=None)
+    text = (f"shift models at the resets in sign-off's engine: {len(reset_misses)} arcs over the tolerance"
+            + (f", worst {worst[1]}" if worst else ""))
+    pending.judge(lambda ok, line: print(f"PASS {line}") if ok else fault(line), rows, SHIFT_RESET_KEY,
+                  not reset_misses, text)
 
     if faults:
         print(f"{len(faults)} view checks failed")
