@@ -29,8 +29,10 @@ View                   File                                        Content
 =====================  ==========================================  ==============================================
 Layout                 build/views/sic.gds                         routed block with the kit's cells and macros
 Abstract               build/views/sic.lef                         outline, pins, obstructions up to TopMetal1
-Timing models          build/views/sic_CORNER.lib                  one per corner, each written in a session of
-                                                                   its own
+Timing models, func    build/views/sic_CORNER.lib                  func mode, one per corner, each written in a
+                                                                   session of its own
+Timing models, shift   build/views/sic_shift_CORNER.lib            shift mode, one per corner, each written in a
+                                                                   session of its own
 Netlist                build/views/sic.v                           final netlist with scan
 Parasitics             build/views/sic_CORNER.spef                 extracted wiring, one per corner
 Constraints            build/views/sic_MODE.sdc                    the block's SDC per mode
@@ -39,6 +41,28 @@ IR and current         build/signoff/sic/ir/                       static drop a
                                                                    written by the whole sign-off run
 =====================  ==========================================  ==============================================
 
+The func models are written from the func constraints, which hold scan_en and test_mode at 0 and make every path
+from scan_in false, so they carry no arc at scan_in[9:0] or scan_out[9:0]. The shift models are written from the
+shift constraints, with scan_en and test_mode at 1 and all three clocks at 40 ns (section 3.2). In them each
+scan_in has setup and hold arcs and each scan_out clock-to-output arcs against the clock of its chain
+(section 6.1), the falling edge of tck for scan_in[9]. Test mode takes the resets past their synchronizers, so in
+the shift models each reset has setup arcs against every clock whose registers it reaches. scan_en and test_mode
+have no arc in any model, since every mode holds them constant. The mbist mode has no models of its own.
+
+The chip times func and mbist with the func models and shift with the shift models. In its shift mode it binds the
+shift model of each corner to the three instances, holds scan_en and test_mode at 1 at the block's pins, and
+checks the 60 scan connections of the instances against the scan arcs with its own budgets. The table below gives
+the range of the scan arcs over the ten chains, read at a transition of 0.097 ns and a load of 30 fF, on the RTL of
+commit 520b86e laid out with the flow of commit c83541a.
+
+======  ==================  ==================  ============================
+Corner  scan_in setup (ns)  scan_in hold (ns)   scan_out clock-to-output (ns)
+======  ==================  ==================  ============================
+slow    -1.116 to 0.396     -0.190 to 1.475     1.230 to 3.684
+typ     -0.736 to 0.177     -0.050 to 0.963     0.788 to 2.298
+fast    -0.505 to 0.067     0.016 to 0.662      0.535 to 1.512
+======  ==================  ==================  ============================
+
 The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but
 not in their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the
 routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of
@@ -46,9 +70,13 @@ a gate that one signal reaches twice one by one, as sign-off's timing does. On l
 over the 455 arcs of a corner is 10.77 ps, a clock-to-output arc of sym_data[10] at the slow corner, against a
 tolerance of 66 ps there, and the setup and hold arcs agree within 1.4 ps (run record 011). The same comparison in
 sign-off's timing engine, which reads the routed DEF, gives at most 12.01 ps (sym_data[20], slow corner) and 1.22 ps
-for setup and hold (run record 012). The reset inputs appear
-in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the
-chip's to keep.
+for setup and hold (run record 012). On the layout of the table above, the shift models agree with the block's
+own shift timing within 9.32 ps over their 539 arcs a corner, and the scan arcs within 1.84 ps. In sign-off's
+engine every arc of the shift models agrees within the tolerance but those of rst_core_n, which the engine times up
+to 88.2 ps slower at the slow corner (43.9 ps typical, 22.0 ps fast). Past the test-mode bypass the reset meets
+gates that also take test_mode, whose net has 1.33 ns of slew, and the engine counts that slew into the reset's
+path. The reset inputs appear in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is
+not in the models and is the chip's to keep.
 
 3 Pins
 ======
@@ -123,8 +151,10 @@ tms, tdi, tdo      tck         12.0       12.0        12.0
 scan_in, scan_out  own chain   \-         \-          10.0
 =================  ==========  =========  ==========  ==========
 
-In func and mbist the paths from scan_in are false, and scan_out is held at 0 by scan_en. tdo is launched on the
-falling edge of tck and sampled by the tester on the rising edge, so its path has half a period. Inputs are timed
+In func and mbist the paths from scan_in are false, and scan_out is held at 0 by scan_en. In shift the scan
+budgets count from the clock of each chain, which is clk_core for chains 0 to 7, clk_fe for chain 8 and tck for
+chain 9. Only the shift models time these ports (section 2). tdo is launched on the falling edge of tck and
+sampled by the tester on the rising edge, so its path has half a period. Inputs are timed
 with an sg13g2_buf_4 driver, clocks with an sg13g2_buf_8, and every output drives 30 fF. The three reset inputs
 are bounded only by the 7.5 ns limit of the reset crossings.
 
@@ -346,3 +376,6 @@ The following were not checked for layouts 011b and 012:
 - Power and drop at the slow and fast corners. Both are analysed at the typical corner only.
 - The drop of the chip's grid up to the block's pins, and the three instances drawing current together.
 - The inside of the memories (section 10).
+- The port timing of mbist against the func models, which are written in func mode.
+- A change of scan_en or test_mode. Every mode holds both constant, so no view times them as data, and no capture
+  mode is constrained.
