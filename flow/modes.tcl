@@ -18,16 +18,18 @@ foreach entry $::env(OTHER_MODES) {
 set_mode main
 
 # ------------------------------------------------------------------
-# Scan enable tree
+# Scan enable and test mode trees
 # ------------------------------------------------------------------
-# Every mode holds scan_en constant (0 in func and mbist, 1 in shift),
-# so the repair sees no slew on its tree, and setup repair can take its
-# buffers out: after the clock tree of layout 013b one inverter of size
-# 1 drove 29 scan enables, 3.56 ns of slew in sign-off, which checks
-# every net. This repair lifts the case analysis on scan_en in the main
-# mode for one pass.
-proc repair_scan_enable {args} {
-  unset_case_analysis [get_ports scan_en]
+# Every mode holds scan_en and test_mode constant (0 in func and mbist,
+# 1 in shift), so the repair sees no slew on their trees, and setup
+# repair can take their buffers out: after the clock tree of layout 013b
+# one inverter of size 1 drove 29 scan enables, 3.56 ns of slew in
+# sign-off, which checks every net, and test_mode reached the reset
+# bypass gates with 1.33 ns, which sign-off's engine adds to the reset
+# arcs of the shift models. This repair lifts the case analysis on both
+# in the main mode for one pass.
+proc repair_test_controls {args} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design {*}$args
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

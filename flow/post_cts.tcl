@@ -32,7 +32,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::e
 # long wire to them.
 repair_design -max_utilization $::env(MAX_UTILIZATION) \
   -cap_margin $::env(LIMIT_MARGIN) -slew_margin $::env(LIMIT_MARGIN)
-repair_scan_enable -max_utilization $::env(MAX_UTILIZATION) \
+repair_test_controls -max_utilization $::env(MAX_UTILIZATION) \
   -cap_margin $::env(LIMIT_MARGIN) -slew_margin $::env(LIMIT_MARGIN)
 
 detailed_placement
