@@ -377,6 +377,9 @@ Users x fingers     Jobs    Groups  Processing cycles   1,024 U F / L    Require
 3 x 1               3       1       395                 384              422
 ==================  ======  ======  ==================  ===============  ==================
 
+A frame start adds at most a few cycles to a job's preparation. With the frames of every user starting in the same
+window (run 014), 20 x 4 takes 10,450 cycles in that window and 9 x 1 takes 1,208 against its bound of 1,267.
+
 7 Test access port and memory test
 ==================================
 
