@@ -31,6 +31,7 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 013b  003a177   timing ECO        +0.140 *  0       +0.288 / +0.096   0         0      2,940 x 2,205 um
 013c  c3048d4   timing ECO †      +0.069 *  0       +0.316 / +0.109   0         0      2,940 x 2,205 um
 013d  520b86e   timing ECO        +0.106 *  0       +0.277 / +0.081   0         0      2,940 x 2,205 um
+014   8897109   timing ECO        +0.189 *  0       +0.319 / +0.107   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -61,3 +62,6 @@ Records:
   to layout, three attempts to recover it (a part weighted once, 6 lanes, a user's fingers chip by chip), the lane's
   reduced widths, the proof against the RTL without don't-cares, the grid as planned, the scan enable and antenna
   repairs after layout 013b's run, and layout 013d with its whole sign-off run (SIGNOFF PASS, not a release)
+- 014-port-defects.rst: five port defects and the long code's restart at frame starts with their cases, the
+  shift timing models and the ECO on every mode's scaled wires, and layout 014 with its whole sign-off run
+  (SIGNOFF PASS)
