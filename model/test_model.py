@@ -245,6 +245,31 @@ def test_framing_dropped_packet():
     assert check_signs(scenario, result) > 150
 
 
+def test_pending_across_wrapped_windows():
+    # 256 windows abandoned in a row, so window 256, the first processed,
+    # has the number of window 0. The packet dropped with window 0 keeps
+    # user 3 pending until chip 127 of window 257 and never applies.
+    count = 256
+    scenario = Scenario(windows=count + 4, seed=31)
+    for window in range(count):
+        scenario.marks[window, window % 4] = 1
+        scenario.omitted.update((window, chip) for chip in range(window % 4 + 1, WINDOW - 1))
+    scenario.restart(count)
+    scenario.insert("lead", packet_words(encode_packet(scenario.record(3, fingers=1, power=100))))
+    scenario.configure(scenario.record(6, fingers=2, power=500), count, (count, 0))
+    scenario.insert((count + 1, 127), packet_words(encode_packet(scenario.record(3, fingers=1, power=200))))
+    scenario.configure(scenario.record(3, fingers=1, power=300), count + 2, (count + 1, 128))
+
+    result = SicModel().run(scenario.words())
+    scenario.check(result)
+    assert result.statuses == [status_word(STATUS_CORE_RESET, 0)] + [
+        status_word(STATUS_FRAMING, window) for window in range(count)] + [status_word(STATUS_PENDING, 1, 3)]
+    assert [(first, record.power) for first, record in result.records if record.user == 3] == [(0, 100),
+                                                                                               (count + 2, 300)]
+    assert users_by_window(result) == {count: [(6, True)], count + 1: [(6, False)],
+                                       count + 2: [(3, True), (6, False)], count + 3: [(3, False), (6, False)]}
+
+
 def test_closing_fault_sends_window():
     # A stray in_last on chip 300 of the window after the last one processed
     # makes that window final, so it is sent without a window after it
