@@ -11,8 +11,9 @@ import numpy as np
 
 from channel import Scenario, host_state, packet_words
 from sic_model import (DPCCH_SF, FRAME, LANES, LOOKAHEAD, PACKET_WORDS, STATUS_CORE_RESET, STATUS_FE_RESET,
-                       STATUS_FRAMING, STATUS_MALFORMED, STATUS_PENDING, WINDOW, Canceller, LongCode, SCHEDULES,
-                       SicModel, decided_symbols, encode_packet, parse_symbol_packets, sample, status_word)
+                       STATUS_FRAMING, STATUS_MALFORMED, STATUS_PENDING, USERS, WINDOW, Canceller, LongCode,
+                       SCHEDULES, SicModel, decided_symbols, encode_packet, parse_symbol_packets, sample,
+                       status_word)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -943,6 +944,98 @@ def frame_first():
     return {"": (words, result)}
 
 
+def abandon(scenario, windows):
+    """Windows cut by in_last on one of chips 0 to 3, each with chip 511 as the marker after the fault."""
+    for window in windows:
+        chip = int(scenario.rng.integers(0, 4))
+        scenario.marks[(window, chip)] = 1
+        scenario.omitted.update((window, index) for index in range(chip + 1, WINDOW - 1))
+
+
+def pending_abandoned(count, seed, reload=False):
+    # Windows 0 to count - 1 are abandoned one after another, so the packet
+    # for user 3 that applies from window 0 is dropped, and user 3 stays
+    # pending until chip 127 of window count + 1. The window numbers of the
+    # block wrap at 256, and the pending time must not.
+    windows = count + (7 if reload else 4)
+    scenario = Scenario(windows=windows, seed=seed, tail=301)
+    closing(scenario)
+    abandon(scenario, range(count))
+    scenario.restart(count)
+    scenario.insert("lead", packet_words(encode_packet(random_user(scenario, 3, fingers=1))))
+    scenario.configure(random_user(scenario, 6, fingers=2), count, (count, 0))
+
+    # A packet for user 3 on chip 300 of window count + 4 is taken
+    if reload:
+        scenario.configure(random_user(scenario, 3, fingers=1), count + 5, (count + 4, 300))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
+                    + [status_word(STATUS_FRAMING, window) for window in range(count)]
+                    + [status_word(STATUS_FRAMING, windows)])
+    assert [entry["window"] for entry in result.trace] == list(range(count, windows))
+    assert [first for first, record in result.records if record.user == 3] == [0] + [count + 5] * reload
+    assert [entry["window"] for entry in result.trace if 3 in entry["users"]] == \
+           [count + 5, count + 6] * reload
+    return {"": (words, result)}
+
+
+def pending_abandoned_run():
+    # The packet for user 9 arrives in window 1 and applies from window 2.
+    # The fault on one of the first chips of window 2 abandons window 1 as
+    # well, and windows 2 to 257 are abandoned in a row, so window 258 is
+    # the first processed after window 0 and carries the number of window 2.
+    scenario = Scenario(windows=261, seed=1961, tail=301)
+    closing(scenario)
+    abandon(scenario, range(2, 258))
+    scenario.restart(258)
+    for user in range(4):
+        scenario.configure(random_user(scenario, user, fingers=int(scenario.rng.integers(1, 3))), 0)
+    scenario.insert((1, 300), packet_words(encode_packet(random_user(scenario, 9, fingers=2))))
+    scenario.configure(random_user(scenario, 6, fingers=2), 258, (258, 0))
+
+    words, result = run(scenario)
+    expect_statuses(result, [status_word(STATUS_CORE_RESET, 0)]
+                    + [status_word(STATUS_FRAMING, window) for window in range(1, 258)]
+                    + [status_word(STATUS_FRAMING, 261)])
+    assert [entry["window"] for entry in result.trace] == [0, 258, 259, 260]
+    assert [first for first, record in result.records if record.user == 9] == [2]
+    assert all(9 not in entry["users"] for entry in result.trace)
+    return {"": (words, result)}
+
+
+def pending_pair():
+    # Right after chip 0 of every window from window 1 on, two packets for
+    # one user back to back, 26 words without a sample between them. The
+    # first applies from the next window, so the second is discarded with
+    # code 3. Once the input has run ahead of processing, chip 0 waits for
+    # a free window slot, and the pair queues behind it in the input buffer.
+    windows = 14
+    scenario = Scenario(windows=windows, seed=1971, tail=301)
+    rng = scenario.rng
+    closing(scenario)
+
+    def user(number):
+        return random_user(scenario, number, fingers=int(rng.integers(1, 3)))
+
+    for number in range(8):
+        scenario.configure(user(number), 0)
+
+    statuses = [status_word(STATUS_CORE_RESET, 0)]
+    for window in range(1, windows - 1):
+        number = (window + 8) % USERS
+        scenario.configure(user(number), window + 1, (window, 1))
+        scenario.insert((window, 1), packet_words(encode_packet(user(number))))
+        statuses.append(status_word(STATUS_PENDING, window, number))
+
+    words, result = run(scenario)
+    expect_statuses(result, statuses + [status_word(STATUS_FRAMING, windows)])
+    firsts = {(entry["window"], number) for entry in result.trace
+              for number, (_, _, first) in entry["users"].items() if first}
+    assert {(window + 1, (window + 8) % USERS) for window in range(1, windows - 1)} <= firsts
+    return {"": (words, result)}
+
+
 # Finger counts 1 to 4 with a total of 40 jobs, five full groups' worth
 MIXED_FINGERS = [4, 1, 3, 2, 2, 3, 1, 4, 4, 2, 1, 3, 3, 1, 2, 4]
 assert sum(MIXED_FINGERS) % LANES == 0
@@ -989,6 +1082,10 @@ CASE_LIST = {
     "frame_edges":     frame_edges,
     "frame_lanes":     frame_lanes,
     "frame_first":     frame_first,
+    "pending_abandoned_256": lambda: pending_abandoned(256, 1951),
+    "pending_abandoned_146": lambda: pending_abandoned(146, 1956, reload=True),
+    "pending_abandoned_run": pending_abandoned_run,
+    "pending_pair":          pending_pair,
 }
 
 
@@ -1022,7 +1119,7 @@ def main():
             rows.append((f"{name}/{phase}" if phase else name, sizes))
 
     lines = [HEADER.replace("//", "#"),
-             f"# {'case':16} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
+             f"# {'case':21} {'input':>6} {'sym':>6} {'status':>6} {'res':>6} {'windows':>7} {'jobs':>4}  "
              f"ideal core cycles per window (1,024 U F / {lanes})"]
     if schedule != "whole":
         lines.insert(1, f"# {schedule} schedule")
@@ -1030,7 +1127,7 @@ def main():
         lines.insert(1, f"# {lanes} lanes")
     for name, sizes in rows:
         cycles = " ".join(str(value) for value in sizes["cycles"])
-        lines.append(f"  {name:16} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
+        lines.append(f"  {name:21} {sizes['input']:6} {sizes['sym']:6} {sizes['status']:6} {sizes['res']:6} "
                      f"{sizes['windows']:7} {sizes['jobs']:4}  {cycles}")
     (cases / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines[1:]))
