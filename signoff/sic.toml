@@ -147,7 +147,9 @@ reason = "BIST status levels, stable while the TAP captures them."
 # in the throughput check. The directed cases below run through the test
 # whose pacing they need, and the first-window case runs at both input
 # rates. The flush case needs the input at the full rate, which the
-# workload test gives.
+# workload test gives. The pair case runs through the reconfig test,
+# with stalls of res_ready. Once every window slot is taken, chip 0 of a
+# window waits with the pair queued behind it.
 [[extra_bench]]
 top      = "sic_tb"
 files    = ["tb/sic_tb.sv"]
@@ -177,4 +179,8 @@ plusargs = [
     "+test=offsets +case=frame_first",
     "+test=fingers_20x3 +case=frames_20x4",
     "+test=fingers_20x3 +case=frames_9x1 +fe_period_ns=7.5",
+    "+test=workload +case=pending_abandoned_256",
+    "+test=workload +case=pending_abandoned_146",
+    "+test=workload +case=pending_abandoned_run",
+    "+test=reconfig +case=pending_pair",
 ]
