@@ -169,13 +169,14 @@ LANES_OVERRIDE := tests/lanes/sic_lanes.sv
 LANES_PARALLEL := 2
 LANES_TESTS    := workload fingers_20x3 mixed offsets forward reconfig framing malformed rst_core rst_fe
 
-LANES_CASES_workload     := workload framing_chip127 framing_flush frame_restart
+LANES_CASES_workload     := workload framing_chip127 framing_flush frame_restart pending_abandoned_256 \
+                            pending_abandoned_146 pending_abandoned_run
 LANES_CASES_fingers_20x3 := fingers_20x3 fingers_16x2 fingers_mixed fingers_13x1 fingers_20x1 first_edge \
                             frames_20x4 frames_9x1
 LANES_CASES_mixed        := mixed
 LANES_CASES_offsets      := offsets edge_decisions state_capture frame_edges frame_lanes frame_first
 LANES_CASES_forward      := forward hazard_sweep
-LANES_CASES_reconfig     := reconfig reenable retune framing_first
+LANES_CASES_reconfig     := reconfig reenable retune framing_first pending_pair
 LANES_CASES_framing      := framing framing_loaded
 LANES_CASES_malformed    := one_word_packet
 LANES_CASES_rst_core     := rst_core
