@@ -101,7 +101,7 @@ module sic_scheduler
     logic [2:0]       ready_left;
     logic [1:0]       pairs_free;
     logic             has_previous;
-    logic             has_last;
+    logic             after_gap;
     logic             window_gapped;
     logic             last_gapped;
     logic             gap_queued;
@@ -109,7 +109,6 @@ module sic_scheduler
     logic             gap_last;
     logic             flush;
     logic [WIN_W-1:0] window;
-    logic [WIN_W-1:0] last_window;
     logic             restart;
     logic [1:0]       previous;
     logic [USERS-1:0] enabled_prev;
@@ -151,7 +150,7 @@ module sic_scheduler
             pairs_free    <= 2'd2;
             pair          <= 1'b0;
             has_previous  <= 1'b0;
-            has_last      <= 1'b0;
+            after_gap     <= 1'b0;
             window_gapped <= 1'b0;
             last_gapped   <= 1'b0;
             enabled_prev  <= '0;
@@ -160,7 +159,7 @@ module sic_scheduler
             pairs_free    <= 2'd2;
             pair          <= 1'b0;
             has_previous  <= 1'b0;
-            has_last      <= 1'b0;
+            after_gap     <= 1'b0;
             window_gapped <= 1'b0;
             last_gapped   <= 1'b0;
             enabled_prev  <= '0;
@@ -171,7 +170,6 @@ module sic_scheduler
             if (window_end) begin
                 pair         <= ~pair;
                 has_previous <= 1'b1;
-                has_last     <= 1'b1;
             end
             if (flush) begin
                 has_previous <= 1'b0;
@@ -190,6 +188,13 @@ module sic_scheduler
             end else if (gap_last) begin
                 last_gapped <= 1'b1;
             end
+
+            // gap between the last window processed and the next
+            if (window_end) begin
+                after_gap <= window_gapped | gap_current;
+            end else if (gap_last) begin
+                after_gap <= 1'b1;
+            end
         end
     end
 
@@ -199,7 +204,8 @@ module sic_scheduler
 
     always_ff @(posedge clk) begin
         if (window_start) begin
-            window <= ready_queue[0];
+            window  <= ready_queue[0];
+            restart <= after_gap;
             for (int i = 0; i < 3; i++) begin
                 ready_queue[i] <= ready_queue[i+1];
                 ready_gap[i]   <= ready_gap[i+1];
@@ -212,15 +218,13 @@ module sic_scheduler
             ready_gap[2'(ready_left - 3'd1)] <= 1'b1;
         end
         if (window_end) begin
-            previous    <= window[1:0];
-            last_window <= window;
+            previous <= window[1:0];
         end
     end
 
-    // A window that does not follow the last one processed comes after
-    // an abandoned window, and starts every user afresh. Before the first
-    // window processed, any window but 0 follows an abandoned one.
-    assign restart        = has_last ? (window != last_window + WIN_W'(1)) : (window != WIN_W'(0));
+    // A window that follows an abandoned one starts every user afresh.
+    // The gap marks decide it, since any number of windows can be
+    // abandoned in a row and window numbers wrap at 256.
     assign window_slot    = window[1:0];
     assign commit         = state == S_COMMIT;
     assign commit_window  = window;
