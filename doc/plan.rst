@@ -98,8 +98,14 @@ it, so a window made ready after the fault still waits for the window after it.
 
 Each user has a select bit naming the user-state copy that holds its current record. A configuration packet writes
 the whole record into the other copy, and the select bit flips when the scheduler starts the window from which the
-packet applies. The scheduler keeps the running fields at addresses that no packet writes, so that a record with
-load_code = 0 keeps them across the flip. The words of user u are listed below.
+packet applies. Windows are numbered modulo 256, and any number of them can be abandoned in a row, so no pending
+decision compares window numbers across a gap. For each user the ingest counts the windows before the packet's first
+window that were still open when the packet was taken, and then follows the marks and faults of later windows in
+order. The pending time ends at the first mark after them, and a fault in their place drops the packet, which the
+user state then clears at the next restart. The scheduler takes a window as a restart from its gap marks, not from
+its number. The pending time starts in the cycle after a packet's last word, so a packet of the same user right
+behind it is discarded. The scheduler keeps the running fields at addresses that no packet writes, so that a record
+with load_code = 0 keeps them across the flip. The words of user u are listed below.
 
 ==========  ==============  ======================  ========================================================
 Word        Memory          Address                 Contents

@@ -105,7 +105,7 @@ module sic
     logic [WIN_W-1:0]         cfg_window;
     logic [USER_W-1:0]        query_user;
     logic                     query_pending;
-    logic [WIN_W-1:0]         query_window;
+    logic [USERS-1:0]         cfg_dropped;
     logic                     status_valid;
     logic [3:0]               status_code;
     logic [USER_W-1:0]        status_user;
@@ -328,9 +328,9 @@ module sic
         .cfg_ready     (cfg_ready),
         .cfg_done      (cfg_done),
         .cfg_window    (cfg_window),
+        .cfg_dropped   (cfg_dropped),
         .query_user    (query_user),
         .query_pending (query_pending),
-        .query_window  (query_window),
         .status_valid  (status_valid),
         .status_code   (status_code),
         .status_user   (status_user),
@@ -355,9 +355,9 @@ module sic
         .cfg_ready     (cfg_ready),
         .cfg_done      (cfg_done),
         .cfg_window    (cfg_window),
+        .cfg_dropped   (cfg_dropped),
         .query_user    (query_user),
         .query_pending (query_pending),
-        .query_window  (query_window),
         .commit        (commit),
         .commit_window (commit_window),
         .commit_restart (commit_restart),

@@ -45,9 +45,9 @@ module sic_ingest
     input  logic                cfg_ready,
     output logic                cfg_done,
     output logic [WIN_W-1:0]    cfg_window,
+    output logic [USERS-1:0]    cfg_dropped,
     output logic [USER_W-1:0]   query_user,
     input  logic                query_pending,
-    input  logic [WIN_W-1:0]    query_window,
 
     // status events
     output logic                status_valid,
@@ -127,8 +127,11 @@ module sic_ingest
     logic              kept_pending_next;
     logic [WIN_W-1:0]  kept_window;
     logic [WIN_W-1:0]  kept_window_next;
-    logic              marked_seen;
-    logic [WIN_W-1:0]  marked_window;
+    logic [USERS-1:0]  in_period;
+    logic [USERS-1:0]  in_period_next;
+    logic [1:0]        ahead [USERS];
+    logic [1:0]        ahead_next [USERS];
+    logic [USERS-1:0]  dropped_next;
 
     logic              in_packet;
     logic [3:0]        word_count;
@@ -156,7 +159,7 @@ module sic_ingest
     logic framing_error;
     logic drop_kept;
     logic needs_slot;
-    logic period_over;
+    logic query_period;
     logic start_bad;
     logic start_wait;
     logic word_bad;
@@ -186,18 +189,17 @@ module sic_ingest
     assign drop_kept     = ~cut_packet & is_sample & framing_error & kept_pending
                          & (in_chip < 9'(LOOKAHEAD - 1));
 
-    // The packet pending for the user applies from query_window. Its
-    // pending time ends once that window, or for an abandoned one the
-    // next kept window, has its look-ahead in: the block can then start
-    // it without more input, so a packet that waits for it never stalls
-    // the stream for good.
-    logic [WIN_W-1:0] distance;
+    // A packet in its user's pending time is discarded. Past that time a
+    // packet still waiting for its commit holds the next one back, which
+    // never stalls the stream for good, since the window it waits for
+    // has its look-ahead in and can start without more input.
+    logic [31:0] period_all;
 
-    assign query_user  = head_data[12:8];
-    assign distance    = marked_window - query_window;
-    assign period_over = marked_seen & (distance < WIN_W'(128));
-    assign start_bad   = (head_data[3:0] != 4'h1) | (head_data[12:8] >= USER_W'(USERS));
-    assign start_wait  = ~start_bad & query_pending & period_over;
+    assign period_all   = 32'(in_period);
+    assign query_user   = head_data[12:8];
+    assign query_period = period_all[query_user];
+    assign start_bad    = (head_data[3:0] != 4'h1) | (head_data[12:8] >= USER_W'(USERS));
+    assign start_wait   = ~start_bad & ~query_period & query_pending;
 
     assign word_bad     = ((word_count == 4'd1) & (head_data[26:24] > 3'd5))
                         | ((word_count == 4'd2) & (head_data[16] | (head_data[31:16] >= 16'(FRAME_CHIPS))));
@@ -323,7 +325,6 @@ module sic_ingest
             slot_busy      <= '0;
             kept_pending   <= 1'b0;
             kept_window    <= '0;
-            marked_seen    <= 1'b0;
             in_packet      <= 1'b0;
             word_count     <= '0;
         end else if (clear) begin
@@ -333,7 +334,6 @@ module sic_ingest
             slot_busy      <= '0;
             kept_pending   <= 1'b0;
             kept_window    <= '0;
-            marked_seen    <= 1'b0;
             in_packet      <= 1'b0;
             word_count     <= '0;
         end else begin
@@ -355,12 +355,6 @@ module sic_ingest
             kept_pending <= kept_pending_next;
             kept_window  <= kept_window_next;
 
-            // kept window with its look-ahead in
-            if (lookahead_chip && kept_pending) begin
-                marked_seen   <= 1'b1;
-                marked_window <= kept_window;
-            end
-
             // packets
             if (cut_packet && status_free) begin
                 in_packet <= 1'b0;
@@ -378,6 +372,76 @@ module sic_ingest
         end
     end
 
+    // ==============================================================
+    // Pending time of each user's last packet
+    // ==============================================================
+    // Windows are resolved in order, each either marked (look-ahead in)
+    // or abandoned. ahead counts the windows before a packet's first
+    // window still open when the packet was taken. The pending time ends
+    // at the first mark after them, and an abandon in their place drops
+    // the packet. Counting events, not window numbers, holds for any
+    // number of abandoned windows in a row.
+    logic mark_kept;
+    logic resolve_kept;
+    logic [1:0] ahead_taken;
+
+    assign mark_kept    = lookahead_chip & kept_pending;
+    assign resolve_kept = mark_kept | abandon_kept;
+    assign ahead_taken  = 2'(kept_pending) + 2'(synced & (in_chip != 9'd0));
+
+    always_comb begin
+        for (int u = 0; u < USERS; u++) begin
+            in_period_next[u] = in_period[u];
+            ahead_next[u]     = ahead[u];
+            dropped_next[u]   = cfg_dropped[u];
+            if (finish_packet && packet_user == USER_W'(u)) begin
+                in_period_next[u] = 1'b1;
+                ahead_next[u]     = ahead_taken;
+                dropped_next[u]   = 1'b0;
+            end else if (in_period[u]) begin
+                // kept window first, then a fault on the window in
+                if (resolve_kept) begin
+                    if (ahead_next[u] != 2'd0) begin
+                        ahead_next[u] = ahead_next[u] - 2'd1;
+                    end else if (mark_kept) begin
+                        in_period_next[u] = 1'b0;
+                    end else begin
+                        dropped_next[u] = 1'b1;
+                    end
+                end
+                if (abandon && in_period_next[u]) begin
+                    if (ahead_next[u] != 2'd0) begin
+                        ahead_next[u] = ahead_next[u] - 2'd1;
+                    end else begin
+                        dropped_next[u] = 1'b1;
+                    end
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_period   <= '0;
+            cfg_dropped <= '0;
+            for (int u = 0; u < USERS; u++) begin
+                ahead[u] <= '0;
+            end
+        end else if (clear) begin
+            in_period   <= '0;
+            cfg_dropped <= '0;
+            for (int u = 0; u < USERS; u++) begin
+                ahead[u] <= '0;
+            end
+        end else begin
+            in_period   <= in_period_next;
+            cfg_dropped <= dropped_next;
+            for (int u = 0; u < USERS; u++) begin
+                ahead[u] <= ahead_next[u];
+            end
+        end
+    end
+
     // packet fields
     always_comb begin
         packet_user_next    = packet_user;
@@ -386,7 +450,7 @@ module sic_ingest
         if (take && is_config && head_first) begin
             packet_user_next    = head_data[12:8];
             packet_bad_next     = start_bad;
-            packet_pending_next = ~start_bad & query_pending;
+            packet_pending_next = ~start_bad & query_period;
         end else if (take && is_config && in_packet && word_bad) begin
             packet_bad_next = 1'b1;
         end

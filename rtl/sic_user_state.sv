@@ -27,9 +27,9 @@ module sic_user_state
     // packet taken, pending until the scheduler starts its window
     input  logic                 cfg_done,
     input  logic [WIN_W-1:0]     cfg_window,
+    input  logic [USERS-1:0]     cfg_dropped,
     input  logic [USER_W-1:0]    query_user,
     output logic                 query_pending,
-    output logic [WIN_W-1:0]     query_window,
 
     // commit at the start of a window
     input  logic                 commit,
@@ -57,7 +57,6 @@ module sic_user_state
     logic               cfg_mem;
     logic [31:0]        sel_all;
     logic [31:0]        pending_all;
-    logic [WIN_W-1:0]   window_all [32];
     logic [1:0]         mem_en;
     logic [1:0]         mem_we;
     logic [ADDR_W-1:0]  mem_addr  [2];
@@ -69,12 +68,6 @@ module sic_user_state
     // Per-user bits read by a 5-bit user number, beyond user 19 as 0
     assign sel_all     = 32'(user_sel);
     assign pending_all = 32'(pending);
-
-    always_comb begin
-        for (int u = 0; u < 32; u++) begin
-            window_all[u] = (u < USERS) ? pending_window[u % USERS] : '0;
-        end
-    end
 
     assign cfg_mem   = ~sel_all[cfg_user];
     assign cfg_ready = cfg_valid & ~sched_en[cfg_mem];
@@ -115,7 +108,6 @@ module sic_user_state
     // Pending packets
     // ==============================================================
     assign query_pending = pending_all[query_user];
-    assign query_window  = window_all[query_user];
 
     assign window_enable = cfg_done;
 
@@ -130,22 +122,19 @@ module sic_user_state
         pending_window[cfg_user] <= cfg_window;
     end
 
-    // A packet for an abandoned window is dropped at the next commit.
-    logic [WIN_W-1:0] behind [USERS];
-
+    // A packet whose first window was abandoned is dropped at the next
+    // restart. Every other packet is committed before its window number
+    // can come round again.
     always_comb begin
         for (int u = 0; u < USERS; u++) begin
-            behind[u] = commit_window - pending_window[u];
-            due[u]    = commit & pending[u] & (behind[u] == WIN_W'(0));
-            stale[u]  = commit & pending[u] & (behind[u] != WIN_W'(0)) & (behind[u] < WIN_W'(128));
+            due[u]   = commit & pending[u] & ~cfg_dropped[u] & (commit_window == pending_window[u]);
+            stale[u] = commit_restart & pending[u] & cfg_dropped[u];
         end
     end
 
     // ==============================================================
     // Select bits
     // ==============================================================
-    // A window number is started once, and a packet always names a
-    // window that has not started, so equality finds every due packet.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending    <= '0;
@@ -176,9 +165,13 @@ module sic_user_state
     // ==============================================================
     // Checks
     // ==============================================================
-    a_stale: assert property (@(posedge clk) disable iff (clear)
-        commit && !commit_restart |-> stale == '0)
-        else $error("user state: packet for window %0d left behind without a gap", commit_window);
+    // A packet names at most the window after the one coming in, and the
+    // windows from the commit to that one hold at most four slots.
+    for (genvar u = 0; u < USERS; u++) begin : g_check
+        a_stale: assert property (@(posedge clk) disable iff (clear)
+            commit && pending[u] && !cfg_dropped[u] |-> WIN_W'(pending_window[u] - commit_window) <= WIN_W'(4))
+            else $error("user state: packet of user %0d for window %0d left behind", u, pending_window[u]);
+    end
 
     a_pending: assert property (@(posedge clk) disable iff (clear)
         cfg_done |-> !pending_all[cfg_user])
