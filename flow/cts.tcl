@@ -154,6 +154,59 @@ detailed_placement
 check_placement
 
 # ------------------------------------------------------------------
+# Early memories
+# ------------------------------------------------------------------
+# The tree builder can hang a memory high in the tree, up to 0.16 ns
+# ahead of the earliest register, which the skew target then pays for.
+# Such a memory gets buffers in front of its clock pin, one at a time,
+# until it is no longer ahead.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set clock_head "($::env(CTS_TRUNK_PORT) ^) r "
+
+proc clock_arrival {pin} {
+  global clock_head
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_full_name $pin]]
+  set at [string first $clock_head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $clock_head]}] end] {%f:%f} early late] != 2} {
+    error "cts: no arrival of the clock at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+set memory_pins {}
+set register_pins {}
+foreach pin [all_registers -rise_clock $::env(CTS_TRUNK_PORT) -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} {
+    lappend memory_pins $pin
+  } elseif {[$master findMTerm GCLK] eq "NULL"} {
+    lappend register_pins $pin
+  }
+}
+
+for {set round 1} {$round <= $::env(CTS_MEMORY_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set earliest [tcl::mathfunc::min {*}[lmap pin $register_pins {clock_arrival $pin}]]
+  set delayed 0
+  foreach pin $memory_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival >= $earliest - $::env(CTS_MEMORY_AHEAD)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set base  [string map {[ _ ] _ . _ / _} [get_full_name $pin]]_delay$round
+    insert_buffer -load_pins [get_full_name $pin] \
+      -buffer_cell $::env(CTS_MEMORY_CELL) -buffer_name $base -net_name ${base}_clk
+    [$iterm getNet] setSigType CLOCK
+    puts [format "cts: %s at %.3f ns, %.3f ns ahead of the earliest register, one buffer more" \
+      [get_full_name $pin] $arrival [expr {$earliest - $arrival}]]
+    incr delayed
+  }
+  if {!$delayed} break
+  detailed_placement
+}
+check_placement
+
+# ------------------------------------------------------------------
 # Tree figures
 # ------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -179,6 +179,12 @@ export CTS_TRUNK_LAYERS = Metal5-TopMetal1
 export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS) \
                   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Memories ahead of the earliest register by more than this get a buffer
+# at their clock pin, up to one a round.
+export CTS_MEMORY_AHEAD  = 0.03
+export CTS_MEMORY_CELL   = sg13g2_buf_2
+export CTS_MEMORY_ROUNDS = 2
+
 # ------------------------------------------------------------------
 # Repair behind the clock tree
 # ------------------------------------------------------------------
