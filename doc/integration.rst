@@ -2,10 +2,8 @@
 sic integration notes
 ==========================================
 
-Figures in these notes come from layout 011b (commit 2f355a6) of the chip-range schedule and its whole sign-off
-run, described in run record 011, unless a section names another source. They hold for release 1.2 (commit
-f40dac1): its layout 012, rebuilt from a clean checkout, gave the same flow and sign-off figures, and the same
-views check (run record 012, section 4).
+Figures in these notes come from layout 015 (commit d2bb4a3) and its whole sign-off run, described in run record
+015, unless a section names another source.
 
 1 Block
 =======
@@ -52,31 +50,30 @@ have no arc in any model, since every mode holds them constant. The mbist mode h
 The chip times func and mbist with the func models and shift with the shift models. In its shift mode it binds the
 shift model of each corner to the three instances, holds scan_en and test_mode at 1 at the block's pins, and
 checks the 60 scan connections of the instances against the scan arcs with its own budgets. The table below gives
-the range of the scan arcs over the ten chains, read at a transition of 0.097 ns and a load of 30 fF, on the RTL of
-commit 520b86e laid out with the flow of commit c83541a.
+the range of the scan arcs over the ten chains, read at a transition of 0.097 ns and a load of 30 fF, in the shift
+models of layout 015 (scripts/scan_arcs.py).
 
 ======  ==================  ==================  ============================
 Corner  scan_in setup (ns)  scan_in hold (ns)   scan_out clock-to-output (ns)
 ======  ==================  ==================  ============================
-slow    -1.116 to 0.396     -0.190 to 1.475     1.230 to 3.684
-typ     -0.736 to 0.177     -0.050 to 0.963     0.788 to 2.298
-fast    -0.505 to 0.067     0.016 to 0.662      0.535 to 1.512
+slow    -1.313 to 0.251     -0.090 to 1.654     1.257 to 3.580
+typ     -0.856 to 0.100     0.001 to 1.069      0.809 to 2.237
+fast    -0.586 to 0.034     0.033 to 0.731      0.553 to 1.479
 ======  ==================  ==================  ============================
 
-The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but
-not in their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the
-routed block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of
-a gate that one signal reaches twice one by one, as sign-off's timing does. On layout 011b the largest difference
-over the 455 arcs of a corner is 10.77 ps, a clock-to-output arc of sym_data[10] at the slow corner, against a
-tolerance of 66 ps there, and the setup and hold arcs agree within 1.4 ps (run record 011). The same comparison in
-sign-off's timing engine, which reads the routed DEF, gives at most 12.01 ps (sym_data[20], slow corner) and 1.22 ps
-for setup and hold (run record 012). On the layout of the table above, the shift models agree with the block's
-own shift timing within 9.32 ps over their 539 arcs a corner, and the scan arcs within 1.84 ps. In sign-off's
-engine every arc of the shift models agrees within the tolerance but those of rst_core_n, which the engine times up
-to 88.2 ps slower at the slow corner (43.9 ps typical, 22.0 ps fast). Past the test-mode bypass the reset meets
-gates that also take test_mode, whose net has 1.33 ns of slew, and the engine counts that slew into the reset's
-path. The reset inputs appear in the models as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is
-not in the models and is the chip's to keep.
+The timing models carry the block's 5% on-chip variation in their setup and hold arcs at the input ports, but not in
+their clock-to-output arcs, so the chip applies its own derates to those arcs. Each model agrees with the routed
+block's own timing of the same paths within 10 ps plus 1% (``make check-views``). Both time the inputs of a gate
+that one signal reaches twice one by one, as sign-off's timing does. On layout 015 the largest difference over the
+455 arcs of a func model is 10.24 ps, a clock-to-output arc of sym_data[18] at the slow corner, against a tolerance
+of 63 ps there, and the setup and hold arcs agree within 1.81 ps. The same comparison in sign-off's timing engine,
+which reads the routed DEF, gives at most 11.67 ps (res_data[1], slow corner) and 1.33 ps for setup and hold. The
+shift models agree with the block's own shift timing within 10.24 ps over their 538 arcs a corner, and the scan arcs
+within 3.83 ps. In sign-off's engine every arc of the shift models agrees within the tolerance but the setup arc of
+rst_core_n against clk_fe, which the engine times 60.3 ps slower at the slow corner (20.3 ps allowed), 31.9 ps
+typical (16.1 ps) and 16.9 ps fast (13.8 ps). Past the test-mode bypass the reset meets gates that also take
+test_mode, and the engine counts the slew of that net into the reset's path. The reset inputs appear in the models
+as ordinary setup and hold arcs; their 7.5 ns bound (section 3.2) is not in the models and is the chip's to keep.
 
 3 Pins
 ======
@@ -85,7 +82,7 @@ not in the models and is the chip's to keep.
 -------------
 
 The abstract gives every pin as a PIN entry with its DIRECTION and one RECT on its LAYER, in um from the lower left
-corner of the die. The table below groups the pins of the 011b abstract by bus, with the centre of each pin along
+corner of the die. The table below groups the pins of the layout 015 abstract by bus, with the centre of each pin along
 its edge (x on the south and north edges, y on the west and east edges). Signal pins are 0.20 x 0.72 um on Metal2
 at the south edge and 0.72 x 0.20 um on Metal3 at the west and east edges. Supply pins are 20 x 10 um on
 TopMetal1. The budget is the external delay of section 3.2 in func mode.
@@ -104,25 +101,25 @@ scan_in[9:0]     in     south  Metal2     130.56 to 2,631.84     shift          
 scan_out[9:0]    out    south  Metal2     150.72 to 2,810.40     shift               10.0
 scan_en          in     south  Metal2     1,464.96               static in func      \-
 test_mode        in     south  Metal2     1,475.04               static in func      \-
-rst_fe_n         in     west   Metal3     605.22                 asynchronous        \-
-in_data[31:0]    in     west   Metal3     626.22 to 838.32       clk_fe              7.3
-in_ready         out    west   Metal3     636.72                 clk_fe              7.3
-in_valid         in     west   Metal3     643.02                 clk_fe              7.3
-in_last          in     west   Metal3     649.32                 clk_fe              7.3
-in_first         in     west   Metal3     651.42                 clk_fe              7.3
-in_tag           in     west   Metal3     674.52                 clk_fe              7.3
-clk_fe           in     west   Metal3     756.42                 \-                  \-
-res_ready        in     east   Metal3     573.72                 clk_core            3.75
-res_last         out    east   Metal3     575.82                 clk_core            3.75
-res_first        out    east   Metal3     577.92                 clk_core            3.75
-res_data[31:0]   out    east   Metal3     580.02 to 645.12       clk_core            3.75
-res_valid        out    east   Metal3     647.22                 clk_core            3.75
-sym_valid        out    east   Metal3     651.42                 clk_core            3.0
-sym_tag          out    east   Metal3     653.52                 clk_core            3.0
-sym_ready        in     east   Metal3     655.62                 clk_core            3.0
-sym_last         out    east   Metal3     657.72                 clk_core            3.0
-sym_first        out    east   Metal3     659.82                 clk_core            3.0
-sym_data[31:0]   out    east   Metal3     661.92 to 737.52       clk_core            3.0
+rst_fe_n         in     west   Metal3     617.82                 asynchronous        \-
+in_data[31:0]    in     west   Metal3     674.52 to 911.82       clk_fe              7.3
+in_ready         out    west   Metal3     649.32                 clk_fe              7.3
+in_valid         in     west   Metal3     653.52                 clk_fe              7.3
+in_last          in     west   Metal3     739.62                 clk_fe              7.3
+in_first         in     west   Metal3     676.62                 clk_fe              7.3
+in_tag           in     west   Metal3     680.82                 clk_fe              7.3
+clk_fe           in     west   Metal3     787.92                 \-                  \-
+res_ready        in     east   Metal3     1,627.92               clk_core            3.75
+res_last         out    east   Metal3     1,636.32               clk_core            3.75
+res_first        out    east   Metal3     1,699.32               clk_core            3.75
+res_data[31:0]   out    east   Metal3     1,556.52 to 1,707.72   clk_core            3.75
+res_valid        out    east   Metal3     1,674.12               clk_core            3.75
+sym_valid        out    east   Metal3     598.92                 clk_core            3.0
+sym_tag          out    east   Metal3     567.42                 clk_core            3.0
+sym_ready        in     east   Metal3     643.02                 clk_core            3.0
+sym_last         out    east   Metal3     571.62                 clk_core            3.0
+sym_first        out    east   Metal3     569.52                 clk_core            3.0
+sym_data[31:0]   out    east   Metal3     464.52 to 559.02       clk_core            3.0
 VDD              inout  north  TopMetal1  465, 1,445, 2,425      \-                  \-
 VDD              inout  south  TopMetal1  710, 2,180             \-                  \-
 VSS              inout  north  TopMetal1  515, 1,495, 2,475      \-                  \-
@@ -172,16 +169,16 @@ shift  1          1        \-            all three at 40 ns (25 MHz)
 ========
 
 The chip balances its clk_core to the block's pin with the insertion delays below, from the project's clock tree
-check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 011b. They cover
-all 17,849 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
+check (``make check-clock-tree``, scripts/check_clock_tree.tcl) on the extracted wires of layout 015. They cover
+all 16,885 register and memory clock pins. A pin's arrival is taken midway between its early and late arrival with
 the 5% on-chip variation of the constraints, and the latest arrival is the latest late one.
 
 ========  =====================  =====================  ==============  ========
 Corner    Earliest midpoint      Latest midpoint        Latest arrival  Skew
 ========  =====================  =====================  ==============  ========
-slow      2.066 ns               2.565 ns               2.693 ns        0.499 ns
-typ       1.316 ns               1.641 ns               1.723 ns        0.325 ns
-fast      0.890 ns               1.112 ns               1.168 ns        0.222 ns
+slow      2.159 ns               2.551 ns               2.679 ns        0.392 ns
+typ       1.369 ns               1.619 ns               1.701 ns        0.250 ns
+fast      0.919 ns               1.082 ns               1.137 ns        0.163 ns
 ========  =====================  =====================  ==============  ========
 
 The block plan (section 6) bounds them at 3.0 ns of insertion delay and 0.6 ns of skew at every corner. The
@@ -220,19 +217,19 @@ later than that after the reset.
 --------
 
 Every flop is on one of ten scan chains. Chain n runs from scan_in[n] to scan_out[n] and holds the flops of one
-clock only. The lengths below come from the flow's scan report of layout 011b (reports/scan_chains.rpt), which
+clock only. The lengths below come from the flow's scan report of layout 015 (reports/scan_chains.rpt), which
 scripts/scan_chains.py turns into the lengths of the scan shift testbench.
 
-=============  ========  =======================
-Chain          Clock     Flops
-=============  ========  =======================
-0, 2, 4, 5, 7  clk_core  2,228 each
-1, 3, 6        clk_core  2,229 each
-8              clk_fe    592
-9              tck       81
-=============  ========  =======================
+===============  ========  =======================
+Chain            Clock     Flops
+===============  ========  =======================
+0 to 3, 5 to 7   clk_core  2,108 each
+4                clk_core  2,107
+8                clk_fe    592
+9                tck       81
+===============  ========  =======================
 
-The 16,223 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
+The 17,536 flops are shifted with scan_en = 1 and test_mode = 1, at 25 MHz on all three clocks. scan_en is the
 shift enable of every scan flop and the test enable of every clock gate. test_mode bypasses the reset
 synchronizers, so the tester drives the reset pin of every flop directly. Each scan_out is gated by scan_en and is
 0 outside shift. Both test pins must be held at 0 in functional operation, where the timing takes them as
@@ -282,16 +279,17 @@ in the TopMetal1 strap of one tap pin, from sign-off's solver currents.
 ==============================  =====================  ========================
 Figure                          At the workload        At 1.25 times
 ==============================  =====================  ========================
-Power                           156.91 mW              196.1 mW
-Current per rail                130.8 mA               163.4 mA
-Largest current of one pin      36.6 mA (VSS, south)   45.7 mA
-Static drop, VDD                1.10% (13.1 mV)        1.37% (16.4 mV)
-Static drop, VSS                0.96% (11.5 mV)        1.20% (14.4 mV)
+Power                           153.33 mW              191.7 mW
+Current per rail                127.8 mA               159.7 mA
+Largest current of one pin      34.2 mA (VSS, south)   42.8 mA
+Static drop, VDD                1.04% (12.5 mV)        1.30% (15.6 mV)
+Static drop, VSS                0.95% (11.4 mV)        1.19% (14.3 mV)
 ==============================  =====================  ========================
 
 The limit is 2% per rail at 1.25 times the workload power, measured from the pins. Current densities in the
-block's grid stay under 53% of 70% of the technology's DC limits at 1.25 times. Run record 011 gives the drop
-maps and the figures per layer.
+block's grid stay under 50% of 70% of the technology's DC limits at 1.25 times (49.8% on a VDD strap of Metal5,
+``make check-em``). Run record 015 gives the figures per layer, and run record 011 the drop maps of an earlier
+layout.
 
 8 Metal fill and density
 ========================
@@ -303,28 +301,28 @@ grid and fill.
 
 ``make density`` runs the kit's density deck on the block's GDS alone and measures each layer itself, over the
 whole block and in 35 windows of 800 x 800 um stepped by 400 um (the memories' shapes included). The table gives
-the figures of the release 1.2 layout (run record 012, section 5). Window figures of the deck's rules and of the
+the figures of layout 015. Window figures of the deck's rules and of the
 script may differ slightly at the edges, where the two place their last windows differently.
 
 =========  ===================  ====================  =====  =============  =========================
 Layer      Kit rules            Limits: chip; window  Block  Block windows  Rules that fire (windows)
 =========  ===================  ====================  =====  =============  =========================
-Activ      AFil.g, g1, g2, g3   35-55%; 25-65%        29.6%  26.7-36.1%     AFil.g
-GatPoly    GFil.g               at least 15%          18.3%  15.6-24.0%     none
-Metal1     M1.j, k, M1Fil.h, k  35-60%; 25-75%        25.0%  23.6-29.1%     M1.j, M1Fil.h (12)
-Metal2     M2.j, k, M2Fil.h, k  35-60%; 25-75%        13.2%  8.0-17.8%      M2.j, M2Fil.h (35)
-Metal3     M3.j, k, M3Fil.h, k  35-60%; 25-75%        16.9%  12.2-23.3%     M3.j, M3Fil.h (35)
-Metal4     M4.j, k, M4Fil.h, k  35-60%; 25-75%        15.2%  9.0-20.6%      M4.j, M4Fil.h (35)
-Metal5     M5.j, k, M5Fil.h, k  35-60%; 25-75%        18.6%  10.5-26.2%     M5.j, M5Fil.h (33)
-TopMetal1  TM1.c, d             25-70%                17.6%  14.3-27.5%     TM1.c
+Activ      AFil.g, g1, g2, g3   35-55%; 25-65%        29.4%  26.7-36.0%     AFil.g
+GatPoly    GFil.g               at least 15%          18.6%  15.6-24.4%     none
+Metal1     M1.j, k, M1Fil.h, k  35-60%; 25-75%        24.6%  22.9-29.0%     M1.j, M1Fil.h (14)
+Metal2     M2.j, k, M2Fil.h, k  35-60%; 25-75%        12.9%  7.9-17.2%      M2.j, M2Fil.h (35)
+Metal3     M3.j, k, M3Fil.h, k  35-60%; 25-75%        16.0%  11.0-22.2%     M3.j, M3Fil.h (35)
+Metal4     M4.j, k, M4Fil.h, k  35-60%; 25-75%        15.0%  9.7-20.2%      M4.j, M4Fil.h (35)
+Metal5     M5.j, k, M5Fil.h, k  35-60%; 25-75%        18.4%  10.2-25.2%     M5.j, M5Fil.h (34)
+TopMetal1  TM1.c, d             25-70%                17.9%  14.8-28.8%     TM1.c
 TopMetal2  TM2.c, d             25-70%                0      0              TM2.c
 =========  ===================  ====================  =====  =============  =========================
 
 No maximum rule fires, and the densest window of any layer with a window rule stays at least 28 points under its
 maximum, so fill can raise every layer to the minimums without crowding a window. The minimum rules that fire are
-the fill that the chip owes over the block: to reach the chip minimums, Activ needs about 5 points more over the
-block, Metal1 10, Metal2 to Metal5 16 to 22, TopMetal1 7 and TopMetal2 25. Sign-off's DRC of the block ran without the density rules, and fill adds capacitance that none
-of the block's timing views contain.
+the fill that the chip owes over the block: to reach the chip minimums, Activ needs about 6 points more over the
+block, Metal1 10, Metal2 to Metal5 17 to 22, TopMetal1 7 and TopMetal2 25. Sign-off's DRC of the block ran without
+the density rules, and fill adds capacitance that none of the block's timing views contain.
 
 9 Antennas
 ==========
@@ -345,7 +343,7 @@ Figure                                 Model
 =====================================  ===========================================================================
 Setup and hold at the memory pins      Liberty timing arcs at slow_1p08V_125C, typ_1p20V_25C and
                                        fast_1p32V_m55C
-Memory power, 37.96 mW of 156.91 mW    Liberty internal power per access on the clock pins, and cell leakage
+Memory power, 37.88 mW of 153.33 mW    Liberty internal power per access on the clock pins, and cell leakage
 IR drop and current at the memories    the same power, drawn at the macro's supply pins
 Gate-level and BIST simulation         the kit's behavioural Verilog
 DRC and LVS                            none: the memories are the kit's black boxes
@@ -367,7 +365,7 @@ The models leave out the following:
 11 Not checked
 ==============
 
-The following were not checked for layouts 011b and 012:
+The following were not checked for layout 015:
 
 - Density with the chip's fill (section 8): the block's own densities were measured, its fill was not.
 - The insertion delays of clk_fe and tck (section 4).
