@@ -32,6 +32,8 @@ Run   Commit    Stage             WNS (ns)  TNS     Hold (ns)         Overflow  
 013c  c3048d4   timing ECO †      +0.069 *  0       +0.316 / +0.109   0         0      2,940 x 2,205 um
 013d  520b86e   timing ECO        +0.106 *  0       +0.277 / +0.081   0         0      2,940 x 2,205 um
 014   8897109   timing ECO        +0.189 *  0       +0.319 / +0.107   0         0      2,940 x 2,205 um
+015a  e8677b9   timing ECO        +0.066 *  0       +0.314 / +0.085   0         0      2,940 x 2,205 um
+015   d2bb4a3   timing ECO        +0.106 *  0       +0.314 / +0.096   0         0      2,940 x 2,205 um
 ====  ========  ================  ========  ======  ================  ========  =====  =================
 
 \* timed with 1.12 times the extracted capacitance, as sign-off's slow corner is.
@@ -65,3 +67,6 @@ Records:
 - 014-port-defects.rst: five port defects and the long code's restart at frame starts with their cases, the
   shift timing models and the ECO on every mode's scaled wires, and layout 014 with its whole sign-off run
   (SIGNOFF PASS)
+- 015-pending-time.rst: the pending time of packets across wrapped window numbers and for packets back to back,
+  with their cases, the buffers at early memory clock pins, and layout 015 with its whole sign-off run, current
+  density and own checks
